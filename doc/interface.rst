@@ -1,0 +1,116 @@
+ramus-fru interface
+===================
+
+This document gives what is seen at the ports and registers of ``ramus_fru``. The function behind them (stream order, reconstruction, pipeline) is in *ramus-fru block specification*. All transfers are on the rising edge of their clock.
+
+Ports
+-----
+
+=====================  =====  =====  ============  ==========================================================
+port                   dir    bits   clock         meaning
+=====================  =====  =====  ============  ==========================================================
+``clk``                in     1                    core clock, 1.1 GHz
+``rst_n``              in     1      async         core reset, low active
+``axi_aclk``           in     1                    AXI clock, 550 MHz, rising with every other ``clk`` edge
+``axi_aresetn``        in     1      axi_aclk      AXI reset, low active
+``tile_valid``         in     1      clk           a tile beat is offered
+``tile_ready``         out    1      clk           the beat is taken when both are high
+``tile_data``          in     128    clk           samples in 119:0, tag in 127:120
+``pix_valid``          out    1      clk           an output word is offered
+``pix_ready``          in     1      clk           the word is taken when both are high
+``pix_data``           out    128    clk           four pixels in 119:0, tag in 127:120
+``pix_sync``           out    1      clk           one cycle, in the reference read cycle of every row
+``axi_aw*``            in/out        axi_aclk      ``awvalid``, ``awready``, ``awaddr[11:0]``
+``axi_w*``             in/out        axi_aclk      ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+``axi_b*``             in/out        axi_aclk      ``bvalid``, ``bready``, ``bresp[1:0]``
+``axi_ar*``            in/out        axi_aclk      ``arvalid``, ``arready``, ``araddr[11:0]``
+``axi_r*``             in/out        axi_aclk      ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+``irq``                out    1      axi_aclk      high while an enabled status bit is set
+``scan_en``            in     1                    scan shift enable, low in functional mode
+``test_mode``          in     1                    scan test mode, low in functional mode
+``scan_in``            in     16                   scan chain inputs
+``scan_out``           out    16                   scan chain outputs
+=====================  =====  =====  ============  ==========================================================
+
+Tile input
+----------
+
+``tile_valid`` and ``tile_ready`` follow the usual valid/ready rules: the source holds ``tile_data`` while ``tile_valid`` is high and ``tile_ready`` low, and ``tile_ready`` may depend on nothing that the source drives in the same cycle. Beat format, stream order, the tag and the outcome of a beat that disagrees with the density map are given in *ramus-fru block specification*, sections "Tile input stream" and "Tile checks and dropped tiles".
+
+``tile_ready`` is low:
+
+- during the core reset, and from reset until a committed configuration set has been copied at strip start;
+- while the slot of the input row being written is still read by the output (ingest two rows ahead);
+- while ingest's write buffer is full because reads of the same pair take priority;
+- between the last beat of a strip and the start of the next strip.
+
+A beat offered while ``tile_ready`` is low waits. No beat is ever lost or reordered.
+
+Pixel output
+------------
+
+``pix_valid``, ``pix_ready`` and ``pix_data`` follow the same valid/ready rules; ``pix_data`` holds while ``pix_valid`` is high and ``pix_ready`` low. ``pix_sync`` is a one-cycle pulse that does not wait for ``pix_ready``. Every row's first word carries tag bit 0 and is presented exactly 13 cycles after its ``pix_sync`` when ``pix_ready`` has been high from the ``pix_sync`` cycle on. A row whose ``pix_ready`` drops in that window presents its first word later, and the next row's prologue starts only when the output buffer is empty, so the offset is met again from the next row with ``pix_ready`` high. Word format and tag bits are in *ramus-fru block specification*, section "Output pixels, tags and flags".
+
+AXI4-Lite register port
+-----------------------
+
+A 32-bit AXI4-Lite slave with 12-bit byte addresses. Only bits 11:2 of an address are decoded. Write address and write data are accepted together, in the cycle in which both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting; one write and one read can be outstanding. Byte strobes select the bytes written. An address that holds no register reads as zero and returns SLVERR (``resp`` = 2), and a write to it changes nothing and returns SLVERR. Every other access returns OKAY.
+
+A read and a write in the same cycle are independent; a read of the register being written in that cycle returns the old value.
+
+Registers
+~~~~~~~~~
+
+=======  =================  =====  ==============================================================
+offset   name               type   fields
+=======  =================  =====  ==============================================================
+0x000    ``ID``             RO     31:8 = 0x524655 ("RFU"), 7:0 = ``LANES``
+0x004    ``CTRL``           RW     0 ``enable``: strips may start
+0x008    ``STATUS``         RO     0 ``active`` (a strip is in flight), 1 ``pending`` (a committed
+                                   set waits), 2 ``ingest_done`` (every pass of the strip in flight
+                                   has arrived)
+0x00C    ``IRQ_STATUS``     W1C    0 ``tile_error``, 1 ``strip_done``; sticky, in the core domain
+0x010    ``IRQ_ENABLE``     RW     0 ``tile_error``, 1 ``strip_done``
+0x014    ``ERR_COUNT``      RO     15:0 tiles dropped or with discarded beats, wraps
+0x018    ``STRIP_COUNT``    RO     15:0 strips completed, wraps
+0x020    ``GAZE``           RW     7:0 ``gaze_x``, 15:8 ``gaze_y`` (panel tile coordinates)
+0x024    ``RADII``          RW     7:0 ``r_full``, 15:8 ``r_half`` (tiles, Chebyshev distance)
+0x028    ``STRIP``          RW     7:0 ``offset`` (panel tile column of the strip's column 0),
+                                   15:8 ``tile_rows_m1`` (tile rows in the strip minus one), 16 ``eye``
+0x02C    ``FLAT``           RW     11:0 ``flat_threshold``
+0x030    ``COMMIT``         RW1    0 ``pending``: writing 1 commits ``GAZE`` to ``FLAT`` as the next
+                                   strip's set; reads 1 until the core copies the set
+=======  =================  =====  ==============================================================
+
+Every RW register resets to zero with ``axi_aresetn``. ``IRQ_STATUS``, ``ERR_COUNT``, ``STRIP_COUNT`` and the ``STATUS`` bits ``active`` and ``ingest_done`` reset with ``rst_n``. ``irq`` is registered on ``axi_aclk`` and is ``|(IRQ_STATUS & IRQ_ENABLE)`` one AXI cycle later. Unused bits read as zero.
+
+Strip sequence
+~~~~~~~~~~~~~~
+
+1. Software writes ``GAZE``, ``RADII``, ``STRIP`` and ``FLAT``, then writes 1 to ``COMMIT``.
+2. When ``CTRL.enable`` is 1, ``COMMIT.pending`` is 1 and no strip is in flight, the core copies the four registers at once, ``COMMIT.pending`` falls, ``STATUS.active`` rises, and ``tile_ready`` may rise.
+3. While the strip runs, software may write the next strip's set and commit it. It takes effect only at the next strip start.
+4. When the strip's last word has been taken at ``pix_ready``, ``STATUS.active`` falls, ``STRIP_COUNT`` counts and ``IRQ_STATUS.strip_done`` is set.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=================================================  ======================================================================
+case                                               outcome
+=================================================  ======================================================================
+tile beat against a full ingest buffer             ``tile_ready`` is low; the beat waits
+ingest write and output read on one pair           the read goes first; the write waits in ingest's buffer
+write-back and output read on the CENTER pair      the read goes first; the write-back waits in its 16-word buffer
+write-back and ingest on one pair                  never happens: they write different slots
+AXI write to the set registers during a strip      the strip keeps its copy; the write is for the next strip
+``COMMIT`` written while ``pending`` is 1          the set as it stands at the later write is the one copied
+``COMMIT`` written in the cycle of the copy        the copy takes the set; ``pending`` stays 1 for the new commit
+``IRQ_STATUS`` clear and a new event together      the new event wins: the bit stays set
+``CTRL.enable`` cleared during a strip             the strip runs to its end; no new strip starts
+``pix_ready`` low at a row start                   the prologue waits until the output buffer is empty
+``rst_n`` during a strip                           the strip is abandoned; ``tile_ready`` and ``pix_valid`` low from the
+                                                   second ``clk`` edge; after reset a new committed set is needed
+``axi_aresetn`` during a strip                     the strip runs on; channels, register file and ``pending`` reset
+``axi_aresetn`` during an AXI transfer             the transfer is abandoned with no response; the first access after
+                                                   the reset ends is served normally
+=================================================  ======================================================================

@@ -1,0 +1,375 @@
+ramus-fru block specification
+=============================
+
+ramus-fru is the foveated reconstruction unit of the headset display processor. The GPU shades each 16x16 tile at full, half or quarter rate, depending on the tile's distance from the gaze point. The block takes the shaded samples of one vertical strip, 1,024 pixels wide, keeps the rows that reconstruction needs in six row buffers, classifies the local edge direction at every pixel, and interpolates the missing pixels along that direction. It drives full-resolution rows to the lens-distortion warp, and writes each finished row back to the row buffers as the upper neighbour of the next row.
+
+The block is one flat level, ``ramus_fru``, on ASAP7 at 1.1 GHz in the SS corner (0.63 V, 100 C). One instance serves both eyes, one strip at a time. Ports and registers are specified in the interface document (*ramus-fru interface*), integration in *ramus-fru integration notes*.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Size and lanes
+--------------
+
+``LANES`` is the number of output pixels computed per cycle. It is 3, with 2 also legal. At 3 lanes a 1,024-pixel row takes 342 cycles of reads, so the rate can never exceed 1024/342 = 2.994 pixels a cycle. Two 2,880 x 2,880 panels at 120 Hz need 2.1 Gpixel/s with strip overlap included, which is 1.91 pixels a cycle at 1.1 GHz. At 2 lanes the row takes 512 cycles and the margin is 4%, too thin for the row prologue and the strip start, so the block is built with 3 lanes. Four lanes are not allowed, because the full-rate pairs would then need one access in every cycle and the quarter-rate pair more than one (see `Row-buffer port budget`_).
+
+Geometry and density levels
+---------------------------
+
+A strip is ``W`` = 1,024 columns (x = 0 to 1023) by ``H`` rows (y = 0 to H-1), with ``H`` = 16 x ``NT`` and ``NT`` tile rows. Tile (c, t) covers columns 16c to 16c+15 and rows 16t to 16t+15, so a tile row has 64 tiles. Every tile has one density level.
+
+=====  ====  =======  ================================================
+level  code  step s   samples
+=====  ====  =======  ================================================
+full   0     1        every pixel
+half   1     2        pixels with even x and even y
+quarter 2    4        pixels with x and y both multiples of 4
+empty  3     (none)   tag code only, for a tile that sends nothing in a pass
+=====  ====  =======  ================================================
+
+A sample of a half or quarter tile is a coarse sample. Its coarse index is ``i = x / s`` (0 to 511 at half rate, 0 to 255 at quarter rate) and its row is ``y``. A pixel is 30 bits: R in bits 29:20, G in 19:10, B in 9:0, each 10 bits unsigned.
+
+Density map
+~~~~~~~~~~~
+
+The level of every tile follows from the strip's configuration set (see the interface document): the gaze tile (``gaze_x``, ``gaze_y``) in panel tile coordinates, the full-rate radius ``r_full``, the half-rate radius ``r_half`` and the strip's offset ``offset`` (panel tile column of the strip's column 0). For tile (c, t):
+
+.. code-block:: text
+
+   d     = max(|offset + c - gaze_x|, |t - gaze_y|)
+   level = full     if d <= r_full
+           half     else if d <= r_half
+           quarter  otherwise
+
+The map of one tile row is 64 x 2 bits. The block holds two maps at a time: the map of the tile row being output (``map_cur``) and the map of the next tile row (``map_next``). Ingest and output never need more (see `Stream order`_). Each map is computed from the set that was copied at strip start, so it never changes while a strip is in flight.
+
+Tile input stream
+-----------------
+
+A beat is 128 bits: four 30-bit samples, leftmost in bits 29:0, then 59:30, 89:60 and 119:90, and an 8-bit tag in bits 127:120.
+
+===========  ========================================================================
+tag bits     meaning
+===========  ========================================================================
+1:0          level code of the data (3 for an empty beat)
+5:2          row of the data within its tile row (y mod 16)
+6            first beat of a tile
+7            first beat of a pass
+===========  ========================================================================
+
+Stream order
+~~~~~~~~~~~~
+
+The stream is a sequence of passes. A pass visits all 64 tile columns in order, and every tile column sends at least one beat in every pass: its data for that pass, or one empty beat. A full-rate tile sends four beats of one row (pixels 16c to 16c+3, then 16c+4 to 16c+7, and so on). A half-rate tile sends two beats of one coarse row (coarse indices 8c to 8c+3, then 8c+4 to 8c+7). A quarter-rate tile sends one beat (coarse indices 4c to 4c+3).
+
+For each tile row t there is one main pass for every row y = 16t to 16t+15, and one early pass that carries the first quarter-rate row of the next tile row. In order, a strip is:
+
+.. code-block:: text
+
+   early pass for tile row 0
+   for t in 0 .. NT-1:
+       main pass y = 16t .. 16t+14
+       early pass for tile row t+1          (only if t+1 < NT)
+       main pass y = 16t+15
+
+What a tile sends in each pass, with ``r = y mod 16`` of a main pass:
+
+==========================  =====================  ============================  ====================
+pass                        full tile              half tile                     quarter tile
+==========================  =====================  ============================  ====================
+main, r even                row y, 4 beats         coarse row y, 2 beats         empty beat
+main, r = 2, 6, 10          row y, 4 beats         coarse row y, 2 beats         coarse row y+2, 1 beat
+main, r odd                 row y, 4 beats         empty beat                    empty beat
+early, for tile row t'      empty beat             empty beat                    coarse row 16t', 1 beat
+==========================  =====================  ============================  ====================
+
+Quarter rows 16t+4, 16t+8 and 16t+12 thus come two rows early, in the main passes of rows 16t+2, 16t+6 and 16t+10, and quarter row 16t comes with input row 16t-2 in the early pass. Half rows come in their own row. Each coarse row is complete before its first use as a lower bracket (see `Reconstruction`_), and with four full-rate slots ingest never needs to be more than two rows ahead of the output. The levels of the main passes of tile row t come from tile row t's map, and those of an early pass from the map of the tile row it serves. The tag's row field carries the row of the data: y mod 16 for full and half data, (y+2) mod 16 for the quarter data of a main pass, 0 in an early pass, and the pass's own r for an empty beat (0 in an early pass).
+
+A pass has at most 4 x 64 = 256 beats, and an input row with its early pass at most 320. The output takes at least 342 cycles a row, so ingest at one beat a cycle keeps up.
+
+Tile checks and dropped tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingest counts passes and tile columns itself and expects, for each tile of each pass, a level code ``e`` and a beat count ``n`` from the table above (n = 1 and e = 3 for an empty beat). The tag is checked against them beat by beat:
+
+- A beat whose level code differs from ``e``, or whose row field differs from the expected row, marks the tile bad.
+- A tile ends with its ``n``-th beat. A good tile's data is written to the row buffers. A bad tile is dropped: zero samples are written in place of all the data that the pass expected from it, with the dropped flag set (see `Row buffers`_).
+- A start-of-tile beat that arrives before the current tile has ``n`` beats ends that tile short, and it is dropped. A start-of-pass beat does the same and also drops every later tile of the pass, which then ends. The beat then starts the next tile, or the next pass.
+- A beat after the ``n``-th that is not a start-of-tile or start-of-pass beat is discarded. So is a tile beyond the 64th. Each such tile counts one error, and the data already written stays.
+- Every dropped tile and every tile with discarded beats adds one to the error count and sets the error status bit (see the interface document).
+
+Because ingest counts tiles from the start-of-tile flags and passes from its own sequence, one bad tile never shifts the tiles after it. A pass that is short of its last tile is closed only by the next start-of-pass beat, so the tile cache must always send the strip complete.
+
+Row buffers
+-----------
+
+The memory release withdraws the 256x128 shape, so each logical buffer is a pair of ``fakeram_256x64`` macros sharing one address, clock, chip enable and write enable. The read latency is one cycle, as before. A pair word holds four samples: the lo macro holds samples 0 and 1 in bits 29:0 and 59:30, the hi macro samples 2 and 3. Bit 60 of each macro word is the dropped flag, and bits 63:61 are written as zero.
+
+=====  ============================  ==========================================  =========================
+pair   slots                         word w holds                                word address
+=====  ============================  ==========================================  =========================
+RB0    full row y with y mod 4 = 0   pixels 4w to 4w+3                           x >> 2
+RB1    full row y with y mod 4 = 1   as RB0                                      x >> 2
+RB2    full row y with y mod 4 = 2   as RB0                                      x >> 2
+RB3    full row y with y mod 4 = 3   as RB0                                      x >> 2
+RB4    half slot 0 and half slot 1   coarse samples 4v to 4v+3 (pixels 8v ..)    128 x slot + (x >> 3)
+RB5    quarter slot 0 and 1          coarse samples 4v to 4v+3 (pixels 16v ..)   64 x slot + (x >> 4)
+=====  ============================  ==========================================  =========================
+
+Half coarse row y goes to half slot (y / 2) mod 2, and quarter coarse row y to quarter slot (y / 4) mod 2. Words 128 to 255 of RB5 are not used. Each four-sample beat is one pair word, so a coarse row costs one access for every four samples, written or read.
+
+Withdrawn buffers and their pairs, for the hand-off table:
+
+==================  ========================  =========================================
+withdrawn buffer    pair (lo, hi macros)      contents
+==================  ========================  =========================================
+row buffer 0        u_rb0/u_lo, u_rb0/u_hi    full-rate slot 0
+row buffer 1        u_rb1/u_lo, u_rb1/u_hi    full-rate slot 1
+row buffer 2        u_rb2/u_lo, u_rb2/u_hi    full-rate slot 2
+row buffer 3        u_rb3/u_lo, u_rb3/u_hi    full-rate slot 3
+row buffer 4        u_rb4/u_lo, u_rb4/u_hi    half-rate slots 0 and 1
+row buffer 5        u_rb5/u_lo, u_rb5/u_hi    quarter-rate slots 0 and 1
+==================  ========================  =========================================
+
+Their placement is given under `Floorplan`_.
+
+Slot roles
+~~~~~~~~~~
+
+While output row y is produced, the full-rate slots play four roles:
+
+- ABOVE, row y-1: read in every column. In full-rate columns of row y-1's tile row it holds the native samples, in every other column the reconstructed pixels that the write-back put there, so it always holds the output row y-1.
+- CENTER, row y: read in the columns of full-rate tiles, written back in the columns of half and quarter tiles. A word is never both read and written in one row.
+- BELOW, row y+1: read in full-rate columns.
+- FILL, row y+2: written by ingest.
+
+A half slot holds the coarse rows y0 and y0+2 that bracket a half-rate pixel, and the other slot takes the next coarse row. A quarter slot does the same with y0 and y0+4. Words that ingest never wrote (a coarse slot in a finer tile's columns, a full-rate slot in low-rate columns, any word after power-up, scan or the previous strip) are never used, because the window takes every word's level from the map and clamps every neighbour that lies in a tile of another level (see `Reconstruction`_). The side bits are never used to decide a level.
+
+Flow control between ingest and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Ingest may start the main pass of input row r only when the output has finished the reads of row r-3. The same holds for the early pass that follows the main pass of row r. The slot that row r overwrites (full rows, and half and quarter coarse rows alike) was last read by output row r-3.
+- Output row y may start only when ingest has finished every pass up to and including input row y+1 (with its early pass), or the whole strip when y+1 = H.
+- The first strip after reset, and every later one, starts only when a committed configuration set is present (see the interface document).
+
+In steady state ingest works on row y+2 while the output works on row y.
+
+Row-buffer port budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every pair is single-ported: one read or one write a cycle. Reads have priority, since their latency is fixed. Ingest writes and write-backs take the cycles that reads leave, and wait in buffers. The table gives the worst row, in accesses a cycle, at 3 lanes (342 cycles a row):
+
+=======================  ============================================  ==========  ==========
+pair role                accesses in the worst row                     L = 3       L = 2
+=======================  ============================================  ==========  ==========
+ABOVE                    256 reads                                     0.75        0.50
+CENTER                   256 reads or write-backs, one a word          0.75        0.50
+BELOW                    256 reads                                     0.75        0.50
+FILL                     256 ingest writes (at most one a cycle)       0.75        0.50
+RB4, odd row             128 reads of y0, 128 reads of y0+2            0.75        0.50
+RB4, even row            128 reads of y0, 128 writes of y+2            0.75        0.50
+RB5, fill row            64 + 64 reads, 64 writes                      0.56        0.38
+=======================  ============================================  ==========  ==========
+
+Writing each four-sample beat as one pair word keeps RB4 at 0.75 where two coarse rows in one macro pair would have needed 1.5. The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. The write-back buffer holds 16 words.
+
+Reconstruction
+--------------
+
+Every output pixel (x, y) lies in tile (c, t) = (x >> 4, y >> 4) of level L with step s, taken from ``map_cur``. Its phase is (px, py) = (x mod s, y mod s), its upper bracket row is y0 = y - py and its lower bracket row y1 = y0 + s. Its coarse index is i = x >> log2(s) (i = x at full rate).
+
+Neighbourhood
+~~~~~~~~~~~~~
+
+Each pixel gets a 3x3 neighbourhood P[r][k], r = 0 to 2 (rows) and k = 0 to 2 (columns). Row 0 is the previous output row, row 1 the pixel's own row or upper bracket, row 2 the row below or lower bracket. Every entry is a full 30-bit pixel.
+
+Horizontal clamping. A neighbour position is clamped to the pixel's own position when it falls outside the strip or in a tile of another level in tile row t:
+
+.. code-block:: text
+
+   full rate:     xk = x - 1 + k          use xk if 0 <= xk <= 1023 and level(xk >> 4, t) = L, else x
+   half, quarter: ik = i - 1 + k          use ik if 0 <= s*ik <= 1023 and level((s*ik) >> 4, t) = L, else i
+   row 0, any L:  ak = x - 1 + k          use ak if 0 <= ak <= 1023 and level(ak >> 4, t) = L, else x
+
+Writing x'k, i'k and a'k for the clamped positions:
+
+.. code-block:: text
+
+   row 1  full:            P[1][k] = S(x'k, y)
+          half, quarter:   P[1][k] = C(i'k, y0)
+   row 2  full:            P[2][k] = S(x'k, y+1)    if y+1 < H and level(x'k >> 4, (y+1) >> 4) = full
+                                     P[1][k]        otherwise
+          half, quarter:   P[2][k] = C(i'k, y1)     if py != 0 and y1 < H and level((s*i'k) >> 4, y1 >> 4) = L
+                                     P[1][k]        otherwise
+   row 0  any level:       P[0][k] = O(a'k, y-1)    if y > 0
+                                     P[1][k]        if y = 0
+
+``S`` is a stored full-rate sample, ``C`` a stored coarse sample of level L and ``O`` a pixel of the previous output row. Row 2 is checked per column, because a neighbour in tile c+1 may have a different tile below it than tile c. At half rate with py = 0 the lower bracket is still being filled, so it is not used.
+
+Orientation
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   luma      Y = (R + 2G + B) >> 2                                   10 bits, for each of the nine P
+   Gx        = (Y[0][2] + 2 Y[1][2] + Y[2][2]) - (Y[0][0] + 2 Y[1][0] + Y[2][0])
+   Gy        = (Y[2][0] + 2 Y[2][1] + Y[2][2]) - (Y[0][0] + 2 Y[0][1] + Y[0][2])
+   ax, ay    = |Gx|, |Gy|                                             12 bits
+   same      = (Gx < 0) = (Gy < 0)
+
+   class     = flat                    if ax + ay < flat_threshold
+               0                       else if 5 ay <= ax
+               1 if same, else 7       else if 3 ay <= 2 ax
+               2 if same, else 6       else if 2 ay <= 3 ax
+               3 if same, else 5       else if ay <= 5 ax
+               4                       otherwise
+
+Class k means a gradient near k x 22.5 degrees, so an edge near k x 22.5 + 90 degrees. The class is computed for every pixel, full-rate pixels included, and is visible only through the interpolated pixels.
+
+Interpolation
+~~~~~~~~~~~~~
+
+A full-rate pixel, and a low-rate pixel with phase (0, 0), is output unchanged: S(x, y), or C(i, y0). Every other pixel is a four-tap filter on two neighbouring entries of row 1 and two of row 2, for each channel:
+
+.. code-block:: text
+
+   out = (wu0 P[1][ju] + wu1 P[1][ju+1] + wd0 P[2][jd] + wd1 P[2][jd+1] + 8) >> 4
+
+with ju and jd in {0, 1} and weights that are non-negative and sum to 16, so the result needs no clamp. The weights depend on the level, the phase and the class. With Fx = 4 px / s and Fy = 4 py / s (0 to 3):
+
+- Flat: bilinear. ju = jd = 1, wu0 = (4-Fx)(4-Fy), wu1 = Fx(4-Fy), wd0 = (4-Fx)Fy, wd1 = Fx Fy.
+- Classes 0 to 3 and 5 to 7: along the edge. The edge through the pixel crosses row 1 and row 2 at positions that are snapped to half a coarse sample. With the edge slope m2 = 2m from the table below, in quarter-sample units doubled:
+
+  .. code-block:: text
+
+     class        0    1    2    3    5    6    7
+     m2           0   -1   -2   -4    4    2    1
+
+     U2 = clamp(floor((2 Fx - Fy m2 + 2) / 4), -2, 2)          position on row 1, in half samples
+     D2 = clamp(floor((2 Fx + (4 - Fy) m2 + 2) / 4), -2, 2)    position on row 2, in half samples
+
+  A position p in half samples selects j = 0 for p < 0 and j = 1 otherwise, and splits the row's weight W into (W, 0) when p is even and (W/2, W/2) when p is odd, except p = 2, which gives (0, W). Row 1 has W = 4 (4 - Fy) and row 2 has W = 4 Fy.
+- Class 4 (a level edge): the nearer bracket row. Row 1's weight is 16 for Fy < 2, 8 for Fy = 2 and 0 for Fy > 2, row 2 takes the rest, and both rows use the position U2 = D2 = floor((2 Fx + 2) / 4) as above.
+
+``floor`` rounds towards minus infinity. The full weight table for every level, phase and class is generated by ``rtl/gen_weights.py`` into ``rtl/ramus_weights_pkg.sv``, which the RTL and the reference model share.
+
+Output pixels, tags and flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output word n of row y holds pixels 4n to 4n+3 in bits 29:0, 59:30, 89:60 and 119:90, and a tag in bits 127:120:
+
+=====  ==========================================================================
+bit    meaning
+=====  ==========================================================================
+0      first word of the row
+1      dropped: the stored word that holds S(4n, y), or C(i, y0) of pixel 4n, has its dropped flag set
+3:2    level code of the word's tile
+4      eye, from the strip's configuration set
+5      last row of the strip
+6      last word of the row
+7      zero
+=====  ==========================================================================
+
+Each output word lies in one tile, and each stored word covers whole output words, so the dropped flag is exact for the word. Rows leave in order, y = 0 to H-1, and words n = 0 to 255 within a row.
+
+Pipeline
+--------
+
+A read cycle is the cycle in which a pair samples its address at the opening clock edge. Every output row starts with the same fixed prologue of reads, whatever its levels. The prologue's reference read is the read of full-rate word 1 of the row, the read that completes the neighbourhood of the row's first output word, and ``pix_sync`` is asserted in that cycle. With ``pix_ready`` high from the reference read until then, the row's first word is presented (``pix_valid`` high, tag bit 0 set) exactly 13 cycles after the cycle of ``pix_sync``. No read feeds an output more than 13 cycles later.
+
+======  ===============================================================================
+cycle   work
+======  ===============================================================================
+0       read; lo and hi merge; capture register of the pair, at its channel mouth
+1       slot-role select (ABOVE, CENTER, BELOW, brackets); shift into the row windows
+2       neighbourhood select with clamping; lane input registers
+3       luma of the nine neighbours
+4       Sobel row and column sums
+5       Gx, Gy, magnitudes and signs
+6       class; one-hot class registered in one copy per channel per lane
+7       tap select; weights by level, phase and class
+8       products
+9       sum, round, bypass select; lane pixel register
+10      word assembly: the second lane batch joins the first word
+11      output buffer
+12      output register (``pix_data`` valid in cycle 13)
+======  ===============================================================================
+
+At 3 lanes the first output word holds pixels 0 to 2 from the first lane batch and pixel 3 from the second, whose neighbourhood needs word 1. The stage table therefore gives 13 at 3 lanes and at 2 lanes alike.
+
+The read path stays local to each pair: each pair's read data passes through at most four gates of column select into that pair's capture register, in the read cycle, and the long haul to the lanes is the registered stage of cycle 1. The class fans out to 4 taps x 3 channels x 10 bits in every lane, so it is registered as one one-hot copy per channel per lane (3 x ``LANES`` copies), which synthesis keeps.
+
+Output buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline between read and output never stalls. The output buffer holds 16 words. The sequencer starts a read cycle only when the buffer has room for every word already in flight, counted by credits, and ``pix_ready`` is registered before it reaches the credit counter. At 3 lanes a row sends a word in almost every cycle, so a backlog left by ``pix_ready`` low never drains within the row. The sequencer therefore starts a row's prologue only when the output buffer is empty. The 13-cycle offset holds for every row whose ``pix_ready`` stays high from its reference read to its first word.
+
+Expected throughput
+~~~~~~~~~~~~~~~~~~~
+
+A row costs 342 cycles of reads at 3 lanes plus its prologue. Over a strip, the first two input rows must arrive before the first output row starts. The rate over a full strip with ``pix_ready`` always high and the tile stream always valid is stated, with the figure measured by the workload run, in the verification plan of the testbench; it must be at least 1.91 pixels a cycle (2.1 Gpixel/s).
+
+Clocks, resets and modes
+------------------------
+
+==========  ==============  ====================  ============  ===========================
+clock       port            SDC name              period        uncertainty (setup, hold)
+==========  ==============  ====================  ============  ===========================
+core        ``clk``         ``core_clk``          909 ps        27 ps, 8 ps
+AXI         ``axi_aclk``    ``axi_clk``           1,818 ps      55 ps, 8 ps
+scan shift  ``clk``         ``scan_clk``          10 ns         27 ps, 8 ps
+scan shift  ``axi_aclk``    ``scan_axi_clk``      10 ns         55 ps, 8 ps
+==========  ==============  ====================  ============  ===========================
+
+The AXI clock is divided from the core clock outside the block and rises with every other core clock edge. The two are timed together as synchronous clocks, every path between them is a single-cycle path, and no synchronizer sits between them. The AXI tree's insertion delay is matched to the core tree's mean.
+
+Resets
+~~~~~~
+
+Each domain has its own reset. ``axi_aresetn`` is synchronous to ``axi_aclk``. ``rst_n`` is asserted asynchronously and released through ``ramus_reset_sync`` (two stages), then distributed through one register as a synchronous reset. ASAP7 has no scan flop with an asynchronous reset, so every flop except the synchronizer's resets synchronously. Every clock-gate enable includes its domain's reset.
+
+==============  ==================  ===================================================================
+reset           minimum length      effect
+==============  ==================  ===================================================================
+``rst_n``       4 ``clk`` cycles    takes effect at the ports at the second rising edge of ``clk`` after
+                                    ``rst_n`` falls: a tile beat or pixel word can still transfer at the
+                                    first edge, none from the second edge on. It clears the strip in
+                                    flight, both maps, ingest, the window, the lanes, the output and
+                                    write-back buffers, the error and strip counters and the status
+                                    bits. The register file keeps its values. After ``rst_n`` rises, the
+                                    core leaves reset at the third rising edge of ``clk``.
+``axi_aresetn`` 2 ``axi_aclk``      every AXI channel and the register file to their reset values, the
+                cycles              committed set cleared. A strip in flight runs to its end on its own
+                                    copy of the set. Core counters and status bits are kept.
+==============  ==================  ===================================================================
+
+While a domain is in reset, no port of it accepts a transfer: ``tile_ready``, ``pix_valid`` and ``pix_sync`` are low during the core reset, and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` during the AXI reset. An AXI write that would pulse the core domain (status clear) while the core is in reset has no effect on the core.
+
+Configuration
+~~~~~~~~~~~~~
+
+Software writes a configuration set for each strip and commits it. The core copies the whole set at strip start, so an AXI write or an AXI reset never changes a strip in flight, and a half-written set is never used. ``tile_ready`` is low until a committed set has been copied. Event counters and sticky status bits live in the core domain and are read over AXI, so an event of one core cycle is never lost between two AXI edges. An AXI write strobe reaches the core as a one-cycle pulse.
+
+Modes
+~~~~~
+
+Modes are ``func`` and ``scan`` (shift at 100 MHz). Scan is full: every flop except the reset synchronizer's two is a scan flop, in 16 chains that never mix the two clock domains (15 of core flops, one of AXI flops). ``test_mode`` drives the clock gates' test enables. Clock gating is used on the window, the lanes, the output buffer and the register file, always through ``ramus_clock_gate``.
+
+Floorplan
+---------
+
+The block sits in a channel between the tile cache (north) and the warp (south). Its core is 4:1 with the long edges north and south, at 53% starting utilization. Signals route on M1 to M7, M8 and M9 carry power only.
+
+- The twelve macros, 16.72 x 42.0 um each, stand in one row along the north edge as six pairs. The left macro of each pair is mirrored (MY) so that both pin edges face a shared channel of about 18 um. The channel holds the pair's address, write data, capture registers and the hold buffers its inputs need. The full-rate pairs RB0 to RB3 are at the centre, RB4 and RB5 at the ends, so the read fan-in to the window is shortest for the pairs read in every row.
+- Tile input pins are on the north edge over the macro row (M5 and M7), pixel output pins on the south edge, AXI, clocks, resets and scan on the west edge. The east edge has no pins.
+- Below the macro row runs the logic band: ingest and capture registers at the channel mouths, the lanes side by side in the middle, the packer at the south edge, the sequencer and register port at the west end.
+- The write-back bus rises from the packer to the full-rate pairs through the lanes' band, with its own pipeline register at the macro row, off the 13-cycle path.
+- The power grid is a mesh joined from M1 rails to M5, M6 and M7 straps and an M8 and M9 mesh, with M5 straps over the macros to reach their M4 supply pins. The block's supply pins are its M9 straps.
+
+The outline, the channel width and the pin order are derived in *ramus-fru integration notes* from the first synthesis.
+
+Verification
+------------
+
+The testbench is self-checking against a reference model written from this specification. Its runs and what each covers are listed in the testbench's own plan (``tb/README.rst``). The sign-off command runs it on the RTL and on the netlists. Its workload run prints ``FIGURE pixels_per_cycle`` and ``FIGURE read_to_output_cycles``.

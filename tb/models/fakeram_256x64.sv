@@ -1,0 +1,25 @@
+// Behavioural model of the 256x64 single-port SRAM macro for simulation.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [0:255];
+
+  // Read data is unknown in any cycle without a read, as in the kit model.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
