@@ -78,8 +78,8 @@ offset   name               type   fields
 0x028    ``STRIP``          RW     7:0 ``offset`` (panel tile column of the strip's column 0),
                                    15:8 ``tile_rows_m1`` (tile rows in the strip minus one), 16 ``eye``
 0x02C    ``FLAT``           RW     11:0 ``flat_threshold``
-0x030    ``COMMIT``         RW1    0 ``pending``: writing 1 commits ``GAZE`` to ``FLAT`` as the next
-                                   strip's set; reads 1 until the core copies the set
+0x030    ``COMMIT``         RW1    0 ``pending``: writing 1 copies ``GAZE`` to ``FLAT`` into the committed
+                                   set for the next strip; reads 1 until the core takes that set
 =======  =================  =====  ==============================================================
 
 Every RW register resets to zero with ``axi_aresetn``. ``IRQ_STATUS``, ``ERR_COUNT``, ``STRIP_COUNT`` and the ``STATUS`` bits ``active`` and ``ingest_done`` reset with ``rst_n``. ``irq`` is registered on ``axi_aclk`` and is ``|(IRQ_STATUS & IRQ_ENABLE)`` one AXI cycle later. Unused bits read as zero.
@@ -88,8 +88,8 @@ Strip sequence
 ~~~~~~~~~~~~~~
 
 1. Software writes ``GAZE``, ``RADII``, ``STRIP`` and ``FLAT``, then writes 1 to ``COMMIT``.
-2. When ``CTRL.enable`` is 1, ``COMMIT.pending`` is 1 and no strip is in flight, the core copies the four registers at once, ``COMMIT.pending`` falls, ``STATUS.active`` rises, and ``tile_ready`` may rise.
-3. While the strip runs, software may write the next strip's set and commit it. It takes effect only at the next strip start.
+2. When ``CTRL.enable`` is 1, ``COMMIT.pending`` is 1 and no strip is in flight, the core copies the committed set at once, ``COMMIT.pending`` falls, ``STATUS.active`` rises, and ``tile_ready`` may rise.
+3. While the strip runs, software may write the next strip's registers and commit them. Writes after a commit change only the registers, never the committed set, so a set that is half written when a strip starts is never used.
 4. When the strip's last word has been taken at ``pix_ready``, ``STATUS.active`` falls, ``STRIP_COUNT`` counts and ``IRQ_STATUS.strip_done`` is set.
 
 Where requests meet
@@ -103,8 +103,9 @@ ingest write and output read on one pair           the read goes first; the writ
 write-back and output read on the CENTER pair      the read goes first; the write-back waits in its 16-word buffer
 write-back and ingest on one pair                  never happens: they write different slots
 AXI write to the set registers during a strip      the strip keeps its copy; the write is for the next strip
-``COMMIT`` written while ``pending`` is 1          the set as it stands at the later write is the one copied
-``COMMIT`` written in the cycle of the copy        the copy takes the set; ``pending`` stays 1 for the new commit
+``COMMIT`` written while ``pending`` is 1          the later commit replaces the committed set
+set registers written after ``COMMIT``             the committed set is unchanged until the next ``COMMIT``
+``COMMIT`` written in the cycle of the copy        the core takes the older set; ``pending`` stays 1 for the new one
 ``IRQ_STATUS`` clear and a new event together      the new event wins: the bit stays set
 ``CTRL.enable`` cleared during a strip             the strip runs to its end; no new strip starts
 ``pix_ready`` low at a row start                   the prologue waits until the output buffer is empty
