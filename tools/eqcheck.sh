@@ -1,0 +1,61 @@
+#!/bin/sh
+# Proves the placed netlist equal to the RTL. The chains' outputs are not in the RTL's logic, so
+# scan_out comes off both sides, and scan_en is held low.
+set -e
+work=$(realpath -m "$EQUIV_DIR")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+libs=""
+for vt in R L SL; do
+  for group in AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz OA_${vt}VT_SS_nldm_211120.lib.gz \
+               SIMPLE_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib; do
+    libs="$libs $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_$group"
+  done
+done
+
+gatesyn ref --top "$TOP" $(for lib in $libs $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib; do echo --lib $lib; done) \
+  -G LANES="$LANES" --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES \
+  > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+
+python3 - "$NETLIST" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+ports = [p.strip() for p in head.split("(", 1)[1].split(",") if p.strip() != "scan_out"]
+head = head.split("(", 1)[0] + "(" + ",\n    ".join(ports)
+body = re.sub(r"^\s*output\s+\[15:0\]\s+scan_out;", " wire [15:0] scan_out;", body, count=1, flags=re.M)
+open(sys.argv[2], "w").write(head + ");" + body)
+PY
+cp -r "$STAGES" "$work/in/stages"
+
+# Where the RTL leaves a value open (x, undriven, full_case), any value that synthesis chose must
+# pass, so the golden's x may take any value.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"
+fi
+
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$TOP'"
+  echo "verilog_design2_top: '$TOP'"
+  echo "liberty_files: [$(echo $libs $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib | sed "s/ /', '/g; s/^/'/; s/$/'/")]"
+  echo "mode: replace"
+  echo "golden_x: $golden_x"
+  echo "coarse_cells: true"
+  echo "clock: ['clk', 'axi_aclk']"
+  echo "constants: {scan_en: 0}"
+  echo "control_rule: off"
+  echo "hints: ['in/stages']"
+  echo "threads: $THREADS"
+  echo "budget_wall_s: $BUDGET"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+} > "$work/job.yaml"
+
+cd "$work"
+eqcheck --config job.yaml
