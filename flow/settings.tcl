@@ -1,0 +1,19 @@
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect 4.0            ;# width over height
+set core_margin 1.08
+set macro_halo 2.0
+set pair_channel 18.36         ;# between the pin edges of a pair
+set tap_distance 25
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+
+# GLOBAL PLACEMENT
+set place_density 0.65
+set place_seed 1
+
+# SCAN
+set core_chains 15
