@@ -34,6 +34,24 @@ endef
 
 include tools/tools.mk
 
+# SIMULATION
+# The testbench runs of design.json, each in its own process, on the RTL with the simulation
+# models of the SRAM and the clock gate. TEST=name runs one.
+SIM_DIR     ?= build/sim
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+SIM_MODELS  := $(wildcard tb/models/*.sv)
+TEST        ?=
+
+.PHONY: sim
+sim: $(SIM_DIR)/obj/$(BENCH_TOP)
+	tb/run_bench.sh "$(TEST)" $(SIM_DIR)/obj/$(BENCH_TOP) $(SIM_DIR)
+
+$(SIM_DIR)/obj/$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o $(BENCH_TOP) \
+	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 || { tail -20 $(SIM_DIR)/build.log; exit 1; }
+
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 

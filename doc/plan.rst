@@ -300,15 +300,27 @@ At 3 lanes the first output word holds pixels 0 to 2 from the first lane batch a
 
 The read path stays local to each pair: each pair's read data passes through at most four gates of column select into that pair's capture register, in the read cycle, and the long haul to the lanes is the registered stage of cycle 1. The class fans out to 4 taps x 3 channels x 10 bits in every lane, so it is registered as one one-hot copy per channel per lane (3 x ``LANES`` copies), which synthesis keeps.
 
+Read schedule
+~~~~~~~~~~~~~
+
+A row is a fixed sequence of read steps k = -5 to B-2, with B = 342 lane batches at 3 lanes (512 at 2). Lane batch b is formed in cycle 2 of step b-1. A word slot w (full-rate word w, pixels 4w to 4w+3) falls on steps -5, -4 and -3 for w = -3 to -1 (prologue slots, in which only the coarse pairs are read) and then, at 3 lanes, on every step with k mod 4 not equal to 3 (every even step at 2 lanes). Slot 0 is step -2 and slot 1 is step 0, the reference read.
+
+- Full-rate pairs at slot w: ABOVE always (except on row 0), BELOW always (except on the last row), CENTER only where tile w >> 2 is full in the row's map.
+- RB4: upper bracket word v at slot 2v-2, lower bracket word at slot 2v-1, the lower one only on odd rows.
+- RB5: upper bracket word u at slot 4u-3, lower bracket word at slot 4u-2, the lower one only where y mod 4 is not 0.
+- RB4 and RB5 are read only in the columns of their own level's tiles.
+
+Write-backs and ingest writes use the cycles that this schedule leaves free on each pair.
+
 Output buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline between read and output never stalls. The output buffer holds 16 words. The sequencer starts a read cycle only when the buffer has room for every word already in flight, counted by credits, and ``pix_ready`` is registered before it reaches the credit counter. At 3 lanes a row sends a word in almost every cycle, so a backlog left by ``pix_ready`` low never drains within the row. The sequencer therefore starts a row's prologue only when the output buffer is empty. The 13-cycle offset holds for every row whose ``pix_ready`` stays high from its reference read to its first word.
+The pipeline between read and output never stalls. The output buffer holds 16 words. The sequencer starts a read cycle only when the buffer has room for every word already in flight, counted by credits, and ``pix_ready`` is registered before it reaches the credit counter. At 3 lanes a row sends a word in almost every cycle, so a backlog left by ``pix_ready`` low never drains within the row. The sequencer therefore starts a row's prologue only when all 16 credits are back, that is with the output buffer empty and no word in flight. The 13-cycle offset holds for every row whose ``pix_ready`` stays high from its reference read to its first word.
 
 Expected throughput
 ~~~~~~~~~~~~~~~~~~~
 
-A row costs 342 cycles of reads at 3 lanes plus its prologue. Over a strip, the first two input rows must arrive before the first output row starts. The rate over a full strip with ``pix_ready`` always high and the tile stream always valid is stated, with the figure measured by the workload run, in the verification plan of the testbench; it must be at least 1.91 pixels a cycle (2.1 Gpixel/s).
+Every row runs the same 346 read steps at 3 lanes (342 lane batches and four steps of prologue), and the next row's prologue waits for the last word to leave the pipeline, so rows start 363 cycles apart with ``pix_ready`` high. A full 2,880-row strip then gives 1024 / 363 = 2.82 pixels a cycle, or 3.10 Gpixel/s at 1.1 GHz, against the 2.1 Gpixel/s (1.91 pixels a cycle) required. A short strip adds the map build (about 130 cycles) and the wait for the first two input rows. At 2 lanes a row takes 533 cycles and a full strip gives 1.92 pixels a cycle, which is why 2 lanes leave no margin. The workload run of the testbench measures the figure over its own strip.
 
 Clocks, resets and modes
 ------------------------
@@ -338,7 +350,8 @@ reset           minimum length      effect
                                     flight, both maps, ingest, the window, the lanes, the output and
                                     write-back buffers, the error and strip counters and the status
                                     bits. The register file keeps its values. After ``rst_n`` rises, the
-                                    core leaves reset at the third rising edge of ``clk``.
+                                    internal reset falls at the third rising edge of ``clk``, and the
+                                    fourth edge is the first at which the core leaves its reset state.
 ``axi_aresetn`` 2 ``axi_aclk``      every AXI channel and the register file to their reset values, the
                 cycles              committed set cleared. A strip in flight runs to its end on its own
                                     copy of the set. Core counters and status bits are kept.
@@ -354,7 +367,7 @@ Software writes a configuration set for each strip and commits it. The core copi
 Modes
 ~~~~~
 
-Modes are ``func`` and ``scan`` (shift at 100 MHz). Scan is full: every flop except the reset synchronizer's two is a scan flop, in 16 chains that never mix the two clock domains (15 of core flops, one of AXI flops). ``test_mode`` drives the clock gates' test enables. Clock gating is used on the window, the lanes, the output buffer and the register file, always through ``ramus_clock_gate``.
+Modes are ``func`` and ``scan`` (shift at 100 MHz). Scan is full: every flop except the reset synchronizer's two is a scan flop, in 16 chains that never mix the two clock domains (15 of core flops, one of AXI flops). ``test_mode`` drives the clock gates' test enables. Clock gating is used on the window, the lanes, the output and write-back buffers, always through ``ramus_clock_gate``. The register file (64 flops) uses load enables.
 
 Floorplan
 ---------
