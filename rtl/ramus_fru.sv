@@ -72,6 +72,8 @@ module ramus_fru #(
   logic        cfg_eye;
   logic [11:0] cfg_flat_threshold;
   logic        set_taken;
+  logic        cfg_generation;
+  logic        taken_generation;
   logic [1:0]  irq_clear;
   logic        status_active;
   logic        status_ingest_done;
@@ -112,7 +114,9 @@ module ramus_fru #(
     .cfg_tile_rows_m1   (cfg_tile_rows_m1),
     .cfg_eye            (cfg_eye),
     .cfg_flat_threshold (cfg_flat_threshold),
+    .cfg_generation     (cfg_generation),
     .set_taken          (set_taken),
+    .taken_generation   (taken_generation),
     .irq_clear          (irq_clear),
     .status_active      (status_active),
     .status_ingest_done (status_ingest_done),
@@ -165,7 +169,9 @@ module ramus_fru #(
     .cfg_tile_rows_m1   (cfg_tile_rows_m1),
     .cfg_eye            (cfg_eye),
     .cfg_flat_threshold (cfg_flat_threshold),
+    .cfg_generation     (cfg_generation),
     .set_taken          (set_taken),
+    .taken_generation   (taken_generation),
     .irq_clear          (irq_clear),
     .status_active      (status_active),
     .status_ingest_done (status_ingest_done),

@@ -139,10 +139,6 @@ module ramus_ingest (
   assign low_room  = (low_count != ($clog2(LOW_DEPTH)+1)'(LOW_DEPTH));
   assign mark_room = (mark_count != ($clog2(MARK_DEPTH)+1)'(MARK_DEPTH));
 
-  // INPUT HANDSHAKE
-  assign tile_ready = ~rst & strip_active & running & ~filling & ~held_valid & full_room & low_room
-                    & mark_room & (pass_started | pass_allowed);
-
   // NEXT TILE AND NEXT PASS
   tile_plan_t next_tile;
   logic [5:0] next_column;
@@ -171,6 +167,37 @@ module ramus_ingest (
     next_need = (next_early || next_row < 12'd2) ? 13'd0 : {1'b0, next_row} - 13'd2;
   end
 
+  // PORT REGISTER
+  // Beats are decoded from port_beat, one cycle after the port. The port takes a beat only in a
+  // cycle in which the decode also takes port_beat, which is why one entry is enough.
+  // In tile columns 62 and 63 of the last pass the port waits until port_beat is decoded, because
+  // that beat can be the last of the strip and the next strip must not start at the port early.
+  logic         take_ready;     // the decode takes port_beat
+  logic         near_end;
+  logic         port_valid;
+  logic [127:0] port_beat;
+
+  assign take_ready = ~rst & strip_active & running & ~filling & ~held_valid & full_room & low_room
+                    & mark_room & (pass_started | pass_allowed);
+  assign near_end   = last_pass & pass_started & (column[5:1] == 5'h1f);
+  assign tile_ready = take_ready & ~(port_valid & near_end);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+    end else if (tile_ready) begin
+      port_valid <= tile_valid;
+    end else if (take_ready) begin
+      port_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_ready) begin
+      port_beat <= tile_data;
+    end
+  end
+
   // BEAT DECISION
   logic         beat_valid;
   logic [127:0] beat;
@@ -179,8 +206,8 @@ module ramus_ingest (
   logic         beat_tile_start;
   logic         beat_pass_start;
 
-  assign beat_valid      = held_valid | (tile_valid & tile_ready);
-  assign beat            = held_valid ? held_beat : tile_data;
+  assign beat_valid      = held_valid | (port_valid & take_ready);
+  assign beat            = held_valid ? held_beat : port_beat;
   assign beat_code       = beat[121:120];
   assign beat_row        = beat[125:122];
   assign beat_tile_start = beat[126];
@@ -303,7 +330,7 @@ module ramus_ingest (
 
       if (hold_beat) begin
         held_valid <= 1'b1;
-        held_beat  <= tile_data;
+        held_beat  <= port_beat;
       end else if (consume_held) begin
         held_valid <= 1'b0;
       end
@@ -370,7 +397,9 @@ module ramus_ingest (
   assign map_tile_row = close_pass ? next_row[11:4] : pass_row[11:4];
 
   always_ff @(posedge clk) begin
-    if (close_pass || (!pass_started && !map_shift)) begin
+    if (strip_start) begin
+      pass_map <= map_cur;
+    end else if (close_pass || (!pass_started && !map_shift)) begin
       pass_map <= (map_tile_row == out_tile_row) ? map_cur : map_next;
     end else if (map_shift) begin
       pass_map <= {2'b00, pass_map[127:2]};

@@ -87,6 +87,7 @@ module ramus_packer #(
   logic [LANES-1:0][1:0]       previous_level;
   logic [LANES-1:0]            previous_dropped;
   logic [2*LANES-1:0][29:0]    joined;
+  logic [1:0]                  word_start;
   logic [3:0][29:0]            word_pixels;
   logic [1:0]                  word_level;
   logic                        word_dropped;
@@ -95,11 +96,15 @@ module ramus_packer #(
   assign current = pixels;
   assign joined  = {current, previous};
 
+  // A batch that completes no word has offset 3, which points past the ends of joined and
+  // previous. The offset is forced to 0 for it, because that word is never stored.
+  assign word_start = batch.word_offset > 2'(2 * LANES - 4) ? 2'd0 : batch.word_offset;
+
   always_comb begin
     for (int position = 0; position < 4; position++)
-      word_pixels[position] = joined[3'(batch.word_offset) + 3'(position)];
-    word_level   = previous_level[batch.word_offset];
-    word_dropped = previous_dropped[batch.word_offset];
+      word_pixels[position] = joined[3'(word_start) + 3'(position)];
+    word_level   = previous_level[word_start];
+    word_dropped = previous_dropped[word_start];
   end
 
   always_ff @(posedge clk) begin
@@ -139,6 +144,7 @@ module ramus_packer #(
   logic [3:0]              output_read;
   logic [4:0]              output_count;
   logic                    output_load;
+  logic [4:0]              output_kept;    // count if no word is loaded
 
   logic [130:0]            writeback_store [DEPTH];
   logic [3:0]              writeback_write;
@@ -178,6 +184,9 @@ module ramus_packer #(
     assign writeback_store[entry] = writeback_word;
   end
 
+  // pix_ready arrives late, so it only selects between two counts worked out ahead.
+  assign output_kept = output_count + 5'(assembled_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       output_write    <= '0;
@@ -191,7 +200,7 @@ module ramus_packer #(
         output_write <= output_write + 4'd1;
       if (output_load)
         output_read <= output_read + 4'd1;
-      output_count <= output_count + 5'(assembled_valid) - 5'(output_load);
+      output_count <= output_load ? output_kept - 5'd1 : output_kept;
       if (assembled_writeback)
         writeback_write <= writeback_write + 4'd1;
       if (writeback_pop)

@@ -16,7 +16,9 @@ module ramus_sequencer #(
   input  logic [7:0]         cfg_tile_rows_m1,
   input  logic               cfg_eye,
   input  logic [11:0]        cfg_flat_threshold,
+  input  logic               cfg_generation,
   output logic               set_taken,
+  output logic               taken_generation,
   input  logic [1:0]         irq_clear,
   output logic               status_active,
   output logic               status_ingest_done,
@@ -102,6 +104,7 @@ module ramus_sequencer #(
       tile_rows_m1   <= '0;
       eye            <= 1'b0;
       flat_threshold <= '0;
+      taken_generation <= 1'b0;
     end else if (start_strip) begin
       gaze_x         <= cfg_gaze_x;
       gaze_y         <= cfg_gaze_y;
@@ -111,6 +114,7 @@ module ramus_sequencer #(
       tile_rows_m1   <= cfg_tile_rows_m1;
       eye            <= cfg_eye;
       flat_threshold <= cfg_flat_threshold;
+      taken_generation <= cfg_generation;
     end
   end
 
@@ -130,34 +134,45 @@ module ramus_sequencer #(
   // MAP GENERATOR
   logic       map_busy;
   logic [5:0] map_column;
-  logic [8:0] map_row;
   logic       map_start;
   logic [8:0] map_start_row;
 
+  // The distances are registers that step with the column, so the level compare starts from
+  // flops. At strip start they are loaded from the set that is being copied at the same edge.
+  logic signed [10:0] first_distance_x;
+  logic signed [10:0] first_distance_y;
   logic signed [10:0] distance_x;
   logic signed [10:0] distance_y;
   logic [9:0]         magnitude_x;
   logic [9:0]         magnitude_y;
-  logic [9:0]         distance;
   logic [1:0]         tile_level;
 
-  assign distance_x  = $signed({3'b000, offset}) + $signed({5'b00000, map_column}) - $signed({3'b000, gaze_x});
-  assign distance_y  = $signed({2'b00, map_row}) - $signed({3'b000, gaze_y});
+  assign first_distance_x = start_strip ? $signed({3'b000, cfg_offset}) - $signed({3'b000, cfg_gaze_x}) :
+                                          $signed({3'b000, offset}) - $signed({3'b000, gaze_x});
+  assign first_distance_y = $signed({2'b00, map_start_row}) - $signed({3'b000, start_strip ? cfg_gaze_y : gaze_y});
+
+  always_ff @(posedge clk) begin
+    if (map_start) begin
+      distance_x <= first_distance_x;
+      distance_y <= first_distance_y;
+    end else if (map_busy) begin
+      distance_x <= distance_x + 11'sd1;
+    end
+  end
+
   assign magnitude_x = distance_x < 0 ? 10'(-distance_x) : 10'(distance_x);
   assign magnitude_y = distance_y < 0 ? 10'(-distance_y) : 10'(distance_y);
-  assign distance    = magnitude_x > magnitude_y ? magnitude_x : magnitude_y;
-  assign tile_level  = distance <= {2'b00, r_full} ? FULL :
-                       distance <= {2'b00, r_half} ? HALF : QUARTER;
+
+  assign tile_level = magnitude_x <= {2'b00, r_full} && magnitude_y <= {2'b00, r_full} ? FULL :
+                      magnitude_x <= {2'b00, r_half} && magnitude_y <= {2'b00, r_half} ? HALF : QUARTER;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       map_busy   <= 1'b0;
       map_column <= '0;
-      map_row    <= '0;
     end else if (map_start) begin
       map_busy   <= 1'b1;
       map_column <= '0;
-      map_row    <= map_start_row;
     end else if (map_busy) begin
       map_column <= map_column + 6'd1;
       if (map_column == 6'd63)
@@ -168,7 +183,6 @@ module ramus_sequencer #(
   // STRIP AND ROW STATE
   logic [11:0]       y;
   logic [9:0]        step;
-  logic signed [9:0] newest;
   logic [4:0]        credits;
   logic              first_map;
   logic              issue;
@@ -180,6 +194,7 @@ module ramus_sequencer #(
   logic [1:0]        clear_pulse;
   logic              strip_done;
   logic              tile_row_end;
+  logic              last_row;
 
   assign rows_needed  = {1'b0, y} + 13'd2;
   // Ingest clears its counts at the end of the strip_start cycle, so they are ignored in it.
@@ -188,9 +203,16 @@ module ramus_sequencer #(
   assign tile_row_end = y[3:0] == 4'hF;
   assign strip_done   = state == STRIP_END && strip_last_taken;
 
-  assign row_y         = y;
-  assign row_last      = y == {tile_rows_m1, 4'hF};
-  assign tile_row_last = out_tile_row == tile_rows_m1;
+  assign last_row = y == {tile_rows_m1, 4'hF};
+
+  // The window's copy of the row trails y by one cycle to keep its large fanout off the counter.
+  // y moves only with the pipeline empty, and the next row's first batch reaches the window
+  // three cycles later at the earliest.
+  always_ff @(posedge clk) begin
+    row_y         <= y;
+    row_last      <= last_row;
+    tile_row_last <= out_tile_row == tile_rows_m1;
+  end
 
   assign map_start     = (state == IDLE && start_strip) ||
                          (state == MAPS && first_map && map_busy && map_column == 6'd63) ||
@@ -255,7 +277,7 @@ module ramus_sequencer #(
             step <= step + 10'd1;
             if (last_step) begin
               out_rows_done <= out_rows_done + 13'd1;
-              state         <= row_last ? STRIP_END : ROW_DRAIN;
+              state         <= last_row ? STRIP_END : ROW_DRAIN;
             end
           end
         end
@@ -288,6 +310,41 @@ module ramus_sequencer #(
   // STEP SCHEDULE
   // Three slots lead the row, then LANES = 3 reads three full words in every four steps
   // and LANES = 2 one in every two.
+  typedef struct packed {
+    logic              slot;
+    logic              word;
+    logic              form;
+    logic              reference;
+    logic signed [9:0] slot_w;
+    logic signed [9:0] half_index;
+    logic signed [9:0] quarter_index;
+  } decode_t;
+
+  function automatic decode_t decode_step(input logic [9:0] number, input logic signed [9:0] newest);
+    decode_t    decoded;
+    logic [9:0] batch_number;
+
+    batch_number = number - 10'd4;
+    if (LANES == 3) begin
+      decoded.slot = number < 10'd3 || number[1:0] != 2'd0;
+      decoded.word = number >= 10'd4 && batch_number[1:0] != 2'd0;
+    end else begin
+      decoded.slot = number < 10'd3 || number[0];
+      decoded.word = number >= 10'd4 && batch_number[0];
+    end
+    decoded.form      = number >= 10'd4;
+    decoded.reference = number == 10'd5;
+    decoded.slot_w    = decoded.slot ? newest + 10'sd1 : newest;
+
+    // Half words: upper bracket v in slot 2v-2, lower in 2v-1.
+    // Quarter words: upper bracket u in slot 4u-3, lower in 4u-2.
+    decoded.half_index    = decoded.slot_w[0] ? (decoded.slot_w + 10'sd1) >>> 1 : (decoded.slot_w >>> 1) + 10'sd1;
+    decoded.quarter_index = decoded.slot_w[0] ? (decoded.slot_w + 10'sd3) >>> 2 : (decoded.slot_w + 10'sd2) >>> 2;
+    return decoded;
+  endfunction
+
+  // The step is decoded one ahead, so the map lookups of the read requests start from flops.
+  decode_t           current;
   logic              slot;
   logic signed [9:0] slot_w;
   logic [9:0]        batch;
@@ -295,34 +352,22 @@ module ramus_sequencer #(
   logic              form;
   logic              reference;
 
-  if (LANES == 3) begin : g_slot3
-    assign slot = step < 10'd3 || step[1:0] != 2'd0;
-  end else begin : g_slot2
-    assign slot = step < 10'd3 || step[0];
+  always_ff @(posedge clk) begin
+    if (rst || state == ROW_WAIT)
+      current <= decode_step(10'd0, -10'sd4);
+    else if (issue)
+      current <= decode_step(step + 10'd1, current.slot_w);
   end
 
-  assign slot_w    = slot ? newest + 10'sd1 : newest;
-  assign batch     = step - 10'd4;
-  assign first_x   = 11'(LANES) * {1'b0, batch};
-  assign form      = step >= 10'd4;
-  assign reference = step == 10'd5;
-
-  if (LANES == 3) begin : g_word3
-    assign issue_word = form && batch[1:0] != 2'd0;
-  end else begin : g_word2
-    assign issue_word = form && batch[0];
-  end
+  assign slot       = current.slot;
+  assign slot_w     = current.slot_w;
+  assign issue_word = current.word;
+  assign form       = current.form;
+  assign reference  = current.reference;
+  assign batch      = step - 10'd4;
+  assign first_x    = 11'(LANES) * {1'b0, batch};
 
   assign issue = state == ROW_RUN && (!issue_word || credits != 5'd0);
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      newest <= '0;
-    else if (state == ROW_WAIT)
-      newest <= -10'sd4;
-    else if (issue)
-      newest <= slot_w;
-  end
 
   // CREDITS
   always_ff @(posedge clk) begin
@@ -333,8 +378,6 @@ module ramus_sequencer #(
   end
 
   // READ REQUESTS
-  // Half words: upper bracket v in slot 2v-2, lower in 2v-1.
-  // Quarter words: upper bracket u in slot 4u-3, lower in 4u-2.
   logic [1:0]  role_above;
   logic [1:0]  role_center;
   logic [1:0]  role_below;
@@ -364,8 +407,8 @@ module ramus_sequencer #(
   assign half_lower    = slot && slot_w[0];
   assign quarter_upper = slot && slot_w[1:0] == 2'd1;
   assign quarter_lower = slot && slot_w[1:0] == 2'd2;
-  assign half_index    = slot_w[0] ? (slot_w + 10'sd1) >>> 1 : (slot_w >>> 1) + 10'sd1;
-  assign quarter_index = slot_w[0] ? (slot_w + 10'sd3) >>> 2 : (slot_w + 10'sd2) >>> 2;
+  assign half_index    = current.half_index;
+  assign quarter_index = current.quarter_index;
   assign half_valid    = half_index >= 0 && half_index <= 10'sd127;
   assign quarter_valid = quarter_index >= 0 && quarter_index <= 10'sd63;
 
@@ -380,7 +423,7 @@ module ramus_sequencer #(
       if (full_word) begin
         if (y != 12'd0)
           read_next[{1'b0, role_above}] = 1'b1;
-        if (!row_last)
+        if (!last_row)
           read_next[{1'b0, role_below}] = 1'b1;
         if (level_full_word == FULL)
           read_next[{1'b0, role_center}] = 1'b1;
