@@ -54,7 +54,7 @@ Pixel output
 AXI4-Lite register port
 -----------------------
 
-A 32-bit AXI4-Lite slave with 12-bit byte addresses. Only bits 11:2 of an address are decoded. Write address and write data are accepted together, in the cycle in which both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting; one write and one read can be outstanding. Byte strobes select the bytes written. An address that holds no register reads as zero and returns SLVERR (``resp`` = 2), and a write to it changes nothing and returns SLVERR. Every other access returns OKAY.
+A 32-bit AXI4-Lite slave with 12-bit byte addresses. Only bits 11:2 of an address are decoded. Write address and write data are accepted together: ``axi_awready`` and ``axi_wready`` rise in the same cycle, one AXI cycle after both ``axi_awvalid`` and ``axi_wvalid`` were seen high, and only when no write response is waiting. ``axi_arready`` is high whenever no read response is waiting. Every AXI output is driven from a flop. One write and one read can be outstanding. Byte strobes select the bytes written. An address that holds no register reads as zero and returns SLVERR (``resp`` = 2), and a write to it changes nothing and returns SLVERR. Every other access returns OKAY.
 
 A read and a write in the same cycle are independent; a read of the register being written in that cycle returns the old value.
 

@@ -367,7 +367,7 @@ Software writes a configuration set for each strip and commits it. The core copi
 Modes
 ~~~~~
 
-Modes are ``func`` and ``scan`` (shift at 100 MHz). Scan is full: every flop except the reset synchronizer's two is a scan flop, in 16 chains that never mix the two clock domains (15 of core flops, one of AXI flops). ``test_mode`` drives the clock gates' test enables. Clock gating is used on the window, the lanes, the output and write-back buffers, always through ``ramus_clock_gate``. The register file (64 flops) uses load enables.
+Modes are ``func`` and ``scan`` (shift at 100 MHz). Scan is full: every flop except the reset synchronizer's two is a scan flop, in 16 chains that never mix the two clock domains (15 of core flops, one of AXI flops). ``test_mode`` drives the clock gates' test enables. Clock gating is used on the window, the lanes, the output and write-back buffers, always through ``ramus_clock_gate``. The register file uses load enables.
 
 Floorplan
 ---------
