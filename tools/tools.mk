@@ -31,3 +31,9 @@ counts:
 eqcheck: $(FLOW_DIR)/6_place.odb
 	EQUIV_DIR=$(FLOW_DIR)/eqcheck NETLIST=$(FLOW_DIR)/6_place.v STAGES=$(SYNTH_DIR)/stages LANES=$(LANES) \
 	  THREADS=$(THREADS) BUDGET=1200 RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh
+
+# SIMULATION CHECKS
+# A bench from a file list, in four states from unknown values. Netlists run with the kit's cell
+# models and their specify blocks off, since the checks judge function and not timing.
+simulate = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1
+simulate_gates = poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1
