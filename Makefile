@@ -98,3 +98,177 @@ check-floorplan-bad: $(FLOW_DIR)/6_place.def
 
 clean:
 	rm -rf $(FLOW_DIR) build/signoff/$(TOP).early
+
+# DESIGN CHECKS
+# Checks of what sign-off does not judge: scan shift through every chain, known control outputs
+# after reset, the SRAM read paths, and a clock-tree report. Each has a bad case under
+# tests/cases that it must reject.
+CHECK_DIR      ?= build/checks
+CHECK_THREADS  ?= 4
+SCAN_NETLIST   ?= $(FLOW_DIR)/6_place.v
+SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt
+RESET_NETLIST  ?= $(SYNTH_NETLIST)
+CHECK_DEF      ?= $(FLOW_DIR)/6_place.def
+CHECK_SPEF     ?=
+READ_CORNERS   ?= SS TT FF
+READ_GATES     ?= 4
+READ_CAPTURE   ?= u_window.g_capture[%d].
+CLOCK_CORNERS  ?= SS TT FF
+CLOCKS         ?= core_clk axi_clk
+SRAM_MODEL     := tb/models/fakeram_256x64.sv
+CELL_MODELS    := $(foreach vt,R L SL,$(CHECK_DIR)/cells/asap7_$(vt).v)
+
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-rtl check-reset-x-gates check-reset-x-bad \
+        check-read-paths check-read-paths-bad report-clocks
+
+$(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.def ;
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_stitch.def ;
+
+# The kit models only the RVT cells. Copies renamed for LVT and SLVT are made at run time, with
+# the same functions.
+$(CHECK_DIR)/cells/asap7_%.v: $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# SCAN SHIFT
+# $(call scan_lists,NETLIST,CHAIN REPORT,FOLDER) writes the file list and the expected chains.
+define scan_lists
+	@mkdir -p $(3)
+	python3 checks/scan_chains.py $(1) $(2) > $(3)/chains.f
+	printf '%s\n' tb/scan_shift_tb.sv $(1) $(SRAM_MODEL) $(addprefix -v ,$(CELL_MODELS)) > $(3)/files.f
+endef
+
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+	$(call scan_lists,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CHECK_DIR)/scan)
+	$(call simulate_gates,scan_shift_tb,$(CHECK_DIR)/scan/files.f,-f $(CHECK_DIR)/scan/chains.f,$(CHECK_DIR)/scan/shift.log) \
+	  || { grep '^FAIL' $(CHECK_DIR)/scan/shift.log; tail -3 $(CHECK_DIR)/scan/shift.log; exit 1; }
+	@grep -E '^(chain|BENCH)' $(CHECK_DIR)/scan/shift.log
+
+# The bad case is a short script that plants chain faults in a copy of the netlist.
+check-scan-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	python3 tests/cases/scan_bad/edit.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan_bad/netlist.v
+	$(call scan_lists,$(CHECK_DIR)/scan_bad/netlist.v,$(SCAN_CHAINS),$(CHECK_DIR)/scan_bad)
+	! $(call simulate_gates,scan_shift_tb,$(CHECK_DIR)/scan_bad/files.f,-f $(CHECK_DIR)/scan_bad/chains.f,$(CHECK_DIR)/scan_bad/shift.log)
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/scan_bad/shift.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/scan_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/scan_bad/shift.log
+	@echo "check-scan rejects the bad case"
+
+# RESET TO KNOWN OUTPUTS
+check-reset-x: check-reset-x-rtl check-reset-x-gates
+
+check-reset-x-rtl: $(RTL_FILES) $(SIM_MODELS) tb/reset_x_tb.sv
+	@mkdir -p $(CHECK_DIR)/reset
+	printf '%s\n' tb/reset_x_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(CHECK_DIR)/reset/rtl.f
+	$(call simulate,reset_x_tb,$(CHECK_DIR)/reset/rtl.f,,$(CHECK_DIR)/reset/rtl.log) || { grep '^FAIL' $(CHECK_DIR)/reset/rtl.log; tail -3 $(CHECK_DIR)/reset/rtl.log; exit 1; }
+	@tail -2 $(CHECK_DIR)/reset/rtl.log
+
+check-reset-x-gates: $(RESET_NETLIST) $(CELL_MODELS) tb/reset_x_tb.sv
+	@mkdir -p $(CHECK_DIR)/reset
+	printf '%s\n' tb/reset_x_tb.sv $(RESET_NETLIST) $(SRAM_MODEL) $(addprefix -v ,$(CELL_MODELS)) > $(CHECK_DIR)/reset/gates.f
+	$(call simulate_gates,reset_x_tb,$(CHECK_DIR)/reset/gates.f,,$(CHECK_DIR)/reset/gates.log) || { grep '^FAIL' $(CHECK_DIR)/reset/gates.log; tail -3 $(CHECK_DIR)/reset/gates.log; exit 1; }
+	@tail -2 $(CHECK_DIR)/reset/gates.log
+
+# The bad case is a bench variant that never asserts either reset.
+check-reset-x-bad: $(RTL_FILES) $(SIM_MODELS) tb/reset_x_tb.sv
+	@mkdir -p $(CHECK_DIR)/reset_bad
+	printf '%s\n' tb/reset_x_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(CHECK_DIR)/reset_bad/rtl.f
+	! $(call simulate,reset_x_tb,$(CHECK_DIR)/reset_bad/rtl.f,-f tests/cases/reset_x_bad/plusargs.f,$(CHECK_DIR)/reset_bad/rtl.log)
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/reset_bad/rtl.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/reset_x_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/reset_bad/rtl.log
+	@echo "check-reset-x rejects the bad case"
+
+# SRAM READ PATHS
+read_paths = DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS="$(READ_CORNERS)" READ_GATES=$(READ_GATES) \
+  CAPTURE='$(READ_CAPTURE)' EDITS=$(1) $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/read_paths.tcl
+
+check-read-paths: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/read_paths
+	$(call read_paths,) > $(CHECK_DIR)/read_paths/check.log 2>&1 || { grep '^FAIL' $(CHECK_DIR)/read_paths/check.log; tail -3 $(CHECK_DIR)/read_paths/check.log; exit 1; }
+	@sed -n '/^macro /,$$p' $(CHECK_DIR)/read_paths/check.log
+
+check-read-paths-bad: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/read_paths
+	! $(call read_paths,tests/cases/read_paths_bad/edits.tcl) > $(CHECK_DIR)/read_paths/bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/read_paths/bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/read_paths_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/read_paths/bad.log
+	@echo "check-read-paths rejects the bad case"
+
+# CLOCK TREE REPORT
+# One session a corner, because a clock pin's arrival is read as the worst over the loaded corners.
+# Before the tree is built the figures are those of the bare clock nets.
+report-clocks: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/clocks
+	for corner in $(CLOCK_CORNERS); do \
+	  DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS=$$corner CLOCKS="$(CLOCKS)" \
+	    $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/clock_report.tcl > $(CHECK_DIR)/clocks/$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/clocks/$$corner.log; exit 1; }; \
+	  sed -n '/^clock /,$$p' $(CHECK_DIR)/clocks/$$corner.log > $(CHECK_DIR)/clocks/$$corner.rpt; \
+	done
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clocks/$(corner).rpt)
+
+# CLOCK TREE AND ROUTING
+# Two corners from here on: SS for setup, FF for hold, with the SRAM's typical view in both.
+CORNER_TCL := flow/load_corners.tcl flow/report_corners.tcl
+
+$(eval $(call stage,7_cts,$(FLOW_DIR)/6_place.odb,flow/cts.tcl,$(CORNER_TCL) flow/check_macros.tcl))
+$(eval $(call stage,8_route,$(FLOW_DIR)/7_cts.odb,flow/route.tcl,$(CORNER_TCL) flow/check_macros.tcl))
+
+.PHONY: cts route
+cts: $(FLOW_DIR)/7_cts.def
+route: $(FLOW_DIR)/8_route.def
+$(eval $(call stage,10_eco,$(FLOW_DIR)/8_route.odb,flow/eco.tcl,$(CORNER_TCL) flow/check_macros.tcl))
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and the cells' own layouts are merged
+# in as instances.
+KLAYOUT ?= klayout
+STREAM  := flow/stream_gds.py
+
+define stream
+$(FLOW_DIR)/$(1).gds.key: $(FLOW_DIR)/$(2).def FORCE
+	$$(call key,$(FLOW_DIR)/$(2).def $(STREAM),$(PLATFORM_DIR))
+
+$(FLOW_DIR)/$(1).gds: $(FLOW_DIR)/$(1).gds.key
+	@mkdir -p $(LOG_DIR)
+	$(KLAYOUT) -zz -r $(STREAM) -rd def_file=$(FLOW_DIR)/$(2).def -rd out=$$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd top=$(TOP) > $(LOG_DIR)/$(1)_gds.log 2>&1 || { tail -20 $(LOG_DIR)/$(1)_gds.log; exit 1; }
+endef
+
+$(eval $(call stream,9_final,8_route))
+$(eval $(call stream,10_eco,10_eco))
+
+# FINAL SET
+# The routed layout under fixed names, for sign-off. Files are copied only when their content
+# changes.
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_FILES := $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_pg.v $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/$(TOP).odb: $(FLOW_DIR)/8_route.odb
+$(FINAL_DIR)/$(TOP).def: $(FLOW_DIR)/8_route.def
+$(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/8_route.def
+$(FINAL_DIR)/$(TOP)_pg.v: $(FLOW_DIR)/8_route.def
+$(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/9_final.gds
+$(FINAL_FILES):
+	@mkdir -p $(FINAL_DIR)
+	@source=$(FLOW_DIR)/$(if $(filter %.gds,$@),9_final.gds,8_route$(subst $(TOP),,$(notdir $@))); \
+	  cmp -s $$source $@ || cp $$source $@
+
+.PHONY: gds final eco picture
+gds: $(FLOW_DIR)/9_final.gds
+final: $(FINAL_FILES)
+	@cat $(REPORT_DIR)/route.rpt
+eco: $(FLOW_DIR)/10_eco.gds
+
+# PICTURE
+picture: runs/layout.png
+
+runs/layout.png: $(FLOW_DIR)/8_route.def flow/picture.tcl
+	DEF=$(FLOW_DIR)/8_route.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }

@@ -4,14 +4,21 @@ Runs
 One row for each run that decided something. Timing is setup at SS (0.63 V, 100 C) with scan
 flops, clock gates, 5 % OCV (10 % on the SRAMs) and uncertainty in, on placement parasitics
 with ideal clocks. Area is cells and SRAMs. Figures that involve the SRAMs rest on their
-typical-only Liberty and are estimates.
+typical-only Liberty and are estimates. From the clock tree on, setup is read at SS and hold at
+FF (0.77 V, 0 C) on propagated clocks, and on extracted wires once the design is routed.
 
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 Run                       Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)   Record
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 lanes-3 and lanes-2       synthesis    -9 (est.)   n/a        n/a       n/a       n/a    16,640       `synthesis_lane_counts.rst`_
 place-1                   placement    -254.4      -527.0     not run   not run   n/a    18,506       `place_first_rtl.rst`_
+place-2                   placement    +69.6       0          not run   not run   n/a    18,874       `place_timing_fixes.rst`_
+cts-1                     clock tree   -311.4      -670.6     met       not run   n/a    18,842       `cts_route_first.rst`_
+route-1                   fill         -5.2 (est.) 0.0        met       0         0      19,032       `cts_route_first.rst`_
+final                     GDS          +43.8       0.0        +4.4      0         0      19,077       `cts_route_first.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
 .. _place_first_rtl.rst: place_first_rtl.rst
+.. _cts_route_first.rst: cts_route_first.rst
+.. _place_timing_fixes.rst: place_timing_fixes.rst
