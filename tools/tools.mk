@@ -37,3 +37,8 @@ eqcheck: $(FLOW_DIR)/6_place.odb
 # models and their specify blocks off, since the checks judge function and not timing.
 simulate = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1
 simulate_gates = poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1
+
+# TESTBENCH
+# The bench runs of design.json in four states, one process a run; compile and run take about a
+# second each.
+SIM_RUN = poppy sim --timescale 1ns/1ps --threads 4 --top $(BENCH_TOP) -f $(SIM_DIR)/files.f
