@@ -43,8 +43,16 @@ BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"
 SIM_MODELS  := $(wildcard tb/models/*.sv)
 TEST        ?=
 
-.PHONY: sim
-sim: $(SIM_DIR)/obj/$(BENCH_TOP)
+.PHONY: sim sim-verilator
+sim: $(SIM_DIR)/files.f
+	tb/run_bench.sh "$(TEST)" "$(SIM_RUN)" $(SIM_DIR)
+
+$(SIM_DIR)/files.f: $(DESIGN)
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $@
+
+# The sign-off command runs the bench in Verilator, so the same runs are kept working there.
+sim-verilator: $(SIM_DIR)/obj/$(BENCH_TOP)
 	tb/run_bench.sh "$(TEST)" $(SIM_DIR)/obj/$(BENCH_TOP) $(SIM_DIR)
 
 $(SIM_DIR)/obj/$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Runs every testbench run of design.json (or those whose arguments contain $1) with a built
-# simulator binary, and prints a pass or fail line for each.
+# Runs every testbench run of design.json (or those whose arguments contain $1) with a simulator
+# command, and prints a pass or fail line for each.
 set -u
-binary=$2
+command=$2
 log_dir=$3
 filter=${1:-}
 mkdir -p "$log_dir"
@@ -15,7 +15,7 @@ while read -r args; do
   fi
   name=$(echo "$args" | sed 's/+//g; s/ /,/g')
   # shellcheck disable=SC2086
-  "$binary" $args +period_ns=0.909 > "$log_dir/$name.log" 2>&1
+  $command $args +period_ns=0.909 > "$log_dir/$name.log" 2>&1
   if grep -q '^BENCH PASS' "$log_dir/$name.log" && ! grep -q 'BENCH FAIL' "$log_dir/$name.log"; then
     passed=$((passed + 1))
     echo "pass $name"
