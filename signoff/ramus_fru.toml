@@ -6,7 +6,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/1_synth/ramus_fru.v"
-def = "build/flow/6_place.def"
+def = "build/flow/final/ramus_fru.def"
+gds = "build/flow/final/ramus_fru.gds"
 
 # Every port faces a neighbour block in the channel: a BUFx4 drives each input, and each output sees
 # a BUFx4 input (0.5 fF) behind about 20 um of M4 or M5 wire (3.5 fF).
@@ -31,3 +32,16 @@ reason = "scan flops replace the plain flops after the floorplan, and the chains
 
 [[macro]]
 name = "fakeram_256x64"
+
+# The register port decodes bits 11:2 of each address, and no register holds a bit above 16.
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[3]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "AXI4-Lite word accesses: address bits 1:0 select bytes that the 32-bit registers take whole, and write data above bit 16 has no register"
+
+# rst_n is asserted asynchronously and released through the two-stage synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and reaches only the reset synchronizer"
