@@ -105,6 +105,48 @@ ended with no marker. Its hold margin is now 0, so an ECO mends only what fails.
 whole flow takes about two and a half minutes on four threads, of which detailed routing is
 15 s.
 
+Sign-off view
+-------------
+
+``signoff run`` with ``--only slack,electrical,clocks`` on the final DEF (a copy of the
+configuration pointing at this run's files) passed clocks and all but one slack item. The
+final set was replaced by that of final-2 while the clocks check was still running, so that
+check may have read either layout.
+
+=======================  ===========================================================
+Check                    Result
+=======================  ===========================================================
+setup, all modes         +53.8 ps worst (the flow read +43.8 ps on its extraction)
+hold/scan/FF             -0.0003 ps, ``scan_in[15]`` to ``u_axi_regs.gaze_x[3]``/SI
+clocks                   16 of 16 items passed
+slew/func/SS             4 pins over 0.32 ns, worst ``u_window.g_capture[5].u_gate.u_icg/SE``
+                         at 0.3805 ns
+port_buffers             16 ports meet logic directly, ``rst_n`` and ``scan_out[*]``
+=======================  ===========================================================
+
+The SE pins of the clock gates hang on ``test_mode``, which the functional SDC holds at 0, so
+the flow's timer neither reports nor repairs their slew. The repairs after the tree and at
+global routing now take ``-case_ports``, as placement's does. The scan outputs come from the
+chains' AND gates and ``rst_n`` goes straight to the synchronizer, so placement left them without
+a port buffer. The clock stage now gives every such port a BUFx4 (18 ports). The hold miss in
+shift mode is a fraction of a femtosecond, on a path that the flow does not time, because it
+repairs the functional mode alone.
+
+**final-2.** The whole flow again with these fixes, on the netlist of the second placement
+record (+69.6 ps at placement):
+
+============  ==========  ==========  ==========  ==========  =============  ======  ===========
+Stage         SS setup    SS hold     FF setup    FF hold     Overflow       DRC     Area (um2)
+============  ==========  ==========  ==========  ==========  =============  ======  ===========
+cts           +19.3       +19.1       +231.2      +6.3        n/a            n/a     18,970
+grt           -74.8       +16.0       +180.1      -13.8       0              n/a     18,970
+route         +23.4       +19.4       +242.5      +4.0        0              0       19,100
+============  ==========  ==========  ==========  ==========  =============  ======  ===========
+
+The core tree spans 312.3 to 324.0 ps at SS (11.6 ps), the SRAMs are clocked 60.6 ps early at
+SS and 27.8 ps at FF, and 1.3 % of the instances are SLVT. Sign-off's electrical check passed
+on it, 13 of 13 items. Its slack and clocks checks were not run again.
+
 Open points
 -----------
 
@@ -117,4 +159,6 @@ Open points
   sign-off draws from their LEF pins.
 - The FF Liberty of the RVT XOR and XNOR cells lacks arcs that the SS view has (STA-1122), so
   some FF hold paths through them are timed on fewer arcs.
+- Shift mode is not repaired in the flow. A second mode in the repairs, or a small hold
+  margin on the chains' first flops, would close the scan hold miss.
 - Drop analysis, drc and lvs of the GDS were not run here.

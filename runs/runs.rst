@@ -16,6 +16,7 @@ place-2                   placement    +69.6       0          not run   not run 
 cts-1                     clock tree   -311.4      -670.6     met       not run   n/a    18,842       `cts_route_first.rst`_
 route-1                   fill         -5.2 (est.) 0.0        met       0         0      19,032       `cts_route_first.rst`_
 final                     GDS          +43.8       0.0        +4.4      0         0      19,077       `cts_route_first.rst`_
+final-2                   GDS          +23.4       0.0        +4.0      0         0      19,100       `cts_route_first.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
