@@ -17,9 +17,11 @@ cts-1                     clock tree   -311.4      -670.6     met       not run 
 route-1                   fill         -5.2 (est.) 0.0        met       0         0      19,032       `cts_route_first.rst`_
 final                     GDS          +43.8       0.0        +4.4      0         0      19,077       `cts_route_first.rst`_
 final-2                   GDS          +23.4       0.0        +4.0      0         0      19,100       `cts_route_first.rst`_
+signoff-1                 sign-off     +29.5       0.0        -0.0007   0         0      19,100       `signoff_full_1.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
 .. _place_first_rtl.rst: place_first_rtl.rst
 .. _cts_route_first.rst: cts_route_first.rst
 .. _place_timing_fixes.rst: place_timing_fixes.rst
+.. _signoff_full_1.rst: signoff_full_1.rst
