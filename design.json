@@ -39,7 +39,8 @@
       "+test=r8 +seed=7",
       "+test=m1 +seed=8",
       "+test=resets +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=commit +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -325,6 +325,9 @@ module ramus_fru_tb;
   int  hold_accept_cycle;
   bit  holding;
   bit  hold_next;                       // hold the beat after it as well
+  strip_model fed_strip = null;         // every beat taken, words still due
+  int  fed_cycle = 0;
+  int  beat_cycles[$];                  // acceptance cycle of each beat of the current strip
 
   initial begin : tile_driver
     strip_model m;
@@ -345,6 +348,7 @@ module ramus_fru_tb;
       monitor_push(m);
       k = 0;
       beats_taken = 0;
+      beat_cycles.delete();
       gap = m.gaps[0];
       while (k < m.beats.size() && !stream_abort) begin
         if (gap > 0) begin
@@ -367,6 +371,7 @@ module ramus_fru_tb;
         @(posedge clk);
         if (tile_ready) begin
           if (k == 0) first_beat_cycle = cycle;
+          beat_cycles.push_back(cycle);
           if (k == hold_beat) begin
             hold_accept_cycle = cycle;
             hold_beat = hold_next ? k + 1 : -1;
@@ -377,6 +382,10 @@ module ramus_fru_tb;
           last_progress = cycle;
           k++;
           beats_taken = k;
+          if (k == m.beats.size()) begin
+            fed_strip = m;
+            fed_cycle = cycle;
+          end
           if (k < m.beats.size()) gap = m.gaps[k];
         end
         @(negedge clk);
@@ -399,8 +408,14 @@ module ramus_fru_tb;
   int  ready_hold_word[$];
   int  ready_hold_cycles[$];
 
+  bit  stall_last = 0;                  // hold the strip's last word until stall_release
+  int  stall_release = 0;
+
   always @(negedge clk) begin
-    if (ready_low_left > 0) begin
+    if (stall_last && cycle < stall_release && expect_q.size() > 0 &&
+        out_index == expect_q[0].words() - 1) begin
+      pix_ready = 0;
+    end else if (ready_low_left > 0) begin
       pix_ready = 0;
       ready_low_left--;
     end else if (ready_percent < 100 &&
@@ -438,6 +453,7 @@ module ramus_fru_tb;
     sync_dirty.delete();
     out_index = 0;
     word_held = 0;
+    fed_strip = null;
   endfunction
 
   function automatic string pixel_diff(logic [127:0] actual, logic [127:0] expected);
@@ -470,6 +486,9 @@ module ramus_fru_tb;
     strip_model m;
     track_core_reset();
     if (reset_seen && !core_quiet) begin
+      // The next strip cannot start before this one's last word, so no beat may be taken until then.
+      if (fed_strip != null && cycle > fed_cycle && tile_ready)
+        fail($sformatf("tile_ready high %0d cycles after the strip's last beat", cycle - fed_cycle));
       foreach (sync_dirty[i]) if (!pix_ready) sync_dirty[i] = 1;
       if (pix_sync) begin
         sync_cycles.push_back(cycle);
@@ -516,6 +535,7 @@ module ramus_fru_tb;
           last_word_cycle = cycle;
           out_index++;
           if (out_index == m.words()) begin
+            if (m == fed_strip) fed_strip = null;
             void'(expect_q.pop_front());
             out_index = 0;
             strips_out++;
@@ -815,8 +835,8 @@ module ramus_fru_tb;
   int irq_rise_cycle;
 
   task automatic test_r2();
-    strip_config_t first, second;
-    strip_model a, b;
+    strip_config_t first, second, third;
+    strip_model a, b, h;
     logic [31:0] data;
     first = make_config(20, 0, 1, 3, 0, 2, 0, 64);
     a = new_strip(first, 30);
@@ -842,6 +862,15 @@ module ramus_fru_tb;
     b = new_strip(second, 31);
     b.prepare();
     if (b.level(32, 0) != FULL || b.level(32, 1) != QUARTER) fail("strip B map");
+
+    // short half tiles late in even passes, where reads of RB4 keep ingest's queue full
+    third = make_config(200, 0, 0, 255, 0, 1, 0, 40);
+    h = new_strip(third, 32);
+    for (int y = 2; y < 16; y += 2) begin
+      h.add_fault(y + 1, 18 + 3 * y, FAULT_SHORT, 1);
+      h.add_fault(y + 1, 20 + 3 * y, FAULT_SHORT, 1);
+    end
+    h.prepare();
 
     write_reg(ADDR_IRQ_ENABLE, 32'd1);
     start_strips();
@@ -870,6 +899,10 @@ module ramus_fru_tb;
     check_counters("after the strip with column 32 full then quarter (no error expected)");
     check_reg(ADDR_IRQ_STATUS, 32'd2, "IRQ_STATUS after the clean strip");
     if (irq) fail("irq high after a clean strip");
+
+    commit_set(third);
+    run_strip(h);
+    check_counters("after the all-half strip with short tiles");
   endtask
 
   // R4: BACKPRESSURE
@@ -907,6 +940,7 @@ module ramus_fru_tb;
     run_one(make_config(3, 2, 0, 1, 3, 5, 0, 40), 50);
     run_one(make_config(100, 1, 0, 0, 37, 3, 1, 40), 51);
     run_one(make_config(72, 0, 0, 1, 10, 1, 0, 40), 52);
+    run_one(make_config(2, 0, 10, 20, 6, 2, 1, 40), 53);      // gaze left of the strip
     check_counters();
   endtask
 
@@ -933,6 +967,23 @@ module ramus_fru_tb;
 
   // R8: ALL-QUARTER, ALL-HALF AND MIXED STRIPS
 
+  // With only full-rate words to write, ingest must take a beat in every cycle of a pass once the
+  // pass has started. The first beat of a pass can enter the port before the pass may start, so the
+  // count begins at its second beat. Columns 62 and 63 are left out, because there the port may
+  // wait for the decode of the beat before it.
+  task automatic check_beat_rate(strip_model m);
+    int first, last;
+    for (int p = 0; p < m.pass_count(); p++) begin
+      first = m.first_beat_of[p * TILES] + 1;
+      last = m.first_beat_of[p * TILES + 62];
+      for (int i = first + 1; i < last; i++)
+        if (beat_cycles[i] != beat_cycles[i - 1] + 1)
+          fail($sformatf("pass %0d beat %0d taken %0d cycles after the one before", p,
+                         i - m.first_beat_of[p * TILES],
+                         beat_cycles[i] - beat_cycles[i - 1]));
+    end
+  endtask
+
   task automatic test_r8();
     strip_config_t c[4];
     string names[4];
@@ -954,6 +1005,7 @@ module ramus_fru_tb;
       run_strip(m);
       rate[i] = strip_rate(m, first_beat_cycle, last_word_cycle);
       check_row_times(m, rows_before, allowed, names[i], longest);
+      if (i == 0) check_beat_rate(m);
       $display("r8: %s strip of %0d rows, %0d cycles, %0.3f pixels a cycle, first row after %0d cycles, rows at most %0d cycles apart",
                names[i], m.height, last_word_cycle - first_beat_cycle + 1, rate[i],
                row_first_cycle[rows_before] - first_beat_cycle, longest);
@@ -1469,6 +1521,84 @@ module ramus_fru_tb;
   endtask
 
 
+  // COMMIT AT THE COPY EDGE
+
+  localparam int COMMIT_POINTS = 12;
+  localparam int FIRST_RELEASE = 1;
+
+  task automatic test_commit();
+    strip_config_t older, newer;
+    strip_model current, first, second;
+    logic [31:0] data;
+    int target, release_delay[$];
+    bit took_older[$];
+    bit seen_older, seen_newer;
+
+    seen_older = 0;
+    seen_newer = 0;
+    start_strips();
+    older = make_config(20, 0, 1, 3, 0, 1, 0, 40);
+    current = new_strip(older, 110);
+    current.prepare();
+    commit_set(older);
+    queue_strip(current);
+    target = 1;
+    expect_progress = 1;
+
+    // The release moves by one clk cycle a point while the write keeps its AXI edge, so one point
+    // puts the write on the copy edge. STATUS.pending tells which set was taken, and the strips
+    // that follow are checked against the models of those sets.
+    for (int k = 0; k < COMMIT_POINTS; k++) begin
+      older = make_config(10 + 5 * k, 0, 1, 3, 0, 1, 1, 40);
+      newer = make_config(70 - 3 * k, 0, 2, 5, 4, 1, 0, 60);
+      first = new_strip(older, 120 + 2 * k);
+      first.prepare();
+      second = new_strip(newer, 121 + 2 * k);
+      second.prepare();
+      wait_copied();
+      commit_set(older);
+      write_set(newer);
+
+      // hold the running strip's last word, then commit the newer set as it is released
+      stall_release = 1 << 30;
+      stall_last = 1;
+      while (!(pix_valid && expect_q.size() == 1 && out_index == current.words() - 1))
+        @(negedge clk);
+      axi_slot();
+      stall_release = cycle + FIRST_RELEASE + k;
+      repeat (2) axi_slot();
+      write_reg(ADDR_COMMIT, 32'd1);
+      while (strips_out < target) @(negedge clk);
+      stall_last = 0;
+      repeat (30) @(negedge clk);
+      read_reg(ADDR_STATUS, data);
+      if (data[0] !== 1'b1) fail($sformatf("STATUS %08h after a strip end with a set pending", data));
+      release_delay.push_back(FIRST_RELEASE + k);
+      took_older.push_back(data[1]);
+      if (data[1]) begin
+        queue_strip(first);
+        target++;
+      end
+      queue_strip(second);
+      target++;
+      current = second;
+    end
+    wait_strips_out(target);
+    strips_total += target;
+    check_counters();
+
+    foreach (took_older[i])
+      $display("commit: last word released %0d cycles into the point, %s set taken",
+               release_delay[i], took_older[i] ? "older" : "newer");
+    for (int i = 0; i < took_older.size(); i++)
+      for (int j = i + 1; j < took_older.size(); j++)
+        if (!took_older[i] && took_older[j])
+          fail($sformatf("newer set taken with the release at %0d, older at %0d",
+                         release_delay[i], release_delay[j]));
+    foreach (took_older[i]) if (took_older[i]) seen_older = 1; else seen_newer = 1;
+    if (!seen_older || !seen_newer) fail("commit sweep did not cross the copy edge");
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -1489,6 +1619,7 @@ module ramus_fru_tb;
       "m1":        test_m1();
       "resets":    test_resets();
       "registers": test_registers();
+      "commit":    test_commit();
       default:     fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
