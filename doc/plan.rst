@@ -380,7 +380,12 @@ The block sits in a channel between the tile cache (north) and the warp (south).
 - The write-back bus rises from the packer to the full-rate pairs through the lanes' band, with its own pipeline register at the macro row, off the 13-cycle path.
 - The power grid is a mesh joined from M1 rails to M5, M6 and M7 straps and an M8 and M9 mesh, with M5 straps over the macros to reach their M4 supply pins. The block's supply pins are its M9 straps.
 
-The outline, the channel width and the pin order are derived in *ramus-fru integration notes* from the first synthesis.
+The outline, the channel width and the pin order are derived in *ramus-fru integration notes* from the first synthesis. At 53% the core is 357.48 x 89.37 um and the die 359.64 x 91.53 um (31,948 and 32,918 um2).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of commit 418b911 is proposed as the RTL freeze, with the outline above. It passes every bench run, equivalence and the RTL comparison, and its routed layout meets setup and functional hold at every corner. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Verification
 ------------

@@ -2,25 +2,32 @@
 
 ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes produce three output pixels a cycle at 1.1 GHz. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
 
-The design is **not signed off**. The flow reaches placement in CI; the clock tree, routing and the full sign-off run are in progress (see Status).
+![layout](runs/layout.png)
+
+The design is **not signed off**: the whole sign-off run passes every check but one hold path in shift mode, short by 0.65 fs, and the record row (see Status and signoff/pending).
 
 ## Targets and results
 
-Figures are from commit 418b911 unless a row says otherwise. Figures that involve the SRAMs rest on their typical-only Liberty and are estimates.
+Figures are from the whole sign-off run signoff-1 on the routed layout of commit f370fbb (runs/signoff_full_1.rst) unless a row names another source. Figures that involve the SRAMs rest on their typical-only Liberty and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | placed WNS +69.6 ps, TNS 0 (ideal clocks) | runs/place_timing_fixes.rst, place-2 |
-| AXI clock | 550 MHz (1,818 ps) | placed WNS +364.4 ps | place-2 |
+| setup, both modes, SS with 5% OCV | at least 0 | +29.5 ps (func), +430.5 ps (scan) | signoff-1 |
+| hold, both modes, SS and FF | at least 0 | +3.3 ps (func, FF), **-0.65 fs (scan, FF)** | signoff-1 |
 | pixel rate | at least 2.1 Gpixel/s | 3.07 Gpixel/s (2.793 pixels a cycle over the 64-row workload strip) | bench `test=workload` |
 | row-buffer read to output | exactly 13 cycles | 13 on every row | bench `test=workload`, `test=r6` |
-| instances | about 50,000 (limit 100,000 planned) | 51,265 cells at `LANES = 3` | synthesis of place-2 |
-| starting utilization | 53% | 53% (core 357.48 x 89.37 um), 59.2% placed | place-2 |
-| SLVT share | at most 28% of instances | 3.2% at placement | `make check-floorplan` |
-| setup and hold, both modes, SS with OCV, hold at FF | met | not run yet | |
-| static IR drop | at most 3% per rail | not run yet | |
+| static IR drop | at most 3% per rail | 2.0% (14.0 mV) | signoff-1 |
+| SLVT share | at most 28% of instances | 1.3% | route stage report |
+| instances | about 50,000 (100,000 in the limits) | 51,253 cells from synthesis at `LANES = 3`, 58,808 placed | signoff-1 |
+| starting utilization, outline | 53%, 4:1 | 53%, core 357.48 x 89.37 um (59.8% at the end) | signoff-1 |
+| read paths into the window | at most four gates, one cycle | 0 gates, +391 ps at SS (placement) | `make check-read-paths` |
+| DRC, routing, LVS | clean | 0 violations, 0 router markers, LVS passes | signoff-1 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 99.8% and 99.5%; 96.7% and 100% | signoff-1 |
+| power on the workload | none | 111.3 mW at TT (79.4 mW in the SRAMs) | signoff-1 |
 
-`LANES` is 3. At 2 lanes the design has 45,043 cells but only 1.92 pixels a cycle over a full strip, against 1.91 needed (runs/synthesis_lane_counts.rst).
+`LANES` is 3. At 2 lanes the design has 44,333 cells but only 1.92 pixels a cycle over a full strip, against 1.91 needed (runs/synthesis_lane_counts.rst).
+
+The RTL of commit 418b911 is proposed as the RTL freeze, with a core of 357.48 x 89.37 um and a die of 359.64 x 91.53 um (53% starting utilization). At placement (run place-2, ideal clocks) the worst paths are the ``tile_ready`` output from ingest's buffer counts (+69.6 ps against its 410 ps budget), ingest's row-done count and the sequencer's read requests; after routing the worst setup path has +29.5 ps at SS.
 
 ## Status
 
@@ -29,12 +36,14 @@ Closed:
 - specification (doc/plan.rst), interface (doc/interface.rst) and design review (doc/design_review.rst);
 - the RTL of every unit at full size, and a self-checking testbench of eleven runs against a reference model, all passing;
 - constraints for `func` and `scan`, synthesis, floorplan, power grid, scan insertion and placement, with placed timing met at ideal clocks;
-- equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check in CI.
+- equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check in CI;
+- clock trees, routing and GDS, with a whole sign-off run in both modes (runs/signoff_full_1.rst).
 
 Open:
 
-- clock trees, routing, GDS and the full sign-off run in both modes;
-- the sign-off items listed in signoff/pending.
+- hold repair in shift mode, and the record row of the sign-off figures (signoff/pending);
+- the hand-off views and `make signoff`, which rebuilds every level and runs the project's own checks;
+- the RTL freeze.
 
 ## Building and testing
 
