@@ -27,7 +27,7 @@ Figures are from the whole sign-off run signoff-1 on the routed layout of commit
 
 `LANES` is 3. At 2 lanes the design has 44,333 cells but only 1.92 pixels a cycle over a full strip, against 1.91 needed (runs/synthesis_lane_counts.rst).
 
-The RTL of commit 418b911 is proposed as the RTL freeze, with a core of 357.48 x 89.37 um and a die of 359.64 x 91.53 um (53% starting utilization). At placement (run place-2, ideal clocks) the worst paths are the ``tile_ready`` output from ingest's buffer counts (+69.6 ps against its 410 ps budget), ingest's row-done count and the sequencer's read requests; after routing the worst setup path has +29.5 ps at SS.
+The RTL of commit 418b911 is proposed as the RTL freeze, with a core of 357.48 x 89.37 um and a die of 359.64 x 91.53 um (53% starting utilization). At placement (run place-2, ideal clocks) the worst paths are the `tile_ready` output from ingest's buffer counts (+69.6 ps against its 410 ps budget), ingest's row-done count and the sequencer's read requests; after routing the worst setup path has +29.5 ps at SS.
 
 ## Status
 
