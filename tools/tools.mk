@@ -4,6 +4,15 @@ SYNTH_SCRIPT := tools/synth.tcl
 # Layout stages are OpenROAD Tcl, run by the router with a pinned thread count so runs repeat.
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Estimates from the clock tree on follow the extraction rules, which the router can read.
+ESTIMATE_TCL := tools/estimate.tcl
+export ESTIMATE_TCL
+
+# Hold repair on global routes pads only the ends under its margin, not those that meet it
+# narrowly (RSZ-9495).
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+export HOLD_REPAIR_OPTIONS
+
 # SYNTHESIS
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.key
 	@mkdir -p $(SYNTH_DIR)

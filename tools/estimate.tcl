@@ -1,0 +1,2 @@
+# EXTRACTION RULES FOR ESTIMATES
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
