@@ -15,10 +15,11 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 REPORT_DIR    := $(FLOW_DIR)/reports
 LOG_DIR       := $(FLOW_DIR)/logs
 FUNC_SDC      := constraints/$(TOP).func.sdc
+SCAN_SDC      := constraints/$(TOP).scan.sdc
 SDC_FILES     := $(wildcard constraints/*.sdc)
 LAYOUT_TCL    := flow/load.tcl flow/settings.tcl flow/read_constraints.tcl
 
-export PLATFORM_DIR FLOW_DIR REPORT_DIR TOP FUNC_SDC SYNTH_NETLIST
+export PLATFORM_DIR FLOW_DIR REPORT_DIR TOP FUNC_SDC SCAN_SDC SYNTH_NETLIST
 
 .PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad counts clean FORCE
 all: place
@@ -222,8 +223,9 @@ report-clocks: $(CHECK_DEF)
 	@cat $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clocks/$(corner).rpt)
 
 # CLOCK TREE AND ROUTING
-# Two corners from here on: SS for setup, FF for hold, with the SRAM's typical view in both.
-CORNER_TCL := flow/load_corners.tcl flow/report_corners.tcl
+# Two corners and two modes from here on: SS for setup, FF for hold, with the SRAM's typical view
+# in both, each timed with the functional and the shift constraints.
+CORNER_TCL := flow/load_corners.tcl flow/report_corners.tcl flow/clock_match.tcl $(ESTIMATE_TCL) tools/tools.mk
 
 $(eval $(call stage,7_cts,$(FLOW_DIR)/6_place.odb,flow/cts.tcl,$(CORNER_TCL) flow/check_macros.tcl))
 $(eval $(call stage,8_route,$(FLOW_DIR)/7_cts.odb,flow/route.tcl,$(CORNER_TCL) flow/check_macros.tcl))
@@ -253,30 +255,114 @@ $(eval $(call stream,9_final,8_route))
 $(eval $(call stream,10_eco,10_eco))
 
 # FINAL SET
-# The routed layout under fixed names, for sign-off. Files are copied only when their content
-# changes.
-FINAL_DIR := $(FLOW_DIR)/final
+# The routed layout under fixed names, for sign-off. The ECO stage runs first, and its layout is
+# the final set when it changed any net, the routed stage's otherwise. The choice is read from
+# the ECO's record in a second make, after that stage has run. Files are copied only when their
+# content changes.
+FINAL_DIR   := $(FLOW_DIR)/final
 FINAL_FILES := $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_pg.v $(FINAL_DIR)/$(TOP).gds
+FINAL_STAGE  = $(if $(filter-out 0,$(shell cat $(FLOW_DIR)/10_eco.changes 2>/dev/null || echo 0)),10_eco,8_route)
+FINAL_GDS    = $(if $(filter 10_eco,$(FINAL_STAGE)),10_eco,9_final)
 
-$(FINAL_DIR)/$(TOP).odb: $(FLOW_DIR)/8_route.odb
-$(FINAL_DIR)/$(TOP).def: $(FLOW_DIR)/8_route.def
-$(FINAL_DIR)/$(TOP).v: $(FLOW_DIR)/8_route.def
-$(FINAL_DIR)/$(TOP)_pg.v: $(FLOW_DIR)/8_route.def
-$(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/9_final.gds
-$(FINAL_FILES):
+$(FLOW_DIR)/10_eco.changes: $(FLOW_DIR)/10_eco.def ;
+
+$(FINAL_DIR)/$(TOP).odb: $(FLOW_DIR)/$(FINAL_STAGE).odb
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_pg.v: $(FLOW_DIR)/$(FINAL_STAGE).def
+$(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/$(FINAL_GDS).gds
+$(FINAL_FILES): FORCE
 	@mkdir -p $(FINAL_DIR)
-	@source=$(FLOW_DIR)/$(if $(filter %.gds,$@),9_final.gds,8_route$(subst $(TOP),,$(notdir $@))); \
-	  cmp -s $$source $@ || cp $$source $@
+	@source=$(FLOW_DIR)/$(if $(filter %.gds,$@),$(FINAL_GDS).gds,$(FINAL_STAGE)$(subst $(TOP),,$(notdir $@))); \
+	  cmp -s $$source $@ || { echo "final: $(notdir $@) from $$source"; cp $$source $@; }
 
-.PHONY: gds final eco picture
+.PHONY: gds final final-set eco picture
 gds: $(FLOW_DIR)/9_final.gds
-final: $(FINAL_FILES)
-	@cat $(REPORT_DIR)/route.rpt
+final: $(FLOW_DIR)/10_eco.changes
+	@$(MAKE) --no-print-directory final-set
+final-set: $(FINAL_FILES)
+	@cat $(REPORT_DIR)/$(if $(filter 10_eco,$(FINAL_STAGE)),eco,route).rpt
 eco: $(FLOW_DIR)/10_eco.gds
 
+# HAND-OFF
+# The block's views for the level above: GDS, netlist, abstract, the SDC as written after the
+# tree, and Liberty and SPEF for each corner. Each corner's model is written in a session of its
+# own, from the written SDC without its driving cells.
+HANDOFF_DIR     := $(FLOW_DIR)/handoff
+HANDOFF_CORNERS := SS TT FF
+MODEL_SDC       := $(FLOW_DIR)/handoff_model.sdc
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef .sdc) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+
+.PHONY: handoff handoff-files
+handoff: final
+	@$(MAKE) --no-print-directory handoff-files
+handoff-files: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc &: $(FINAL_DIR)/$(TOP).odb flow/handoff.tcl $(LAYOUT_TCL) $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(FINAL_DIR)/$(TOP).odb \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff.log 2>&1 || { tail -20 $(LOG_DIR)/handoff.log; exit 1; }
+
+$(MODEL_SDC): $(HANDOFF_DIR)/$(TOP).sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).odb $(MODEL_SDC) flow/handoff_model.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(FINAL_DIR)/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
+	  $(PNR) flow/handoff_model.tcl > $(LOG_DIR)/handoff_$*.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$*.log; exit 1; }
+
 # PICTURE
+# The final layout without its supply mesh, the SRAMs outlined and named.
 picture: runs/layout.png
 
-runs/layout.png: $(FLOW_DIR)/8_route.def flow/picture.tcl
-	DEF=$(FLOW_DIR)/8_route.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+runs/layout.png: $(FINAL_DIR)/$(TOP).def flow/picture.py
+	@mkdir -p $(LOG_DIR)
+	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(FINAL_DIR)/$(TOP).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd width=1600 -rd height=460 > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# SIGN-OFF
+# The whole flow to the final set and its views, the sign-off command on them, then the own checks
+# on the final layout. Every part runs even where an earlier one failed, and the summary counts
+# them. Each part is also a target of its own: signoff-build, signoff-run and signoff-checks.
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_ARGS   ?=
+SIGNOFF_LOGS   := $(FLOW_DIR)/logs/signoff
+FINAL_CHECKS   := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
+                  check-read-paths check-read-paths-bad report-clocks
+FINAL_CHECK_VARS = SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP).def \
+                   CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef
+
+.PHONY: signoff signoff-build signoff-run signoff-checks
+signoff-build: handoff
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	for check in $(FINAL_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS) > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    echo "pass $$check"; else echo "FAIL $$check (see $(SIGNOFF_LOGS)/$$check.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$(( $(words $(FINAL_CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; \
+	for part in signoff-build signoff-run signoff-checks; do \
+	  if $(MAKE) --no-print-directory $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; then \
+	    echo "pass $$part"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$part (see $(SIGNOFF_LOGS)/$$part.log)"; [ $$part != signoff-build ] || break; \
+	  fi; \
+	done; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-run.log 2>/dev/null | tail -1; \
+	grep -h -e '^pass ' -e '^FAIL ' $(SIGNOFF_LOGS)/signoff-checks.log 2>/dev/null; \
+	echo "signoff: $$passed passed, $$((3 - passed)) failed"; \
+	test $$passed -eq 3

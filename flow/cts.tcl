@@ -1,5 +1,6 @@
 source flow/load_corners.tcl
 source flow/report_corners.tcl
+source flow/clock_match.tcl
 set flow $::env(FLOW_DIR)
 set reports $::env(REPORT_DIR)
 read_db $flow/6_place.odb
@@ -71,6 +72,12 @@ clock_tree_synthesis -clk_nets sram_clock -buf_list {BUFx12_ASAP7_75t_SL} -max_s
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
+
+# ESTIMATES
+# From here on, estimates follow the extraction rules where the router can read them. The clock
+# means and short paths then come out within a few ps of the routed wires, where the layer
+# values put the core tree 40 ps late.
+if {[info exists ::env(ESTIMATE_TCL)]} { source $::env(ESTIMATE_TCL) }
 estimate_parasitics -placement
 
 # Mean arrival at the pins, midway between early and late, at one corner.
@@ -84,32 +91,8 @@ proc pins_arrival {pins scene} {
   expr {$total / [llength $pins]}
 }
 
-# Inserts a buffer after the driver of a clock net, next to that driver.
-proc delay_stage {net name} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  if {[llength [$net getBTerms]]} {
-    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
-  } else {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] x y }
-    }
-  }
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name -net_name $name \
-    -location [list [expr {$x / double($dbu) + 2.0}] [expr {$y / double($dbu)}]]
-  estimate_parasitics -placement
-}
-
 # AXI INSERTION
-# axi_clk is timed against core_clk as a synchronous clock, so its small tree is delayed at the
-# root until its mean insertion at SS is within about half a stage (10 ps) of the core tree's.
-set core_mean [mean_clock_arrival core_clk ss]
-set stages 0
-while {[mean_clock_arrival axi_clk ss] < $core_mean - 10 && $stages < 40} {
-  delay_stage [[$block findBTerm axi_aclk] getNet] axi_delay_$stages
-  incr stages
-}
-puts [format "axi_clk: %d delay stages, mean insertion at SS %.1f ps against core_clk's %.1f ps" \
-  $stages [mean_clock_arrival axi_clk ss] $core_mean]
+match_axi_clock -placement
 
 # SRAM OFFSET
 # The SRAMs are clocked at least 25 ps before the mean of the flops at FF, where hold binds.
@@ -123,6 +106,7 @@ set sram_pins [lmap inst $srams {get_pins [$inst getName]/clk}]
 set stages 0
 while {[mean_clock_arrival core_clk ff] - [pins_arrival $sram_pins ff] > $sram_offset + 10 && $stages < 10} {
   delay_stage $sram_net sram_delay_$stages
+  estimate_parasitics -placement
   incr stages
 }
 set record [open $reports/cts_sram.rpt w]
@@ -140,8 +124,8 @@ report_corners cts_tree $reports/cts_tree.rpt
 
 # REPAIR
 # Sizing and buffering only, as at placement. test_mode and scan_en are held by case analysis,
-# so their nets are repaired only on request, and sign-off still holds them to the slew limit. Hold is repaired at both corners, with a small
-# margin for the wires to come.
+# so their nets are repaired only on request, and sign-off still holds them to the slew limit.
+# Hold is repaired in both modes at both corners, with a small margin for the wires to come.
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin 5

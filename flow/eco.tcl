@@ -10,6 +10,7 @@ source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(ESTIMATE_TCL)]} { source $::env(ESTIMATE_TCL) }
 
 # TIMING ON THE ROUTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -61,6 +62,9 @@ dict for {name pins} $after {
   incr touched
 }
 puts "eco: $touched nets touched"
+set record [open $flow/10_eco.changes w]
+puts $record $touched
+close $record
 global_route -end_incremental
 
 # ROUTE AND FILL

@@ -12,7 +12,27 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   }]
 }
 
-read_sdc $::env(FUNC_SDC)
+# MODES
+# Stages that load both corners also time the shift mode, in scenes of its own on the same
+# libraries, so that hold repair sees the scan chains and ports as sign-off does. Commands
+# stay in the functional mode.
+if {[info exists corner_libraries]} {
+  set_mode func
+  read_sdc $::env(FUNC_SDC)
+  if {"scan_ss" ni [lmap scene [sta::scenes] { $scene name }]} {
+    set_mode scan
+    define_scene scan_ss -mode scan -liberty [dict get $corner_libraries ss]
+    define_scene scan_ff -mode scan -liberty [dict get $corner_libraries ff]
+  }
+  read_sdc -mode scan $::env(SCAN_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_mode scan
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+} else {
+  read_sdc $::env(FUNC_SDC)
+}
 
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$query {}

@@ -1,9 +1,10 @@
 # STAGE FIGURES
-# Setup and hold at each corner, the clocks' insertion and skew, the SLVT share and the core
-# utilization, one line each, so that the run records can quote them.
+# Setup and hold in each scene (ss and ff of the functional mode, scan_ss and scan_ff of the
+# shift mode), the clocks' insertion and skew, the SLVT share and the core utilization, one line
+# each, so that the run records can quote them.
 proc report_corners {stage file} {
   set out [open $file w]
-  foreach scene {ss ff} {
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
     foreach {check side} {setup max hold min} {
       set ends [find_timing_paths -scene $scene -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
       set total 0.0

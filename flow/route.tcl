@@ -1,6 +1,7 @@
 source flow/load_corners.tcl
 source flow/settings.tcl
 source flow/report_corners.tcl
+source flow/clock_match.tcl
 set flow $::env(FLOW_DIR)
 set reports $::env(REPORT_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -15,6 +16,11 @@ set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# ESTIMATES
+# Global-route estimates follow the extraction rules where the router can read them, as after
+# the tree.
+if {[info exists ::env(ESTIMATE_TCL)]} { source $::env(ESTIMATE_TCL) }
+
 # GLOBAL ROUTE
 # Signals on M2 to M7 (M1 carries only the cells' own pins), clocks on M4 to M7. M8 and M9 stay
 # with the supply mesh. A route that overflows stops the stage.
@@ -24,12 +30,19 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners grt $reports/grt.rpt
 
-# HOLD ON GLOBAL ROUTES
-# Routed wires shift the hold of short paths, mostly at FF. Setup is left as it is, because its
-# misses lie in the RTL.
+# AXI MATCH AND HOLD ON GLOBAL ROUTES
+# The AXI chain is matched again on the routes, ahead of hold repair, because its stages move
+# every AXI register against the core's. Routed wires shift the hold of short paths, mostly at
+# FF, in both modes. Setup is left as it is, because its misses lie in the RTL.
 global_route -start_incremental
+match_axi_clock -global_routing
 repair_design -case_ports -slew_margin 10 -cap_margin 10
-repair_timing -hold -skip_pin_swap -hold_margin 2
+
+# A repair may also pad ends that already meet the margin narrowly, which took over a thousand
+# buffers here for ends that the tree's repair had left above 4 ps. Options that keep it to the
+# ends that miss come from the tool layer.
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+repair_timing -hold -skip_pin_swap -hold_margin 2 {*}$hold_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -5,7 +5,8 @@ One row for each run that decided something. Timing is setup at SS (0.63 V, 100 
 flops, clock gates, 5 % OCV (10 % on the SRAMs) and uncertainty in, on placement parasitics
 with ideal clocks. Area is cells and SRAMs. Figures that involve the SRAMs rest on their
 typical-only Liberty and are estimates. From the clock tree on, setup is read at SS and hold at
-FF (0.77 V, 0 C) on propagated clocks, and on extracted wires once the design is routed.
+FF (0.77 V, 0 C) on propagated clocks, and on extracted wires once the design is routed. From
+modes-1 on, hold is the worse of the functional and shift modes.
 
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 Run                       Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)   Record
@@ -17,6 +18,7 @@ cts-1                     clock tree   -311.4      -670.6     met       not run 
 route-1                   fill         -5.2 (est.) 0.0        met       0         0      19,032       `cts_route_first.rst`_
 final                     GDS          +43.8       0.0        +4.4      0         0      19,077       `cts_route_first.rst`_
 final-2                   GDS          +23.4       0.0        +4.0      0         0      19,100       `cts_route_first.rst`_
+modes-1                   GDS (ECO)    +59.7       0.0        +5.6      0         0      19,199       `cts_route_modes.rst`_
 signoff-1                 sign-off     +29.5       0.0        -0.0007   0         0      19,100       `signoff_full_1.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
@@ -24,4 +26,5 @@ signoff-1                 sign-off     +29.5       0.0        -0.0007   0       
 .. _place_first_rtl.rst: place_first_rtl.rst
 .. _cts_route_first.rst: cts_route_first.rst
 .. _place_timing_fixes.rst: place_timing_fixes.rst
+.. _cts_route_modes.rst: cts_route_modes.rst
 .. _signoff_full_1.rst: signoff_full_1.rst
