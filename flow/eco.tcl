@@ -46,6 +46,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin 0
+
+# SCAN ENABLE TREES
+# Case analysis holds scan_en and test_mode in both modes, so the design-rule repair sees no
+# slew on their trees, while sign-off holds every pin of them to the slew limit. The case
+# analysis is lifted for one repair and comes back with the constraints.
+foreach mode {func scan} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+repair_design -slew_margin 10 -cap_margin 10
+source flow/read_constraints.tcl
+foreach mode {func scan} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
