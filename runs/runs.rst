@@ -18,8 +18,9 @@ cts-1                     clock tree   -311.4      -670.6     met       not run 
 route-1                   fill         -5.2 (est.) 0.0        met       0         0      19,032       `cts_route_first.rst`_
 final                     GDS          +43.8       0.0        +4.4      0         0      19,077       `cts_route_first.rst`_
 final-2                   GDS          +23.4       0.0        +4.0      0         0      19,100       `cts_route_first.rst`_
-modes-1                   GDS (ECO)    +59.7       0.0        +5.6      0         0      19,199       `cts_route_modes.rst`_
 signoff-1                 sign-off     +29.5       0.0        -0.0007   0         0      19,100       `signoff_full_1.rst`_
+modes-1                   GDS (ECO)    +59.7       0.0        +5.6      0         0      19,199       `cts_route_modes.rst`_
+signoff-2                 sign-off     +73.0       0.0        +5.5      0         0      19,200       `signoff_full_2.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -27,4 +28,5 @@ signoff-1                 sign-off     +29.5       0.0        -0.0007   0       
 .. _cts_route_first.rst: cts_route_first.rst
 .. _place_timing_fixes.rst: place_timing_fixes.rst
 .. _cts_route_modes.rst: cts_route_modes.rst
+.. _signoff_full_2.rst: signoff_full_2.rst
 .. _signoff_full_1.rst: signoff_full_1.rst
