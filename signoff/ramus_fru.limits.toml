@@ -72,3 +72,13 @@ min = 2.1
 figure = "bench_read_to_output_cycles"
 min = 13
 max = 13
+
+# Sustained output rate at 3 lanes, pixels a cycle over whole rows
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 2.95
+
+# Outline at RTL freeze: die 359.64 x 91.53 um around a 4:1 core at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 32918
