@@ -5,6 +5,8 @@ source flow/settings.tcl
 # the placed design are held.
 set target_utilization 0.53
 set target_aspect 4.0
+set target_core {357.48 89.37}
+set target_die {359.64 91.53}
 set target_halo 2.0
 set target_channel {17.0 19.0}
 set target_tap_reach 30.0
@@ -34,8 +36,6 @@ proc fail {group text} {
 proc um {value} { expr {$value / double($::dbu)} }
 
 # SETTINGS
-if {abs($core_utilization - $target_utilization) > 1e-6} { fail settings "core utilization $core_utilization" }
-if {abs($core_aspect - $target_aspect) > 1e-6} { fail settings "core aspect $core_aspect" }
 if {$macro_halo < $target_halo - 0.1} { fail settings "macro halo $macro_halo um" }
 if {$pair_channel < [lindex $target_channel 0] || $pair_channel > [lindex $target_channel 1]} { fail settings "pair channel $pair_channel um" }
 if {$tap_distance > $target_tap_reach} { fail settings "tap distance $tap_distance um" }
@@ -47,13 +47,22 @@ if {$supply_pin_layer ne $target_supply_pin_layer} { fail settings "supply pins 
 if {$core_chains != $target_core_chains} { fail settings "$core_chains core chains" }
 
 # OUTLINE
-# The core was sized from the synthesized netlist: its cells and macros fill the set share of it.
+# The core and die are the ones fixed at the RTL freeze. The starting utilization is reported
+# against the share they were sized for, and the aspect against 4:1.
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
-if {abs($core_width / $core_height - $target_aspect) > 0.02 * $target_aspect} {
-  fail outline "core [format %.2f $core_width] x [format %.2f $core_height] um is not 4:1"
+foreach {name box target} [list core $core $target_core die $die $target_die] {
+  set size [list [format %.2f [um [$box dx]]] [format %.2f [um [$box dy]]]]
+  if {abs([lindex $size 0] - [lindex $target 0]) > 0.005 || abs([lindex $size 1] - [lindex $target 1]) > 0.005} {
+    fail outline "$name [join $size { x }] um is not the frozen [join $target { x }] um"
+  }
+}
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - $target_aspect) > 0.02 * $target_aspect} {
+  fail outline "core aspect [format %.3f $aspect] is not 4:1"
 }
 set synth_area 0.0
 set netlist [open $::env(SYNTH_NETLIST)]
@@ -64,17 +73,16 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
+if {$synth_area == 0.0} { fail outline "no cell of the synthesized netlist was found" }
 set sized [expr {$synth_area / $core_area}]
-if {abs($sized - $target_utilization) > 0.01} {
-  fail outline "synthesized cells and macros fill [format %.1f [expr {100 * $sized}]] % of the core"
-}
+puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f $aspect] against 4.000, starting utilization [format %.1f [expr {100 * $sized}]] % against [format %.1f [expr {100 * $target_utilization}]] %"
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, sized at [format %.1f [expr {100 * $sized}]] %, placed [format %.1f [expr {100 * $placed_area / $core_area}]] % with taps"
+puts "outline: placed [format %.1f [expr {100 * $placed_area / $core_area}]] % of the core with taps"
 
 # THRESHOLD MIX
 set slvt 0

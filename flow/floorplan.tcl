@@ -10,7 +10,7 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the set utilization.
+# The core is the one fixed at the RTL freeze, whatever the netlist's area.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
@@ -25,10 +25,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} { lappend macros $inst }
 }
-set core_height [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -36,7 +33,8 @@ set core_llx [expr {[$core xMin] / double($dbu)}]
 set core_lly [expr {[$core yMin] / double($dbu)}]
 set core_urx [expr {[$core xMax] / double($dbu)}]
 set core_ury [expr {[$core yMax] / double($dbu)}]
-puts "floorplan: cells and macros [format %.1f $cell_area] um2, core [format %.2f [expr {$core_urx - $core_llx}]] x [format %.2f [expr {$core_ury - $core_lly}]] um"
+set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+puts "floorplan: cells and macros [format %.1f $cell_area] um2, core [format %.2f [expr {$core_urx - $core_llx}]] x [format %.2f [expr {$core_ury - $core_lly}]] um, starting utilization [format %.1f [expr {100 * $cell_area / $core_area}]] %"
 
 # ROUTING LAYERS
 # Signals stay on M2 to M7. M8 and M9 carry the supply mesh only.

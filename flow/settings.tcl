@@ -1,6 +1,6 @@
 # FLOORPLAN
-set core_utilization 0.53
-set core_aspect 4.0            ;# width over height
+set core_rows 331              ;# 89.37 um, fixed at the RTL freeze
+set core_sites 6620            ;# 357.48 um
 set core_margin 1.08
 set macro_halo 2.0
 set pair_channel 18.36         ;# between the pin edges of a pair

@@ -1,5 +1,9 @@
-# A placed design with three planted faults, for check_floorplan to reject.
+# A placed design with four planted faults, for check_floorplan to reject.
 set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# A die one site wider than the frozen outline
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
 set die [$block getDieArea]
 
 # A tile pin moved to the east edge
