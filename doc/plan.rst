@@ -153,7 +153,7 @@ Flow control between ingest and output
 - Output row y may start only when ingest has finished every pass up to and including input row y+1 (with its early pass), or the whole strip when y+1 = H.
 - The first strip after reset, and every later one, starts only when a committed configuration set is present (see the interface document).
 
-In steady state ingest works on row y+2 while the output works on row y.
+In steady state ingest works on row y+2 while the output works on row y. Output rows follow each other without a gap: when the condition for row y+1 holds, its first read step issues in the cycle after the last step of row y, while row y's last batches are still in the pipeline (see `Pipeline`_).
 
 Row-buffer port budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +172,9 @@ RB4, even row            128 reads of y0, 128 writes of y+2            0.75     
 RB5, fill row            64 + 64 reads, 64 writes                      0.56        0.38
 =======================  ============================================  ==========  ==========
 
-Writing each four-sample beat as one pair word keeps RB4 at 0.75 where two coarse rows in one macro pair would have needed 1.5. The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. The write-back buffer holds 16 words.
+The table counts 342 cycles a row, and rows take 346 with the prologue, so each figure has that much in hand. Writing each four-sample beat as one pair word keeps RB4 at 0.75 where two coarse rows in one macro pair would have needed 1.5.
+
+The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. At a row boundary the last write-backs of row y arrive while row y+1 has started, and row y's CENTER pair is row y+1's ABOVE pair, which is free in only one step of four. A single queue would then hold row y+1's write-backs behind row y's, although row y+1's own CENTER pair is free, and it overflows: a model of the schedule over random and searched level maps reached 18 words. The write-back buffer therefore has two queues of 16 words, one for the rows with even y and one for odd y. Each cycle the older row's head is written if its pair is free, else the other queue's head. The same model never found more than 12 words in either queue. The RTL asserts that no queue overflows.
 
 Reconstruction
 --------------
@@ -278,11 +280,13 @@ Pipeline
 
 A read cycle is the cycle in which a pair samples its address at the opening clock edge. Every output row starts with the same fixed prologue of reads, whatever its levels. The prologue's reference read is the read of full-rate word 1 of the row, the read that completes the neighbourhood of the row's first output word, and ``pix_sync`` is asserted in that cycle. With ``pix_ready`` high from the reference read until then, the row's first word is presented (``pix_valid`` high, tag bit 0 set) exactly 13 cycles after the cycle of ``pix_sync``. No read feeds an output more than 13 cycles later.
 
+Each step carries its own row through the pipeline: the row number, its last-row and last-tile-row flags, its slot roles and the map levels of the tiles that its batch touches are registered with the step from cycle 0 on, and the sideband takes them to the packer. No stage reads a row-wide register of the sequencer after cycle 0, so the next row's prologue can enter the pipeline behind the last batch of the row before.
+
 ======  ===============================================================================
 cycle   work
 ======  ===============================================================================
-0       read; lo and hi merge; capture register of the pair, at its channel mouth
-1       slot-role select (ABOVE, CENTER, BELOW, brackets); shift into the row windows
+0       read; lo and hi merge; capture register of the pair, at its channel mouth; the step's row and map levels
+1       slot-role select (ABOVE, CENTER, BELOW, brackets) by the step's row; shift into the row windows
 2       neighbourhood select with clamping; lane input registers
 3       luma of the nine neighbours
 4       Sobel row and column sums
@@ -310,17 +314,24 @@ A row is a fixed sequence of read steps k = -5 to B-2, with B = 342 lane batches
 - RB5: upper bracket word u at slot 4u-3, lower bracket word at slot 4u-2, the lower one only where y mod 4 is not 0.
 - RB4 and RB5 are read only in the columns of their own level's tiles.
 
-Write-backs and ingest writes use the cycles that this schedule leaves free on each pair.
+Write-backs and ingest writes use the cycles that this schedule leaves free on each pair. Step -5 of row y+1 follows step B-2 of row y in the next cycle. Overlapping the four prologue steps with the last steps of the row before, for rows 342 cycles apart, would need two steps in one cycle, because the prologue reads the coarse pairs that the last batches of a row also read in low-rate columns. It would gain 1.2%, so rows stay 346 cycles apart.
 
 Output buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline between read and output never stalls. The output buffer holds 16 words. The sequencer starts a read cycle only when the buffer has room for every word already in flight, counted by credits, and ``pix_ready`` is registered before it reaches the credit counter. At 3 lanes a row sends a word in almost every cycle, so a backlog left by ``pix_ready`` low never drains within the row. The sequencer therefore starts a row's prologue only when all 16 credits are back, that is with the output buffer empty and no word in flight. The 13-cycle offset holds for every row whose ``pix_ready`` stays high from its reference read to its first word.
+The pipeline between read and output never stalls. The output buffer holds 16 words. The sequencer starts a read step that completes a word only when the buffer has room for every word already in flight, counted by 16 credits, and ``pix_ready`` is registered before it reaches the credit counter. A step that completes no word needs no credit.
+
+The reference step of a row needs 4 credits, so at most 12 words of the row before are still in flight or in the buffer when it issues. The last of them was read at least 6 cycles before the reference read, so each is in the buffer by the cycle in which its turn to leave comes. With ``pix_ready`` high from the reference read on, the 12 leave in cycles 0 to 11, the row's first word is loaded into the output register in cycle 12 and is presented in cycle 13. When ``pix_ready`` was low before the row boundary, the reference step waits for its credits, and the prologue steps before it have already issued. The 13-cycle offset therefore holds for every row whose ``pix_ready`` stays high from its reference read to its first word. With ``pix_ready`` high throughout, about 8 words are outstanding at each reference step, so no row waits.
 
 Expected throughput
 ~~~~~~~~~~~~~~~~~~~
 
-Every row runs the same 346 read steps at 3 lanes (342 lane batches and four steps of prologue), and the next row's prologue waits for the last word to leave the pipeline, so rows start 363 cycles apart with ``pix_ready`` high. A full 2,880-row strip then gives 1024 / 363 = 2.82 pixels a cycle, or 3.10 Gpixel/s at 1.1 GHz, against the 2.1 Gpixel/s (1.91 pixels a cycle) required. A short strip adds the map build (about 130 cycles) and the wait for the first two input rows. At 2 lanes a row takes 533 cycles and a full strip gives 1.92 pixels a cycle, which is why 2 lanes leave no margin. The workload run of the testbench measures the figure over its own strip.
+Every row runs the same 346 read steps at 3 lanes (342 lane batches and four steps of prologue), and rows follow each other without a gap, so with ``pix_ready`` high and the tile stream at the rate that ``tile_ready`` allows, rows start 346 cycles apart. The sustained rate is 1024 / 346 = 2.960 pixels a cycle, or 3.26 Gpixel/s at 1.1 GHz, against the geometric limit of 1024 / 342 = 2.994 and the 1.91 pixels a cycle (2.1 Gpixel/s) required. At 2 lanes a row takes 516 cycles and the rate is 1.98. Ingest has one row time, 346 cycles, for each input row of at most 320 beats.
+
+The testbench reports two figures of its workload run:
+
+- ``FIGURE pixels_per_cycle`` is the sustained rate: the pixels of whole rows from the first word of the strip's third output row (row 2) to the last word of the strip, divided by the cycles from the first of those words to the last, both counted. With 346 cycles a row it is 1024 (H - 2) / (346 (H - 3) + 341), which is 2.961 for a strip of 32 rows.
+- ``FIGURE strip_pixels_per_cycle`` counts the whole strip, 1024 H pixels, from the cycle of the strip's first tile beat to its last word. It includes the map build (about 130 cycles) and the wait for the first two input rows.
 
 Clocks, resets and modes
 ------------------------
@@ -380,14 +391,14 @@ The block sits in a channel between the tile cache (north) and the warp (south).
 - The write-back bus rises from the packer to the full-rate pairs through the lanes' band, with its own pipeline register at the macro row, off the 13-cycle path.
 - The power grid is a mesh joined from M1 rails to M5, M6 and M7 straps and an M8 and M9 mesh, with M5 straps over the macros to reach their M4 supply pins. The block's supply pins are its M9 straps.
 
-The outline, the channel width and the pin order are derived in *ramus-fru integration notes* from the first synthesis. At 53% the core is 357.48 x 89.37 um and the die 359.64 x 91.53 um (31,948 and 32,918 um2).
+The outline was sized from the first synthesis of the full RTL and is fixed from the RTL freeze on. That netlist had 16,962 um2 of cells and macros. At 53% the core takes 32,004 um2, so at 4:1 it is 89.4 um high and 357.6 um wide. Rounded to whole rows (0.27 um) and sites (0.054 um), the core is 331 rows by 6,620 sites, 357.48 x 89.37 um, and the die adds 1.08 um on every side, 359.64 x 91.53 um (31,948 and 32,918 um2). The floorplan script takes these figures as they are, and the floorplan check reports the starting utilization of the netlist at hand against 53% and the aspect against 4:1.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of commit 418b911 is proposed as the RTL freeze, with the outline above. It passes every bench run, equivalence and the RTL comparison, and its routed layout meets setup and functional hold at every corner. After the freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL froze at commit 418b911, with the outline above. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message and in its run record. The changes since then are listed in *ramus-fru design review*.
 
 Verification
 ------------
 
-The testbench is self-checking against a reference model written from this specification. Its runs and what each covers are listed in the testbench's own plan (``tb/README.rst``). The sign-off command runs it on the RTL and on the netlists. Its workload run prints ``FIGURE pixels_per_cycle`` and ``FIGURE read_to_output_cycles``.
+The testbench is self-checking against a reference model written from this specification. Its runs and what each covers are listed in the testbench's own plan (``tb/README.rst``). The sign-off command runs it on the RTL and on the netlists. Its workload run prints ``FIGURE pixels_per_cycle``, ``FIGURE strip_pixels_per_cycle`` and ``FIGURE read_to_output_cycles``.
