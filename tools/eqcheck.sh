@@ -29,13 +29,14 @@ open(sys.argv[2], "w").write(head + ");" + body)
 PY
 cp -r "$STAGES" "$work/in/stages"
 
-# Where the RTL leaves a value open (x, undriven, full_case), any value that synthesis chose must
-# pass, so the golden's x may take any value.
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
-  golden_x=dont_care
-  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"
+# The proof is strict: the golden's x stays x, and an RTL that leaves any value open (x,
+# undriven, full_case) is refused before the proof, since any value that synthesis chose would
+# otherwise pass.
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  echo "eqcheck: the RTL leaves the values above open, so no strict proof is made"
+  exit 1
 fi
+golden_x=free
 
 {
   echo "input_paths:"
