@@ -49,7 +49,7 @@ A beat offered while ``tile_ready`` is low waits. No beat is ever lost or reorde
 Pixel output
 ------------
 
-``pix_valid``, ``pix_ready`` and ``pix_data`` follow the same valid/ready rules; ``pix_data`` holds while ``pix_valid`` is high and ``pix_ready`` low. ``pix_sync`` is a one-cycle pulse that does not wait for ``pix_ready``. Every row's first word carries tag bit 0 and is presented exactly 13 cycles after its ``pix_sync`` when ``pix_ready`` has been high from the ``pix_sync`` cycle on. A row whose ``pix_ready`` drops in that window presents its first word later, and the next row's prologue starts only when the output buffer is empty, so the offset is met again from the next row with ``pix_ready`` high. Word format and tag bits are in *ramus-fru block specification*, section "Output pixels, tags and flags".
+``pix_valid``, ``pix_ready`` and ``pix_data`` follow the same valid/ready rules; ``pix_data`` holds while ``pix_valid`` is high and ``pix_ready`` low. ``pix_sync`` is a one-cycle pulse that does not wait for ``pix_ready``. Every row's first word carries tag bit 0 and is presented exactly 13 cycles after its ``pix_sync`` when ``pix_ready`` has been high from the ``pix_sync`` cycle on. A row whose ``pix_ready`` drops in that window presents its first word later. Rows follow each other without a gap, so a row's ``pix_sync`` comes while the last words of the row before are still to be presented: with ``pix_ready`` high, up to 6 of them, and after backpressure up to 12. The row's reference read waits until no more than 12 are outstanding, so the offset is met again on the next row whose ``pix_ready`` stays high from its ``pix_sync`` to its first word. Word format and tag bits are in *ramus-fru block specification*, section "Output pixels, tags and flags".
 
 AXI4-Lite register port
 -----------------------

@@ -149,8 +149,8 @@ A half slot holds the coarse rows y0 and y0+2 that bracket a half-rate pixel, an
 Flow control between ingest and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Ingest may start the main pass of input row r only when the output has finished the reads of row r-3. The same holds for the early pass that follows the main pass of row r. The slot that row r overwrites (full rows, and half and quarter coarse rows alike) was last read by output row r-3.
-- Output row y may start only when ingest has finished every pass up to and including input row y+1 (with its early pass), or the whole strip when y+1 = H.
+- Ingest may start the main pass of input row r only when the output has finished the reads of row r-3, that is once step B-2 of row r-3 has issued. The same holds for the early pass that follows the main pass of row r. The slot that row r overwrites (full rows, and half and quarter coarse rows alike) was last read by output row r-3.
+- Output row y may start only when ingest has finished every pass up to and including input row y+1 (with its early pass), or the whole strip when y+1 = H. A pass is finished when its last beat has been written to the row buffers.
 - The first strip after reset, and every later one, starts only when a committed configuration set is present (see the interface document).
 
 In steady state ingest works on row y+2 while the output works on row y. Output rows follow each other without a gap: when the condition for row y+1 holds, its first read step issues in the cycle after the last step of row y, while row y's last batches are still in the pipeline (see `Pipeline`_).
@@ -278,9 +278,11 @@ Each output word lies in one tile, and each stored word covers whole output word
 Pipeline
 --------
 
-A read cycle is the cycle in which a pair samples its address at the opening clock edge. Every output row starts with the same fixed prologue of reads, whatever its levels. The prologue's reference read is the read of full-rate word 1 of the row, the read that completes the neighbourhood of the row's first output word, and ``pix_sync`` is asserted in that cycle. With ``pix_ready`` high from the reference read until then, the row's first word is presented (``pix_valid`` high, tag bit 0 set) exactly 13 cycles after the cycle of ``pix_sync``. No read feeds an output more than 13 cycles later.
+A read cycle is the cycle in which a pair samples its address at the opening clock edge. Every output row starts with the same fixed prologue of reads, whatever its levels. The prologue's reference read is the read of full-rate word 1 of the row, the read that completes the neighbourhood of the row's first output word, and ``pix_sync`` is asserted in that cycle. With ``pix_ready`` high from the reference read until then, the row's first word is presented (``pix_valid`` high, tag bit 0 set) exactly 13 cycles after the cycle of ``pix_sync``. In general a word is presented 13 cycles after the read step that completes it, when ``pix_ready`` is high and no older word waits. Earlier reads of the word's neighbourhood (the coarse brackets of the prologue, the full words to its left) come up to 18 cycles before it.
 
-Each step carries its own row through the pipeline: the row number, its last-row and last-tile-row flags, its slot roles and the map levels of the tiles that its batch touches are registered with the step from cycle 0 on, and the sideband takes them to the packer. No stage reads a row-wide register of the sequencer after cycle 0, so the next row's prologue can enter the pipeline behind the last batch of the row before.
+Each step carries its own row through the pipeline: the row number, its last-row and last-tile-row flags, its slot roles, its batch's first column, and the map levels of the tiles that its batch touches in the row's own tile row and in the next (rows 16t+13 to 16t+15 need the next for their lower neighbours) are registered with the step from cycle 0 on, and the sideband takes the row's flags, its write-back pair and the word index to the packer. Word assembly restarts at batch 0 of every row, because batch 341 holds only pixel 1023. No stage reads a row-wide register of the sequencer after cycle 0, so the next row's prologue can enter the pipeline behind the last batch of the row before. The eye bit and the flat threshold are set per strip, and a strip starts only after the last word of the strip before has been taken (see `Configuration`_), so they never change under a row in flight.
+
+The maps move with the rows. The map of tile row t is needed until step B-2 of row 16t+15 has taken its levels, and step -5 of row 16t+16 takes its levels from the map of tile row t+1 in the next cycle. The map of tile row t+2 is built after that (64 cycles), and ingest first needs it for the early pass of tile row t+2, which follows input row 16t+30, more than 4,000 cycles later.
 
 ======  ===============================================================================
 cycle   work
@@ -314,14 +316,14 @@ A row is a fixed sequence of read steps k = -5 to B-2, with B = 342 lane batches
 - RB5: upper bracket word u at slot 4u-3, lower bracket word at slot 4u-2, the lower one only where y mod 4 is not 0.
 - RB4 and RB5 are read only in the columns of their own level's tiles.
 
-Write-backs and ingest writes use the cycles that this schedule leaves free on each pair. Step -5 of row y+1 follows step B-2 of row y in the next cycle. Overlapping the four prologue steps with the last steps of the row before, for rows 342 cycles apart, would need two steps in one cycle, because the prologue reads the coarse pairs that the last batches of a row also read in low-rate columns. It would gain 1.2%, so rows stay 346 cycles apart.
+Write-backs and ingest writes use the cycles that this schedule leaves free on each pair. Step B-2 (slot 256 at 3 lanes) reads no word, since there is no word 256, but it forms the last lane batch and completes word 255, so it takes a credit. Step -5 of row y+1 follows step B-2 of row y in the next cycle. The prologue's reads would not collide with the last steps of the row before, whose last coarse read is at slot 253, but overlapping the two, for rows 342 cycles apart, would need two steps issued in one cycle and coarse windows that hold two rows at once, because row y+1's coarse words would shift in before row y's last batches are formed. It would gain 1.2%, so rows stay 346 cycles apart, and the sustained rate at 3 lanes is 2.960 pixels a cycle rather than the nominal 3.
 
 Output buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline between read and output never stalls. The output buffer holds 16 words. The sequencer starts a read step that completes a word only when the buffer has room for every word already in flight, counted by 16 credits, and ``pix_ready`` is registered before it reaches the credit counter. A step that completes no word needs no credit.
 
-The reference step of a row needs 4 credits, so at most 12 words of the row before are still in flight or in the buffer when it issues. The last of them was read at least 6 cycles before the reference read, so each is in the buffer by the cycle in which its turn to leave comes. With ``pix_ready`` high from the reference read on, the 12 leave in cycles 0 to 11, the row's first word is loaded into the output register in cycle 12 and is presented in cycle 13. When ``pix_ready`` was low before the row boundary, the reference step waits for its credits, and the prologue steps before it have already issued. The 13-cycle offset therefore holds for every row whose ``pix_ready`` stays high from its reference read to its first word. With ``pix_ready`` high throughout, about 8 words are outstanding at each reference step, so no row waits.
+The reference step of a row issues only when at least 4 credits are free, and like every word step it takes one. So at most 12 words of the row before are still in flight or in the buffer when it issues. The last of them was read at least 6 cycles before the reference read, so each is in the buffer by the cycle in which its turn to leave comes. With ``pix_ready`` high from the reference read on, the 12 leave in cycles 0 to 11, the row's first word is loaded into the output register in cycle 12 and is presented in cycle 13. When ``pix_ready`` was low before the row boundary, the reference step waits for its credits, and the prologue steps before it have already issued. The 13-cycle offset therefore holds for every row whose ``pix_ready`` stays high from its reference read to its first word. With ``pix_ready`` high throughout, the outstanding words at each reference step are words 250 to 255 of the row before (6, or 7 as the credit counter sees them one cycle late), so no row waits. ``pix_ready`` low for up to 8 cycles before the reference read leaves exactly 12, and the reference step waits only for longer holds.
 
 Expected throughput
 ~~~~~~~~~~~~~~~~~~~
@@ -331,7 +333,7 @@ Every row runs the same 346 read steps at 3 lanes (342 lane batches and four ste
 The testbench reports two figures of its workload run:
 
 - ``FIGURE pixels_per_cycle`` is the sustained rate: the pixels of whole rows from the first word of the strip's third output row (row 2) to the last word of the strip, divided by the cycles from the first of those words to the last, both counted. With 346 cycles a row it is 1024 (H - 2) / (346 (H - 3) + 341), which is 2.961 for a strip of 32 rows.
-- ``FIGURE strip_pixels_per_cycle`` counts the whole strip, 1024 H pixels, from the cycle of the strip's first tile beat to its last word. It includes the map build (about 130 cycles) and the wait for the first two input rows.
+- ``FIGURE strip_pixels_per_cycle`` counts the whole strip, 1024 H pixels, from the cycle of the strip's first tile beat to its last word. On top of the sustained cost it includes the wait for the early pass and the first two input rows (up to 576 beats) and the first row's 13 cycles, so it rises with H towards the sustained rate. It is reported and has no bound.
 
 Clocks, resets and modes
 ------------------------
@@ -391,7 +393,7 @@ The block sits in a channel between the tile cache (north) and the warp (south).
 - The write-back bus rises from the packer to the full-rate pairs through the lanes' band, with its own pipeline register at the macro row, off the 13-cycle path.
 - The power grid is a mesh joined from M1 rails to M5, M6 and M7 straps and an M8 and M9 mesh, with M5 straps over the macros to reach their M4 supply pins. The block's supply pins are its M9 straps.
 
-The outline was sized from the first synthesis of the full RTL and is fixed from the RTL freeze on. That netlist had 16,962 um2 of cells and macros. At 53% the core takes 32,004 um2, so at 4:1 it is 89.4 um high and 357.6 um wide. Rounded to whole rows (0.27 um) and sites (0.054 um), the core is 331 rows by 6,620 sites, 357.48 x 89.37 um, and the die adds 1.08 um on every side, 359.64 x 91.53 um (31,948 and 32,918 um2). The floorplan script takes these figures as they are, and the floorplan check reports the starting utilization of the netlist at hand against 53% and the aspect against 4:1.
+The outline was sized from the first synthesis of the full RTL and is fixed from the RTL freeze on. That netlist had 16,962 um2 of cells and macros. At 53% the core takes 32,004 um2, so at 4:1 it is 89.4 um high and 357.6 um wide. Rounded to whole rows (0.27 um) and sites (0.054 um), the core is 331 rows by 6,620 sites, 357.48 x 89.37 um, and the die adds 1.08 um on every side, 359.64 x 91.53 um (31,948 and 32,918 um2). The floorplan script takes these figures as they are. The floorplan check fails on any other core or die, and reports the starting utilization of the netlist at hand against 53% and the aspect against 4:1. An RTL change after the freeze moves the starting utilization, which is then a figure and not a bar: the routed layout's utilization and timing are what the sign-off judges.
 
 RTL freeze
 ~~~~~~~~~~
