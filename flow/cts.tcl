@@ -50,6 +50,106 @@ foreach inst [$block getInsts] {
 # RVT gives about 40 % more insertion, so more OCV between branches.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 30
 
+# SCAN CHAIN ORDER
+# Each chain keeps its flops but is stitched again in the order of the tree, leaf net by leaf
+# net. Neighbours on the die mostly sit on different leaves, whose clocks part high in the tree,
+# and the derate on those branches took more hold than a flop's clock-to-output gives, so the
+# shift paths took nine in ten hold buffers. The chain report is written again in the new order.
+proc tree_order {net} {
+  set sinks {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend sinks [list {*}[$inst getLocation] $inst]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
+      lappend branches [list {*}[$inst getLocation] $inst]
+    }
+  }
+  set order [lmap sink [lsort -integer -index 0 [lsort -integer -index 1 $sinks]] { lindex $sink 2 }]
+  foreach branch [lsort -integer -index 0 $branches] {
+    foreach output [[lindex $branch 2] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend order {*}[tree_order [$output getNet]] }
+    }
+  }
+  return $order
+}
+
+# The flop whose SI a net reaches, through any buffers that placement put on it.
+proc shift_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set found [shift_load [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
+set rank [dict create]
+foreach port {clk axi_aclk} {
+  foreach flop [tree_order [[$block findBTerm $port] getNet]] { dict set rank [$flop getName] [dict size $rank] }
+}
+
+set record [open $flow/scan_chains.txt w]
+set stitched 0
+for {set index 0} {[$block findInst scan_in_gate_$index] ne "NULL"} {incr index} {
+  set entry [$block findInst scan_in_gate_$index]
+  set exit [$block findInst scan_out_gate_$index]
+  set chain {}
+  set net [[$entry findITerm Y] getNet]
+  while {[set flop [shift_load $net]] ne ""} {
+    lappend chain $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+
+  set old_nets [list [[$exit findITerm A] getNet]]
+  foreach flop $chain {
+    lappend old_nets [[$flop findITerm SI] getNet]
+    [$flop findITerm SI] disconnect
+  }
+  [$exit findITerm A] disconnect
+
+  set chain [lsort -command {apply {{a b} { expr {[dict get $::rank [$a getName]] - [dict get $::rank [$b getName]]} }}} $chain]
+  set net [[$entry findITerm Y] getNet]
+  foreach flop $chain {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  [$exit findITerm A] connect $net
+
+  # The AND gates follow the new ends of the chain and are legalized with the tree.
+  $entry setLocation {*}[[lindex $chain 0] getLocation]
+  $exit setLocation {*}[[lindex $chain end] getLocation]
+
+  # Buffers that fed only the old shift connections are left without loads.
+  while {[llength $old_nets]} {
+    set net [lindex $old_nets 0]
+    set old_nets [lrange $old_nets 1 end]
+    if {[llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} continue
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+      lappend old_nets [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+  }
+
+  puts $record "chain $index [llength $chain] [lmap flop $chain {$flop getName}]"
+  incr stitched [llength $chain]
+}
+close $record
+set flop_count [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+if {$stitched != $flop_count || $stitched != [dict size $rank]} {
+  error "scan chains hold $stitched flops, the design $flop_count and the clock trees [dict size $rank]"
+}
+
 # SRAM BRANCH
 # The twelve SRAM clock pins get a branch of their own off the clock port, beside the root of
 # the register tree. Its buffers are SLVT, so that it comes out earlier than the offset below

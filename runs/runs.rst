@@ -21,6 +21,7 @@ final-2                   GDS          +23.4       0.0        +4.0      0       
 signoff-1                 sign-off     +29.5       0.0        -0.0007   0         0      19,100       `signoff_full_1.rst`_
 modes-1                   GDS (ECO)    +59.7       0.0        +5.6      0         0      19,199       `cts_route_modes.rst`_
 signoff-2                 sign-off     +73.0       0.0        +5.5      0         0      19,200       `signoff_full_2.rst`_
+hold-1                    GDS (ECO)    +70.2       0.0        +6.7      0         0      18,954       `hold_buffers.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -30,3 +31,4 @@ signoff-2                 sign-off     +73.0       0.0        +5.5      0       
 .. _cts_route_modes.rst: cts_route_modes.rst
 .. _signoff_full_2.rst: signoff_full_2.rst
 .. _signoff_full_1.rst: signoff_full_1.rst
+.. _hold_buffers.rst: hold_buffers.rst
