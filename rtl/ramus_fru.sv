@@ -148,9 +148,10 @@ module ramus_fru #(
   logic signed [9:0] step_newest;
   logic [10:0]       step_first_x;
   logic [5:0]        step_tile_a;
-  logic [11:0]       row_y;
-  logic              row_last;
-  logic              tile_row_last;
+  logic [3:0]        step_phase;
+  logic              step_first_row;
+  logic              step_last_row;
+  logic              step_last_tile_row;
   logic              word_popped;
   logic              strip_last_taken;
 
@@ -200,9 +201,10 @@ module ramus_fru #(
     .step_newest        (step_newest),
     .step_first_x       (step_first_x),
     .step_tile_a        (step_tile_a),
-    .row_y              (row_y),
-    .row_last           (row_last),
-    .tile_row_last      (tile_row_last),
+    .step_phase         (step_phase),
+    .step_first_row     (step_first_row),
+    .step_last_row      (step_last_row),
+    .step_last_tile_row (step_last_tile_row),
     .word_popped        (word_popped),
     .strip_last_taken   (strip_last_taken)
   );
@@ -237,13 +239,13 @@ module ramus_fru #(
   );
 
   // ROW BUFFERS
-  logic [767:0] rd_data;
-  logic [3:0]   wb_en;
-  logic [7:0]   wb_addr;
-  logic [127:0] wb_data;
-  logic [3:0]   wb_grant;
+  logic [767:0]      rd_data;
+  logic [3:0]        wb_en;
+  logic [1:0][7:0]   wb_addr;    // by row parity
+  logic [1:0][127:0] wb_data;
+  logic [3:0]        wb_grant;
 
-  logic [5:0]   wb_grant_pair;
+  logic [5:0]        wb_grant_pair;
 
   assign wb_grant = wb_grant_pair[3:0];
 
@@ -252,8 +254,8 @@ module ramus_fru #(
     .rd_en    (rd_en[0]),
     .rd_addr  (rd_addr[0 +: 8]),
     .wb_en    (wb_en[0]),
-    .wb_addr  (wb_addr),
-    .wb_data  (wb_data),
+    .wb_addr  (wb_addr[0]),
+    .wb_data  (wb_data[0]),
     .wb_grant (wb_grant_pair[0]),
     .in_en    (in_en[0]),
     .in_addr  (in_addr),
@@ -267,8 +269,8 @@ module ramus_fru #(
     .rd_en    (rd_en[1]),
     .rd_addr  (rd_addr[8 +: 8]),
     .wb_en    (wb_en[1]),
-    .wb_addr  (wb_addr),
-    .wb_data  (wb_data),
+    .wb_addr  (wb_addr[1]),
+    .wb_data  (wb_data[1]),
     .wb_grant (wb_grant_pair[1]),
     .in_en    (in_en[1]),
     .in_addr  (in_addr),
@@ -282,8 +284,8 @@ module ramus_fru #(
     .rd_en    (rd_en[2]),
     .rd_addr  (rd_addr[16 +: 8]),
     .wb_en    (wb_en[2]),
-    .wb_addr  (wb_addr),
-    .wb_data  (wb_data),
+    .wb_addr  (wb_addr[0]),
+    .wb_data  (wb_data[0]),
     .wb_grant (wb_grant_pair[2]),
     .in_en    (in_en[2]),
     .in_addr  (in_addr),
@@ -297,8 +299,8 @@ module ramus_fru #(
     .rd_en    (rd_en[3]),
     .rd_addr  (rd_addr[24 +: 8]),
     .wb_en    (wb_en[3]),
-    .wb_addr  (wb_addr),
-    .wb_data  (wb_data),
+    .wb_addr  (wb_addr[1]),
+    .wb_data  (wb_data[1]),
     .wb_grant (wb_grant_pair[3]),
     .in_en    (in_en[3]),
     .in_addr  (in_addr),
@@ -356,35 +358,36 @@ module ramus_fru #(
   ramus_window #(
     .LANES (LANES)
   ) u_window (
-    .clk              (clk),
-    .rst              (rst),
-    .test_mode        (test_mode),
-    .rd_data          (rd_data),
-    .step_valid       (step_valid),
-    .step_read        (step_read),
-    .step_shift       (step_shift),
-    .step_form        (step_form),
-    .step_newest      (step_newest),
-    .step_first_x     (step_first_x),
-    .step_tile_a      (step_tile_a),
-    .row_y            (row_y),
-    .row_last         (row_last),
-    .tile_row_last    (tile_row_last),
-    .map_cur          (map_cur),
-    .map_next         (map_next),
-    .neighbours       (neighbours),
-    .level            (level),
-    .phase_x          (phase_x),
-    .phase_y          (phase_y),
-    .side_valid       (side_valid),
-    .side_lane_valid  (side_lane_valid),
-    .side_word_done   (side_word_done),
-    .side_word_offset (side_word_offset),
-    .side_word_index  (side_word_index),
-    .side_last_row    (side_last_row),
-    .side_pair        (side_pair),
-    .side_level       (side_level),
-    .side_dropped     (side_dropped)
+    .clk                (clk),
+    .rst                (rst),
+    .test_mode          (test_mode),
+    .rd_data            (rd_data),
+    .step_valid         (step_valid),
+    .step_read          (step_read),
+    .step_shift         (step_shift),
+    .step_form          (step_form),
+    .step_newest        (step_newest),
+    .step_first_x       (step_first_x),
+    .step_tile_a        (step_tile_a),
+    .step_phase         (step_phase),
+    .step_first_row     (step_first_row),
+    .step_last_row      (step_last_row),
+    .step_last_tile_row (step_last_tile_row),
+    .map_cur            (map_cur),
+    .map_next           (map_next),
+    .neighbours         (neighbours),
+    .level              (level),
+    .phase_x            (phase_x),
+    .phase_y            (phase_y),
+    .side_valid         (side_valid),
+    .side_lane_valid    (side_lane_valid),
+    .side_word_done     (side_word_done),
+    .side_word_offset   (side_word_offset),
+    .side_word_index    (side_word_index),
+    .side_last_row      (side_last_row),
+    .side_pair          (side_pair),
+    .side_level         (side_level),
+    .side_dropped       (side_dropped)
   );
 
   // LANES

@@ -30,14 +30,17 @@ module ramus_packer #(
   output logic                 strip_last_taken,
 
   // WRITE-BACK TO THE FULL-RATE PAIRS
+  // Rows with even y write RB0 and RB2 through channel 0, rows with odd y RB1 and RB3 through 1.
   output logic [3:0]           wb_en,
-  output logic [7:0]           wb_addr,
-  output logic [127:0]         wb_data,
+  output logic [1:0][7:0]      wb_addr,
+  output logic [1:0][127:0]    wb_data,
   input  logic [3:0]           wb_grant
 );
 
-  localparam int DELAY = 7;
-  localparam int DEPTH = 16;
+  localparam int DELAY           = 7;
+  localparam int DEPTH           = 16;   // output buffer, one word a credit
+  localparam int WRITEBACK_DEPTH = 16;   // each of the two write-back queues
+  localparam int POINTER         = $clog2(WRITEBACK_DEPTH);
 
   localparam logic [1:0] FULL = 2'd0;
 
@@ -87,7 +90,6 @@ module ramus_packer #(
   logic [LANES-1:0][1:0]       previous_level;
   logic [LANES-1:0]            previous_dropped;
   logic [2*LANES-1:0][29:0]    joined;
-  logic [1:0]                  word_start;
   logic [3:0][29:0]            word_pixels;
   logic [1:0]                  word_level;
   logic                        word_dropped;
@@ -96,15 +98,32 @@ module ramus_packer #(
   assign current = pixels;
   assign joined  = {current, previous};
 
-  // A batch that completes no word has offset 3, which points past the ends of joined and
-  // previous. The offset is forced to 0 for it, because that word is never stored.
-  assign word_start = batch.word_offset > 2'(2 * LANES - 4) ? 2'd0 : batch.word_offset;
-
-  always_comb begin
-    for (int position = 0; position < 4; position++)
-      word_pixels[position] = joined[3'(word_start) + 3'(position)];
-    word_level   = previous_level[word_start];
-    word_dropped = previous_dropped[word_start];
+  // The word starts at the offset in the previous batch. A batch that completes no word has
+  // offset 3, and it takes the default arm, since that word is never stored.
+  if (LANES == 3) begin : g_assemble3
+    always_comb begin
+      case (batch.word_offset)
+        2'd1: begin
+          word_pixels  = joined[4:1];
+          word_level   = previous_level[1];
+          word_dropped = previous_dropped[1];
+        end
+        2'd2: begin
+          word_pixels  = joined[5:2];
+          word_level   = previous_level[2];
+          word_dropped = previous_dropped[2];
+        end
+        default: begin
+          word_pixels  = joined[3:0];
+          word_level   = previous_level[0];
+          word_dropped = previous_dropped[0];
+        end
+      endcase
+    end
+  end else begin : g_assemble2
+    assign word_pixels  = joined[3:0];
+    assign word_level   = previous_level[0];
+    assign word_dropped = previous_dropped[0];
   end
 
   always_ff @(posedge clk) begin
@@ -138,7 +157,7 @@ module ramus_packer #(
     assembled_pair  <= batch.pair;
   end
 
-  // CYCLE 11: OUTPUT AND WRITE-BACK BUFFERS
+  // CYCLE 11: OUTPUT BUFFER
   logic [127:0]            output_store [DEPTH];
   logic [3:0]              output_write;
   logic [3:0]              output_read;
@@ -146,16 +165,10 @@ module ramus_packer #(
   logic                    output_load;
   logic [4:0]              output_kept;    // count if no word is loaded
 
-  logic [130:0]            writeback_store [DEPTH];
-  logic [3:0]              writeback_write;
-  logic [3:0]              writeback_read;
-  logic [4:0]              writeback_count;
-  logic                    writeback_pop;
-
   // One clock gate for every entry takes the place of a hold multiplexer on every bit.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic output_clk;
-    logic writeback_clk;
+    logic         output_clk;
+    logic [127:0] output_word;
 
     ramus_clock_gate u_output_gate (
       .clk         (clk),
@@ -164,24 +177,10 @@ module ramus_packer #(
       .gated_clk   (output_clk)
     );
 
-    ramus_clock_gate u_writeback_gate (
-      .clk         (clk),
-      .enable      ((assembled_writeback && writeback_write == 4'(entry)) | rst),
-      .test_enable (test_mode),
-      .gated_clk   (writeback_clk)
-    );
-
-    logic [127:0] output_word;
-    logic [130:0] writeback_word;
-
     always_ff @(posedge output_clk)
       output_word <= assembled_word;
 
-    always_ff @(posedge writeback_clk)
-      writeback_word <= {assembled_pair, assembled_index, assembled_word[121], assembled_word[119:0]};
-
-    assign output_store[entry]    = output_word;
-    assign writeback_store[entry] = writeback_word;
+    assign output_store[entry] = output_word;
   end
 
   // pix_ready arrives late, so it only selects between two counts worked out ahead.
@@ -189,23 +188,15 @@ module ramus_packer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      output_write    <= '0;
-      output_read     <= '0;
-      output_count    <= '0;
-      writeback_write <= '0;
-      writeback_read  <= '0;
-      writeback_count <= '0;
+      output_write <= '0;
+      output_read  <= '0;
+      output_count <= '0;
     end else begin
       if (assembled_valid)
         output_write <= output_write + 4'd1;
       if (output_load)
         output_read <= output_read + 4'd1;
       output_count <= output_load ? output_kept - 5'd1 : output_kept;
-      if (assembled_writeback)
-        writeback_write <= writeback_write + 4'd1;
-      if (writeback_pop)
-        writeback_read <= writeback_read + 4'd1;
-      writeback_count <= writeback_count + 5'(assembled_writeback) - 5'(writeback_pop);
     end
   end
 
@@ -248,37 +239,92 @@ module ramus_packer #(
     end
   end
 
-  // WRITE-BACK REGISTER AT THE MACRO ROW
-  logic [130:0] writeback_head;
-  logic         writeback_free;
+  // WRITE-BACK QUEUES
+  // At a row boundary the last write-backs of row y wait for the free steps of row y+1's ABOVE
+  // reads of the same pair. Each row parity has its own queue and channel, so row y+1's
+  // write-backs to its own CENTER pair never wait behind them.
+  for (genvar parity = 0; parity < 2; parity++) begin : g_writeback
+    logic [129:0]       store [WRITEBACK_DEPTH];   // pair bit 1, word index, dropped flag, pixels
+    logic [POINTER-1:0] write;
+    logic [POINTER-1:0] read;
+    logic [POINTER:0]   count;
+    logic               push;
+    logic               pop;
+    logic [1:0]         en;        // by pair bit 1 of the write on the port
+    logic               free;
+    logic [129:0]       head;
+    logic [7:0]         addr;
+    logic [127:0]       data;
 
-  assign writeback_head = writeback_store[writeback_read];
-  assign writeback_free = wb_en == 4'd0 || (wb_en & wb_grant) != 4'd0;
-  assign writeback_pop  = writeback_count != 5'd0 && writeback_free;
+    assign push = assembled_writeback && assembled_pair[0] == 1'(parity);
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      wb_en <= '0;
-    else if (writeback_pop)
-      wb_en <= 4'd1 << writeback_head[130:129];
-    else if (writeback_free)
-      wb_en <= '0;
-  end
+    for (genvar entry = 0; entry < WRITEBACK_DEPTH; entry++) begin : g_entry
+      logic         entry_clk;
+      logic [129:0] word;
 
-  // The grant arrives late, so it also reaches the register through a clock gate.
-  logic head_clk;
+      ramus_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((push && write == POINTER'(entry)) | rst),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
 
-  ramus_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (writeback_pop | rst),
-    .test_enable (test_mode),
-    .gated_clk   (head_clk)
-  );
+      always_ff @(posedge entry_clk)
+        word <= {assembled_pair[1], assembled_index, assembled_word[121], assembled_word[119:0]};
 
-  always_ff @(posedge head_clk) begin
-    wb_addr <= writeback_head[128:121];
-    wb_data <= {3'b000, writeback_head[120], writeback_head[119:60],
-                3'b000, writeback_head[120], writeback_head[59:0]};
+      assign store[entry] = word;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write <= '0;
+        read  <= '0;
+        count <= '0;
+      end else begin
+        if (push)
+          write <= write + 1'b1;
+        if (pop)
+          read <= read + 1'b1;
+        count <= count + (POINTER+1)'(push) - (POINTER+1)'(pop);
+      end
+    end
+
+    no_overflow: assert property (@(posedge clk) disable iff (rst)
+                                  !(push && !pop && count == (POINTER+1)'(WRITEBACK_DEPTH)));
+
+    // WRITE-BACK REGISTER AT THE MACRO ROW
+    assign head = store[read];
+    assign free = en == 2'd0 || (en & {wb_grant[parity + 2], wb_grant[parity]}) != 2'd0;
+    assign pop  = count != '0 && free;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        en <= '0;
+      else if (pop)
+        en <= head[129] ? 2'b10 : 2'b01;
+      else if (free)
+        en <= '0;
+    end
+
+    // The grant arrives late, so it also reaches the register through a clock gate.
+    logic head_clk;
+
+    ramus_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (pop | rst),
+      .test_enable (test_mode),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      addr <= head[128:121];
+      data <= {3'b000, head[120], head[119:60], 3'b000, head[120], head[59:0]};
+    end
+
+    assign wb_en[parity]     = en[0];
+    assign wb_en[parity + 2] = en[1];
+    assign wb_addr[parity]   = addr;
+    assign wb_data[parity]   = data;
   end
 
 endmodule

@@ -55,18 +55,20 @@ module ramus_sequencer #(
   output logic signed [9:0]  step_newest,  // slot of the newest full word
   output logic [10:0]        step_first_x, // first pixel of the batch
   output logic [5:0]         step_tile_a,  // first tile the batch touches
-  output logic [11:0]        row_y,
-  output logic               row_last,
-  output logic               tile_row_last,
+  output logic [3:0]         step_phase,   // y mod 16 of the step's row
+  output logic               step_first_row,
+  output logic               step_last_row,
+  output logic               step_last_tile_row,
 
   // OUTPUT
   input  logic               word_popped,
   input  logic               strip_last_taken
 );
 
-  localparam int BATCHES = (1024 + LANES - 1) / LANES;
-  localparam int STEPS   = BATCHES + 4;
-  localparam int CREDITS = 16;
+  localparam int BATCHES           = (1024 + LANES - 1) / LANES;
+  localparam int STEPS             = BATCHES + 4;
+  localparam int CREDITS           = 16;
+  localparam int REFERENCE_CREDITS = 5;
 
   localparam logic [1:0] FULL    = 2'd0;
   localparam logic [1:0] HALF    = 2'd1;
@@ -77,7 +79,6 @@ module ramus_sequencer #(
     MAPS,
     ROW_WAIT,
     ROW_RUN,
-    ROW_DRAIN,
     STRIP_END
   } state_t;
 
@@ -189,34 +190,47 @@ module ramus_sequencer #(
   logic              issue_word;
   logic              last_step;
   logic              row_ready;
+  logic              next_row_ready;
   logic [12:0]       rows_needed;
+  logic [12:0]       next_rows_needed;
   logic [1:0]        clear_previous;
   logic [1:0]        clear_pulse;
   logic              strip_done;
   logic              tile_row_end;
   logic              last_row;
 
-  assign rows_needed  = {1'b0, y} + 13'd2;
   // Ingest clears its counts at the end of the strip_start cycle, so they are ignored in it.
-  assign row_ready    = (in_rows_done >= rows_needed || ingest_done) && credits == 5'(CREDITS) && !strip_start;
-  assign last_step    = step == 10'(STEPS - 1);
-  assign tile_row_end = y[3:0] == 4'hF;
-  assign strip_done   = state == STRIP_END && strip_last_taken;
+  assign rows_needed      = {1'b0, y} + 13'd2;
+  assign next_rows_needed = {1'b0, y} + 13'd3;
+  assign row_ready        = (in_rows_done >= rows_needed || ingest_done) && !strip_start;
+  assign next_row_ready   = in_rows_done >= next_rows_needed || ingest_done;
+  assign last_step        = step == 10'(STEPS - 1);
+  assign tile_row_end     = y[3:0] == 4'hF;
+  assign strip_done       = state == STRIP_END && strip_last_taken;
 
   assign last_row = y == {tile_rows_m1, 4'hF};
 
-  // The window's copy of the row trails y by one cycle to keep its large fanout off the counter.
-  // y moves only with the pipeline empty, and the next row's first batch reaches the window
-  // three cycles later at the earliest.
+  // MAP HAND-OVER
+  // The last steps of a tile row reach the window's map lookup in cycle 0, two cycles after they
+  // issue, so map_cur and out_tile_row move on two cycles after the tile row's last step, and the
+  // next map build starts then.
+  logic [1:0] swap_delay;
+  logic       swap_pending;
+  logic       swap;
+
   always_ff @(posedge clk) begin
-    row_y         <= y;
-    row_last      <= last_row;
-    tile_row_last <= out_tile_row == tile_rows_m1;
+    if (rst)
+      swap_delay <= '0;
+    else
+      swap_delay <= {swap_delay[0], issue && last_step && tile_row_end && !last_row};
   end
+
+  assign swap_pending = |swap_delay;
+  assign swap         = swap_delay[1];
 
   assign map_start     = (state == IDLE && start_strip) ||
                          (state == MAPS && first_map && map_busy && map_column == 6'd63) ||
-                         (state == ROW_DRAIN && credits == 5'(CREDITS) && tile_row_end);
+                         swap;
   assign map_start_row = state == IDLE ? 9'd0 :
                          state == MAPS ? 9'd1 : {1'b0, out_tile_row} + 9'd2;
 
@@ -238,6 +252,11 @@ module ramus_sequencer #(
 
       if (map_busy)
         map_next <= {tile_level, map_next[127:2]};
+
+      if (swap) begin
+        map_cur      <= map_next;
+        out_tile_row <= out_tile_row + 8'd1;
+      end
 
       case (state)
         IDLE: begin
@@ -266,30 +285,24 @@ module ramus_sequencer #(
         end
 
         ROW_WAIT: begin
-          if (row_ready) begin
+          if (row_ready)
             state <= ROW_RUN;
-            step  <= '0;
-          end
         end
 
+        // The next row's first step follows the last step directly when its input rows are in.
         ROW_RUN: begin
           if (issue) begin
             step <= step + 10'd1;
             if (last_step) begin
+              step          <= '0;
               out_rows_done <= out_rows_done + 13'd1;
-              state         <= last_row ? STRIP_END : ROW_DRAIN;
-            end
-          end
-        end
-
-        // The window reads the row's y and maps until the last word is through.
-        ROW_DRAIN: begin
-          if (credits == 5'(CREDITS)) begin
-            state <= ROW_WAIT;
-            y     <= y + 12'd1;
-            if (tile_row_end) begin
-              map_cur      <= map_next;
-              out_tile_row <= out_tile_row + 8'd1;
+              if (last_row) begin
+                state <= STRIP_END;
+              end else begin
+                y <= y + 12'd1;
+                if (!next_row_ready)
+                  state <= ROW_WAIT;
+              end
             end
           end
         end
@@ -353,7 +366,7 @@ module ramus_sequencer #(
   logic              reference;
 
   always_ff @(posedge clk) begin
-    if (rst || state == ROW_WAIT)
+    if (rst || (issue && last_step))
       current <= decode_step(10'd0, -10'sd4);
     else if (issue)
       current <= decode_step(step + 10'd1, current.slot_w);
@@ -367,7 +380,11 @@ module ramus_sequencer #(
   assign batch      = step - 10'd4;
   assign first_x    = 11'(LANES) * {1'b0, batch};
 
-  assign issue = state == ROW_RUN && (!issue_word || credits != 5'd0);
+  // The reference step also needs REFERENCE_CREDITS. A credit comes back when its word is loaded
+  // into the output register, so one credit is kept for the word that may still wait there, and
+  // at most 12 words of the row before are left to be taken, all before the row's first word.
+  assign issue = state == ROW_RUN && (!issue_word || credits != 5'd0) &&
+                 (!reference || credits >= 5'(REFERENCE_CREDITS));
 
   // CREDITS
   always_ff @(posedge clk) begin
@@ -412,9 +429,14 @@ module ramus_sequencer #(
   assign half_valid    = half_index >= 0 && half_index <= 10'sd127;
   assign quarter_valid = quarter_index >= 0 && quarter_index <= 10'sd63;
 
+  // During the map hand-over only the next row's first two steps can issue. They read no full
+  // word and no coarse word but word 0, so tile 0 of map_next gives their levels.
   assign level_full_word    = map_cur[2*full_index[7:2] +: 2];
-  assign level_half_word    = map_cur[2*half_index[6:1] +: 2];
-  assign level_quarter_word = map_cur[2*quarter_index[5:0] +: 2];
+  assign level_half_word    = swap_pending ? map_next[1:0] : map_cur[2*half_index[6:1] +: 2];
+  assign level_quarter_word = swap_pending ? map_next[1:0] : map_cur[2*quarter_index[5:0] +: 2];
+
+  hand_over_prologue: assert property (@(posedge clk) disable iff (rst)
+                                       issue && swap_pending |-> step < 10'd2);
 
   always_comb begin
     read_next    = '0;
@@ -464,6 +486,10 @@ module ramus_sequencer #(
   logic        issue_reference;
   logic signed [9:0] issue_newest;
   logic [10:0] issue_first_x;
+  logic [3:0]  issue_phase;
+  logic        issue_first_row;
+  logic        issue_last_row;
+  logic        issue_last_tile_row;
   logic [10:0] reach_left;
 
   // Every position that a batch touches lies within 7 pixels left and 6 right of its first
@@ -494,12 +520,21 @@ module ramus_sequencer #(
     end
   end
 
+  // The row of the step travels with it, because the next row can issue behind it.
   always_ff @(posedge clk) begin
-    issue_newest  <= slot_w;
-    issue_first_x <= first_x;
-    step_newest   <= issue_newest;
-    step_first_x  <= issue_first_x;
-    step_tile_a   <= reach_left[9:4];
+    issue_newest        <= slot_w;
+    issue_first_x       <= first_x;
+    issue_phase         <= y[3:0];
+    issue_first_row     <= y == 12'd0;
+    issue_last_row      <= last_row;
+    issue_last_tile_row <= y[11:4] == tile_rows_m1;
+    step_newest         <= issue_newest;
+    step_first_x        <= issue_first_x;
+    step_tile_a         <= reach_left[9:4];
+    step_phase          <= issue_phase;
+    step_first_row      <= issue_first_row;
+    step_last_row       <= issue_last_row;
+    step_last_tile_row  <= issue_last_tile_row;
   end
 
   // EVENTS, COUNTERS AND STICKY STATUS

@@ -15,11 +15,12 @@ module ramus_window #(
   input  logic signed [9:0]       step_newest,
   input  logic [10:0]             step_first_x,
   input  logic [5:0]              step_tile_a,
+  input  logic [3:0]              step_phase,
+  input  logic                    step_first_row,
+  input  logic                    step_last_row,
+  input  logic                    step_last_tile_row,
 
-  // ROW
-  input  logic [11:0]             row_y,
-  input  logic                    row_last,
-  input  logic                    tile_row_last,
+  // MAPS
   input  logic [127:0]            map_cur,
   input  logic [127:0]            map_next,
 
@@ -97,6 +98,10 @@ module ramus_window #(
   logic [1:0]        c1_cur_b;
   logic [1:0]        c1_next_a;
   logic [1:0]        c1_next_b;
+  logic [3:0]        c1_phase;
+  logic              c1_first_row;
+  logic              c1_last_row;
+  logic              c1_last_tile_row;
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
@@ -117,6 +122,11 @@ module ramus_window #(
     c1_cur_b   <= map_cur[2*tile_b +: 2];
     c1_next_a  <= map_next[2*step_tile_a +: 2];
     c1_next_b  <= map_next[2*tile_b +: 2];
+
+    c1_phase         <= step_phase;
+    c1_first_row     <= step_first_row;
+    c1_last_row      <= step_last_row;
+    c1_last_tile_row <= step_last_tile_row;
   end
 
   // per lane position
@@ -145,9 +155,9 @@ module ramus_window #(
   logic [1:0] role_center;
   logic [1:0] role_below;
 
-  assign role_above  = row_y[1:0] - 2'd1;
-  assign role_center = row_y[1:0];
-  assign role_below  = row_y[1:0] + 2'd1;
+  assign role_above  = c1_phase[1:0] - 2'd1;
+  assign role_center = c1_phase[1:0];
+  assign role_below  = c1_phase[1:0] + 2'd1;
 
   logic [7:0][29:0]  window_above;
   logic [7:0][29:0]  window_center;
@@ -226,11 +236,11 @@ module ramus_window #(
   logic [2:0] row2_on;    // per level: row 2 exists
 
   always_comb begin
-    use_next[0] = row_y[3:0] == 4'hF;
-    use_next[1] = row_y[3:1] == 3'h7;
-    row2_on[0]  = !row_last;
-    row2_on[1]  = row_y[0] && !(use_next[1] && tile_row_last);
-    row2_on[2]  = row_y[1:0] != 2'd0 && !(row_y[3:2] == 2'd3 && tile_row_last);
+    use_next[0] = c1_phase == 4'hF;
+    use_next[1] = c1_phase[3:1] == 3'h7;
+    row2_on[0]  = !c1_last_row;
+    row2_on[1]  = c1_phase[0] && !(use_next[1] && c1_last_tile_row);
+    row2_on[2]  = c1_phase[1:0] != 2'd0 && !(c1_phase[3:2] == 2'd3 && c1_last_tile_row);
   end
 
   // per lane controls
@@ -286,7 +296,7 @@ module ramus_window #(
         default: begin
           cross_left  = position[3:2] == 2'd0;
           cross_right = position[3:2] == 2'd3;
-          next_row    = row_y[3:2] == 2'd3;
+          next_row    = c1_phase[3:2] == 2'd3;
           row2_exists = row2_on[2];
         end
       endcase
@@ -303,7 +313,7 @@ module ramus_window #(
       lane_on[lane]          <= !c1_x[lane][10];
       lane_level[lane]       <= own_level;
       lane_phase_x[lane]     <= own_level == QUARTER ? position[1:0] : own_level == HALF ? {1'b0, position[0]} : 2'd0;
-      lane_phase_y[lane]     <= own_level == QUARTER ? row_y[1:0] : own_level == HALF ? {1'b0, row_y[0]} : 2'd0;
+      lane_phase_y[lane]     <= own_level == QUARTER ? c1_phase[1:0] : own_level == HALF ? {1'b0, c1_phase[0]} : 2'd0;
       lane_own_second[lane]  <= own_level == QUARTER ? c1_quarter_carry[lane] : c1_half_carry[lane];
       lane_left[lane]        <= left_kept;
       lane_right[lane]       <= right_kept;
@@ -318,6 +328,9 @@ module ramus_window #(
   // batch controls
   logic              c2_valid;
   logic              c2_form;
+  logic [1:0]        c2_pair;
+  logic              c2_first_row;
+  logic              c2_last_row;
   logic [1:0]        c2_offset_full;
   logic [2:0]        c2_offset_half_upper;     // from entry 1
   logic [2:0]        c2_offset_half_lower;     // from entry 3
@@ -360,6 +373,9 @@ module ramus_window #(
     c2_word_done            <= word_done;
     c2_word_offset          <= word_offset;
     c2_word_index           <= word_first[9:2];
+    c2_pair                 <= c1_phase[1:0];
+    c2_first_row            <= c1_first_row;
+    c2_last_row             <= c1_last_row;
   end
 
   assign busy = c1_valid | c2_valid | side_valid;
@@ -425,8 +441,9 @@ module ramus_window #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [1:0]  coarse_index [3];
-    logic [2:0]  full_index [3];
-    logic [2:0]  above_index [3];
+    logic [29:0] center [3];
+    logic [29:0] below [3];
+    logic [29:0] above [3];
     logic [29:0] row0 [3];
     logic [29:0] row1 [3];
     logic [29:0] row2 [3];
@@ -437,12 +454,17 @@ module ramus_window #(
     assign coarse_index[0] = lane_left[lane] ? own_coarse - 2'd1 : own_coarse;
     assign coarse_index[1] = own_coarse;
     assign coarse_index[2] = lane_right[lane] ? own_coarse + 2'd1 : own_coarse;
-    assign full_index[0]   = lane_left[lane] ? 3'(lane) : 3'(lane + 1);
-    assign full_index[1]   = 3'(lane + 1);
-    assign full_index[2]   = lane_right[lane] ? 3'(lane + 2) : 3'(lane + 1);
-    assign above_index[0]  = lane_above_left[lane] ? 3'(lane) : 3'(lane + 1);
-    assign above_index[1]  = 3'(lane + 1);
-    assign above_index[2]  = lane_above_right[lane] ? 3'(lane + 2) : 3'(lane + 1);
+
+    // full-rate entries lane to lane + 2, each index a constant
+    assign center[0] = lane_left[lane] ? segment_center[lane] : segment_center[lane + 1];
+    assign center[1] = segment_center[lane + 1];
+    assign center[2] = lane_right[lane] ? segment_center[lane + 2] : segment_center[lane + 1];
+    assign below[0]  = lane_left[lane] ? segment_below[lane] : segment_below[lane + 1];
+    assign below[1]  = segment_below[lane + 1];
+    assign below[2]  = lane_right[lane] ? segment_below[lane + 2] : segment_below[lane + 1];
+    assign above[0]  = lane_above_left[lane] ? segment_above[lane] : segment_above[lane + 1];
+    assign above[1]  = segment_above[lane + 1];
+    assign above[2]  = lane_above_right[lane] ? segment_above[lane + 2] : segment_above[lane + 1];
 
     for (genvar k = 0; k < 3; k++) begin : g_column
       logic [29:0] lower;
@@ -450,8 +472,8 @@ module ramus_window #(
       always_comb begin
         case (lane_level[lane])
           FULL: begin
-            row1[k] = segment_center[full_index[k]];
-            lower   = segment_below[full_index[k]];
+            row1[k] = center[k];
+            lower   = below[k];
           end
           HALF: begin
             row1[k] = segment_half_upper[coarse_index[k]];
@@ -465,7 +487,7 @@ module ramus_window #(
       end
 
       assign row2[k] = lane_lower[lane][k] ? lower : row1[k];
-      assign row0[k] = row_y == 12'd0 ? row1[k] : segment_above[above_index[k]];
+      assign row0[k] = c2_first_row ? row1[k] : above[k];
     end
 
     always_comb begin
@@ -503,8 +525,8 @@ module ramus_window #(
   always_ff @(posedge control_clk) begin
     side_word_offset <= c2_word_offset;
     side_word_index  <= c2_word_index;
-    side_last_row    <= row_last;
-    side_pair        <= row_y[1:0];
+    side_last_row    <= c2_last_row;
+    side_pair        <= c2_pair;
   end
 
 endmodule
