@@ -49,7 +49,7 @@ A beat offered while ``tile_ready`` is low waits. No beat is ever lost or reorde
 Pixel output
 ------------
 
-``pix_valid``, ``pix_ready`` and ``pix_data`` follow the same valid/ready rules; ``pix_data`` holds while ``pix_valid`` is high and ``pix_ready`` low. ``pix_sync`` is a one-cycle pulse that does not wait for ``pix_ready``. Every row's first word carries tag bit 0 and is presented exactly 13 cycles after its ``pix_sync`` when ``pix_ready`` has been high from the ``pix_sync`` cycle on. A row whose ``pix_ready`` drops in that window presents its first word later. Rows follow each other without a gap, so a row's ``pix_sync`` comes while the last words of the row before are still to be presented: with ``pix_ready`` high, up to 6 of them, and after backpressure up to 12. The row's reference read waits until no more than 12 are outstanding, so the offset is met again on the next row whose ``pix_ready`` stays high from its ``pix_sync`` to its first word. Word format and tag bits are in *ramus-fru block specification*, section "Output pixels, tags and flags".
+``pix_valid``, ``pix_ready`` and ``pix_data`` follow the same valid/ready rules; ``pix_data`` holds while ``pix_valid`` is high and ``pix_ready`` low. ``pix_sync`` is a one-cycle pulse that does not wait for ``pix_ready``. Every row's first word carries tag bit 0 and is presented exactly 13 cycles after its ``pix_sync`` when ``pix_ready`` has been high from the ``pix_sync`` cycle on. A row whose ``pix_ready`` drops in that window presents its first word later. Rows follow each other without a gap, so a row's ``pix_sync`` comes while the last words of the row before are still to be presented: with ``pix_ready`` high, up to 6 of them, and after backpressure up to 12. The row's reference read waits until no more than 11 are in flight or in the output buffer, so the offset is met again on the next row whose ``pix_ready`` stays high from its ``pix_sync`` to its first word. Word format and tag bits are in *ramus-fru block specification*, section "Output pixels, tags and flags".
 
 AXI4-Lite register port
 -----------------------
@@ -100,7 +100,7 @@ case                                               outcome
 =================================================  ======================================================================
 tile beat against a full ingest buffer             ``tile_ready`` is low; the beat waits
 ingest write and output read on one pair           the read goes first; the write waits in ingest's buffer
-write-back and output read on the CENTER pair      the read goes first; the write-back waits in its 16-word buffer
+write-back and output read on the CENTER pair      the read goes first; the write-back waits in its row parity's 16-word queue
 write-back and ingest on one pair                  never happens: they write different slots
 AXI write to the set registers during a strip      the strip keeps its copy; the write is for the next strip
 ``COMMIT`` written while ``pending`` is 1          the later commit replaces the committed set
@@ -108,7 +108,7 @@ set registers written after ``COMMIT``             the committed set is unchange
 ``COMMIT`` written in the cycle of the copy        the core takes the older set; ``pending`` stays 1 for the new one
 ``IRQ_STATUS`` clear and a new event together      the new event wins: the bit stays set
 ``CTRL.enable`` cleared during a strip             the strip runs to its end; no new strip starts
-``pix_ready`` low at a row start                   the prologue waits until the output buffer is empty
+``pix_ready`` low at a row start                   the reference read waits for room for 11 words
 ``rst_n`` during a strip                           the strip is abandoned; ``tile_ready`` and ``pix_valid`` low from the
                                                    second ``clk`` edge; after reset a new committed set is needed
 ``axi_aresetn`` during a strip                     the strip runs on; channels, register file and ``pending`` reset

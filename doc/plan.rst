@@ -174,7 +174,7 @@ RB5, fill row            64 + 64 reads, 64 writes                      0.56     
 
 The table counts 342 cycles a row, and rows take 346 with the prologue, so each figure has that much in hand. Writing each four-sample beat as one pair word keeps RB4 at 0.75 where two coarse rows in one macro pair would have needed 1.5.
 
-The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. At a row boundary the last write-backs of row y arrive while row y+1 has started, and row y's CENTER pair is row y+1's ABOVE pair, which is free in only one step of four. A single queue would then hold row y+1's write-backs behind row y's, although row y+1's own CENTER pair is free, and it overflows: a model of the schedule over random and searched level maps reached 18 words. The write-back buffer therefore has two queues of 16 words, one for the rows with even y and one for odd y. Each cycle the older row's head is written if its pair is free, else the other queue's head. The same model never found more than 12 words in either queue. The RTL asserts that no queue overflows.
+The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. At a row boundary the last write-backs of row y arrive while row y+1 has started, and row y's CENTER pair is row y+1's ABOVE pair, which is free in only one step of four. A single queue would then hold row y+1's write-backs behind row y's, although row y+1's own CENTER pair is free: a model of the schedule over random and searched level maps filled all 16 words of a single queue, and 18 with one more cycle of latency. The write-back buffer therefore has two queues of 16 words, one for the rows with even y and one for odd y. Rows with even y write back only into RB0 and RB2 and rows with odd y only into RB1 and RB3, so each queue has its own write register and bus to its two pairs, and both heads can be written in one cycle. A queue's head is written whenever its pair is free. A word's write-back reaches its pair 13 cycles after the read cycle of the step that completes it (assembly in cycle 10, the queue in cycle 11, the write register in cycle 12), and the model never found more than 8 words in either queue (``python3 doc/writeback_model.py 13``). The RTL asserts that no queue overflows.
 
 Reconstruction
 --------------
@@ -323,7 +323,7 @@ Output buffer and credits
 
 The pipeline between read and output never stalls. The output buffer holds 16 words. The sequencer starts a read step that completes a word only when the buffer has room for every word already in flight, counted by 16 credits, and ``pix_ready`` is registered before it reaches the credit counter. A step that completes no word needs no credit.
 
-The reference step of a row issues only when at least 4 credits are free, and like every word step it takes one. So at most 12 words of the row before are still in flight or in the buffer when it issues. The last of them was read at least 6 cycles before the reference read, so each is in the buffer by the cycle in which its turn to leave comes. With ``pix_ready`` high from the reference read on, the 12 leave in cycles 0 to 11, the row's first word is loaded into the output register in cycle 12 and is presented in cycle 13. When ``pix_ready`` was low before the row boundary, the reference step waits for its credits, and the prologue steps before it have already issued. The 13-cycle offset therefore holds for every row whose ``pix_ready`` stays high from its reference read to its first word. With ``pix_ready`` high throughout, the outstanding words at each reference step are words 250 to 255 of the row before (6, or 7 as the credit counter sees them one cycle late), so no row waits. ``pix_ready`` low for up to 8 cycles before the reference read leaves exactly 12, and the reference step waits only for longer holds.
+The reference step of a row issues only when at least 5 credits are free, and like every word step it takes one. A credit comes back when its word is loaded into the output register, so at most 11 words of the row before are still in flight or in the buffer when it issues, and with the one in the output register at most 12 are still to be taken. The last of them was read at least 6 cycles before the reference read, so each is in the buffer by the cycle in which its turn to leave comes. With ``pix_ready`` high from the reference read on, they leave in cycles 0 to 11, the row's first word is loaded into the output register in cycle 12 and is presented in cycle 13. Four credits would also give 13 cycles, but would leave up to 13 words of the row before to be taken after ``pix_sync``. When ``pix_ready`` was low before the row boundary, the reference step waits for its credits, and the prologue steps before it have already issued. The 13-cycle offset therefore holds for every row whose ``pix_ready`` stays high from its reference read to its first word. With ``pix_ready`` high throughout, the outstanding words at each reference step are the last few of the row before (about 7 as the credit counter sees them), so no row waits. Only a hold of several cycles just before the reference read makes the reference step wait.
 
 Expected throughput
 ~~~~~~~~~~~~~~~~~~~
@@ -390,7 +390,7 @@ The block sits in a channel between the tile cache (north) and the warp (south).
 - The twelve macros, 16.72 x 42.0 um each, stand in one row along the north edge as six pairs. The left macro of each pair is mirrored (MY) so that both pin edges face a shared channel of about 18 um. The channel holds the pair's address, write data, capture registers and the hold buffers its inputs need. The full-rate pairs RB0 to RB3 are at the centre, RB4 and RB5 at the ends, so the read fan-in to the window is shortest for the pairs read in every row.
 - Tile input pins are on the north edge over the macro row (M5 and M7), pixel output pins on the south edge, AXI, clocks, resets and scan on the west edge. The east edge has no pins.
 - Below the macro row runs the logic band: ingest and capture registers at the channel mouths, the lanes side by side in the middle, the packer at the south edge, the sequencer and register port at the west end.
-- The write-back bus rises from the packer to the full-rate pairs through the lanes' band, with its own pipeline register at the macro row, off the 13-cycle path.
+- The two write-back buses, one for RB0 and RB2 and one for RB1 and RB3, rise from the packer to the full-rate pairs through the lanes' band, each with its own pipeline register at the macro row, off the 13-cycle path.
 - The power grid is a mesh joined from M1 rails to M5, M6 and M7 straps and an M8 and M9 mesh, with M5 straps over the macros to reach their M4 supply pins. The block's supply pins are its M9 straps.
 
 The outline was sized from the first synthesis of the full RTL and is fixed from the RTL freeze on. That netlist had 16,962 um2 of cells and macros. At 53% the core takes 32,004 um2, so at 4:1 it is 89.4 um high and 357.6 um wide. Rounded to whole rows (0.27 um) and sites (0.054 um), the core is 331 rows by 6,620 sites, 357.48 x 89.37 um, and the die adds 1.08 um on every side, 359.64 x 91.53 um (31,948 and 32,918 um2). The floorplan script takes these figures as they are. The floorplan check fails on any other core or die, and reports the starting utilization of the netlist at hand against 53% and the aspect against 4:1. An RTL change after the freeze moves the starting utilization, which is then a figure and not a bar: the routed layout's utilization and timing are what the sign-off judges.
