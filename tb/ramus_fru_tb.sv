@@ -19,6 +19,7 @@ module ramus_fru_tb;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam int OFFSET_CYCLES = 13;
+  localparam int ROW_CYCLES = 346;      // read steps of a row at 3 lanes
 
   // CLOCKS
 
@@ -403,21 +404,28 @@ module ramus_fru_tb;
 
   int  ready_percent = 100;
   int  random_from_row = -1;
-  int  ready_low_left;
-  int  ready_hold_row[$];
-  int  ready_hold_word[$];
-  int  ready_hold_cycles[$];
+
+  // Holds placed around the next row's earliest pix_sync, ROW_CYCLES after the given one
+  int  hold_sync[$];                    // index of the pix_sync that places the hold
+  int  hold_end[$];                     // last low edge, from the next row's earliest pix_sync
+  int  hold_cycles[$];
+  int  hold_first[$];                   // placed holds, first and last low edge
+  int  hold_last[$];
 
   bit  stall_last = 0;                  // hold the strip's last word until stall_release
   int  stall_release = 0;
+
+  function automatic bit in_hold(int edge_cycle);
+    foreach (hold_first[i]) if (edge_cycle >= hold_first[i] && edge_cycle <= hold_last[i]) return 1;
+    return 0;
+  endfunction
 
   always @(negedge clk) begin
     if (stall_last && cycle < stall_release && expect_q.size() > 0 &&
         out_index == expect_q[0].words() - 1) begin
       pix_ready = 0;
-    end else if (ready_low_left > 0) begin
+    end else if (in_hold(cycle + 1)) begin
       pix_ready = 0;
-      ready_low_left--;
     end else if (ready_percent < 100 &&
                  (random_from_row < 0 || (expect_q.size() > 0 && out_index / WORDS >= random_from_row))) begin
       pix_ready = bench_rng.below(100) < ready_percent;
@@ -433,15 +441,29 @@ module ramus_fru_tb;
   int  last_word_cycle;
   int  sync_cycles[$];
   bit  sync_dirty[$];
+  bit  sync_calm[$];                    // pix_ready high since the pix_sync before
+  int  sync_due[$];                     // words of the row before not yet taken
+  bit  ready_fell;                      // pix_ready low since the last pix_sync
+  int  last_sync_cycle;
+  bit  word_timing;                     // every word due at its read step plus 13
   int  syncs_total;
   int  rows_started;
   int  clean_rows;
   int  offset_min;
   int  offset_max;
   int  row_first_cycle[$];
+  int  row_sync_cycle[$];
   bit  row_clean[$];
+  bit  row_calm[$];
+  int  row_due[$];
   bit  word_held;
   logic [127:0] held_data;
+
+  // Read step of a row that completes word n: the lane batch holding pixel 4n+3 is formed in the
+  // step before its index, at 3 lanes.
+  function automatic int word_step(int n);
+    return (4 * n + 3) / 3 - 1;
+  endfunction
 
   function automatic void monitor_push(strip_model m);
     expect_q.push_back(m);
@@ -451,6 +473,9 @@ module ramus_fru_tb;
     expect_q.delete();
     sync_cycles.delete();
     sync_dirty.delete();
+    sync_calm.delete();
+    sync_due.delete();
+    last_sync_cycle = -ROW_CYCLES;
     out_index = 0;
     word_held = 0;
     fed_strip = null;
@@ -481,8 +506,8 @@ module ramus_fru_tb;
   endfunction
 
   always @(posedge clk) begin
-    int sync_cycle, row, word;
-    bit dirty;
+    int sync_cycle, row, word, due;
+    bit dirty, calm;
     strip_model m;
     track_core_reset();
     if (reset_seen && !core_quiet) begin
@@ -491,10 +516,28 @@ module ramus_fru_tb;
         fail($sformatf("tile_ready high %0d cycles after the strip's last beat", cycle - fed_cycle));
       foreach (sync_dirty[i]) if (!pix_ready) sync_dirty[i] = 1;
       if (pix_sync) begin
+        // A row is a fixed sequence of ROW_CYCLES read steps, so no row can start sooner.
+        if (cycle - last_sync_cycle < ROW_CYCLES)
+          fail($sformatf("pix_sync %0d cycles after the one before, at least %0d expected",
+                         cycle - last_sync_cycle, ROW_CYCLES));
+        due = out_index % WORDS == 0 ? 0 : WORDS - out_index % WORDS;
+        if (due > 12 || (!ready_fell && due > 6))
+          fail($sformatf("pix_sync with %0d words of the row before still to be taken, at most %0d expected",
+                         due, ready_fell ? 12 : 6));
         sync_cycles.push_back(cycle);
         sync_dirty.push_back(!pix_ready);
+        sync_calm.push_back(!ready_fell);
+        sync_due.push_back(due);
+        foreach (hold_sync[i])
+          if (hold_sync[i] == syncs_total) begin
+            hold_last.push_back(cycle + ROW_CYCLES + hold_end[i]);
+            hold_first.push_back(cycle + ROW_CYCLES + hold_end[i] - hold_cycles[i] + 1);
+          end
+        last_sync_cycle = cycle;
+        ready_fell = 0;
         syncs_total++;
       end
+      if (!pix_ready) ready_fell = 1;
       if (pix_valid) begin
         if (expect_q.size() == 0) fail("output word with no strip in flight");
         m = expect_q[0];
@@ -508,9 +551,17 @@ module ramus_fru_tb;
             fail($sformatf("row %0d first word with no pix_sync before it", row));
           sync_cycle = sync_cycles.pop_front();
           dirty = sync_dirty.pop_front();
+          calm = sync_calm.pop_front();
+          due = sync_due.pop_front();
           rows_started++;
           row_first_cycle.push_back(cycle);
+          row_sync_cycle.push_back(sync_cycle);
           row_clean.push_back(!dirty);
+          row_calm.push_back(calm);
+          row_due.push_back(due);
+          if (cycle - sync_cycle < OFFSET_CYCLES)
+            fail($sformatf("row %0d first word %0d cycles after pix_sync, at least %0d expected",
+                           row, cycle - sync_cycle, OFFSET_CYCLES));
           if (!dirty) begin
             clean_rows++;
             if (cycle - sync_cycle < offset_min) offset_min = cycle - sync_cycle;
@@ -519,6 +570,10 @@ module ramus_fru_tb;
               fail($sformatf("row %0d first word %0d cycles after pix_sync, expected %0d",
                              row, cycle - sync_cycle, OFFSET_CYCLES));
           end
+        end else if (word_timing && row_sync_cycle.size() > 0 &&
+                     cycle != row_sync_cycle[$] + OFFSET_CYCLES + word_step(word)) begin
+          fail($sformatf("row %0d word %0d presented %0d cycles after pix_sync, expected %0d", row,
+                         word, cycle - row_sync_cycle[$], OFFSET_CYCLES + word_step(word)));
         end
         if (pix_ready) begin
           if (pix_data !== m.expected[out_index])
@@ -526,9 +581,6 @@ module ramus_fru_tb;
                            row, word, m.expected[out_index], pix_data,
                            pixel_diff(pix_data, m.expected[out_index]),
                            explain_word(m, row, word, pix_data)));
-          foreach (ready_hold_row[i])
-            if (ready_hold_row[i] == row && ready_hold_word[i] == word)
-              ready_low_left = ready_hold_cycles[i];
           word_held = 0;
           words_out++;
           last_progress = cycle;
@@ -575,6 +627,18 @@ module ramus_fru_tb;
     strips_total++;
   endtask
 
+  // The strip is queued before its set is committed, so that its first beat waits at the port and
+  // every beat is offered as soon as tile_ready allows.
+  task automatic run_offered(strip_config_t c, strip_model m);
+    int target;
+    target = strips_out + 1;
+    queue_strip(m);
+    commit_set(c);
+    wait_strips_out(target);
+    err_total += m.error_count;
+    strips_total++;
+  endtask
+
   task automatic check_counters(string what = "");
     repeat (40) @(posedge clk);
     check_reg(ADDR_ERR_COUNT, 32'(err_total & 16'hFFFF), {"ERR_COUNT ", what});
@@ -589,6 +653,16 @@ module ramus_fru_tb;
 
   function automatic real strip_rate(strip_model m, int first, int last);
     return real'(m.height * WIDTH) / real'(last - first + 1);
+  endfunction
+
+  // Whole rows from the first word of row 2 to the strip's last word, both cycles counted
+  function automatic real sustained_rate(strip_model m, int first_row_index);
+    return real'((m.height - 2) * WIDTH) /
+           real'(last_word_cycle - row_first_cycle[first_row_index + 2] + 1);
+  endfunction
+
+  function automatic int row_gap(int row_index);
+    return row_sync_cycle[row_index] - row_sync_cycle[row_index - 1];
   endfunction
 
   // RESETS
@@ -618,6 +692,7 @@ module ramus_fru_tb;
     pix_ready = 1;
     offset_min = 1 << 30;
     offset_max = -1;
+    last_sync_cycle = -ROW_CYCLES;
   endtask
 
   // Asserts rst_n for four clk cycles from a negedge, checking the first edge.
@@ -659,25 +734,32 @@ module ramus_fru_tb;
     strip_model m;
     m = new_strip(c, salt);
     m.prepare(gap_percent);
-    commit_set(c);
-    run_strip(m);
+    run_offered(c, m);
   endtask
 
-  // The first row waits only for its input rows, and no row takes longer than allowed.
-  task automatic check_row_times(strip_model m, int first_row_index, int allowed, string what,
-                                 output int longest);
-    int bound, gap;
+  // The first row waits only for its input rows.
+  task automatic check_first_row(strip_model m, int first_row_index, string what);
+    int bound;
     bound = m.beats_through_pass(m.pass_of_row[1]) + 48;
     if (row_first_cycle[first_row_index] - first_beat_cycle > bound)
       fail($sformatf("%s: first row out %0d cycles after the first beat, bound %0d", what,
                      row_first_cycle[first_row_index] - first_beat_cycle, bound));
+  endtask
+
+  // From row from_row on, a row whose pix_sync follows the one before with pix_ready high in
+  // between starts exactly ROW_CYCLES after it.
+  task automatic check_row_spacing(strip_model m, int first_row_index, int from_row, string what,
+                                   output int shortest, output int longest);
+    int gap;
+    shortest = 1 << 30;
     longest = 0;
-    for (int r = 1; r < m.height; r++) begin
-      gap = row_first_cycle[first_row_index + r] - row_first_cycle[first_row_index + r - 1];
+    for (int r = from_row; r < m.height; r++) begin
+      gap = row_gap(first_row_index + r);
+      if (gap < shortest) shortest = gap;
       if (gap > longest) longest = gap;
-      if (gap > allowed)
-        fail($sformatf("%s: row %0d started %0d cycles after row %0d, bound %0d", what, r, gap,
-                       r - 1, allowed));
+      if (row_calm[first_row_index + r] && gap != ROW_CYCLES)
+        fail($sformatf("%s: row %0d started %0d cycles after row %0d with pix_ready high, expected %0d",
+                       what, r, gap, r - 1, ROW_CYCLES));
     end
   endtask
 
@@ -788,22 +870,42 @@ module ramus_fru_tb;
   task automatic test_workload();
     strip_config_t c;
     strip_model m;
-    real rate;
+    real sustained, whole;
+    int shortest, longest, due_min, due_max;
     c = make_config(30, 1, 2, 6, 2, 4, 1, 48);
     m = new_strip(c, 10);
     m.prepare();
+    word_timing = 1;
     start_strips();
-    commit_set(c);
-    run_strip(m);
-    rate = strip_rate(m, first_beat_cycle, last_word_cycle);
-    $display("workload: %0d pixels from cycle %0d to %0d", m.height * WIDTH, first_beat_cycle,
-             last_word_cycle);
-    if (clean_rows != m.height || offset_min != offset_max)
+    run_offered(c, m);
+    sustained = sustained_rate(m, 0);
+    whole = strip_rate(m, first_beat_cycle, last_word_cycle);
+    shortest = 1 << 30;
+    longest = 0;
+    for (int r = 2; r < m.height; r++) begin
+      if (row_gap(r) < shortest) shortest = row_gap(r);
+      if (row_gap(r) > longest) longest = row_gap(r);
+    end
+    due_min = WORDS;
+    due_max = 0;
+    for (int r = 1; r < m.height; r++) begin
+      if (row_due[r] < due_min) due_min = row_due[r];
+      if (row_due[r] > due_max) due_max = row_due[r];
+    end
+    $display("workload: first beat at cycle %0d, row 2 from cycle %0d, last word at cycle %0d",
+             first_beat_cycle, row_first_cycle[2], last_word_cycle);
+    $display("workload: rows 1 and 2 start %0d and %0d cycles after the row before, later rows %0d to %0d",
+             row_gap(1), row_gap(2), shortest, longest);
+    $display("workload: %0d to %0d words of the row before not yet taken at each pix_sync",
+             due_min, due_max);
+    $display("FIGURE pixels_per_cycle %0.3f", sustained);
+    $display("FIGURE strip_pixels_per_cycle %0.3f", whole);
+    $display("FIGURE read_to_output_cycles %0d", offset_max);
+    if (clean_rows != m.height || offset_min != OFFSET_CYCLES || offset_max != OFFSET_CYCLES)
       fail($sformatf("%0d clean rows of %0d, offsets %0d to %0d", clean_rows, m.height,
                      offset_min, offset_max));
-    $display("FIGURE pixels_per_cycle %0.3f", rate);
-    $display("FIGURE read_to_output_cycles %0d", offset_max);
-    if (rate < 1.91) fail($sformatf("pixels_per_cycle %0.3f below 1.91", rate));
+    check_row_spacing(m, 0, 2, "workload", shortest, longest);
+    if (sustained < 2.95) fail($sformatf("pixels_per_cycle %0.3f below 2.95", sustained));
     check_counters();
   endtask
 
@@ -812,19 +914,31 @@ module ramus_fru_tb;
   task automatic test_r1();
     strip_config_t first, second;
     strip_model a, b;
+    int full_starts, low_starts, half_ends;
     first = make_config(20, 1, 0, 1, 0, 4, 0, 40);
-    second = make_config(68, 1, 0, 2, 5, 2, 1, 40);
+    second = make_config(68, 0, 0, 1, 5, 3, 1, 60);     // right edge full, half, quarter
     a = new_strip(first, 20);
-    a.prepare();
+    a.prepare(0, 5'b11111, WIDTH - 64);
     b = new_strip(second, 21);
-    b.prepare();
+    b.prepare(0, 5'b11111, WIDTH - 64);
+    full_starts = 0;
+    low_starts = 0;
+    half_ends = 0;
+    check_boundaries(a, "r1 first strip", full_starts, low_starts, half_ends);
+    check_boundaries(b, "r1 second strip", full_starts, low_starts, half_ends);
+    if (low_starts != 4 || half_ends != 1) fail("r1: boundaries of the two strips");
     start_strips();
     commit_set(first);
     queue_strip(a);
     wait_copied();
     commit_set(second);
     queue_strip(b);
+
+    // the second strip under random pix_ready
+    wait_strips_out(1);
+    ready_percent = 70;
     wait_strips_out(2);
+    ready_percent = 100;
     err_total += a.error_count + b.error_count;
     strips_total += 2;
     check_counters();
@@ -910,25 +1024,54 @@ module ramus_fru_tb;
   task automatic test_r4();
     strip_config_t c;
     strip_model m;
+    int y, shortest, longest;
     c = make_config(24, 0, 1, 4, 0, 2, 0, 40);
     m = new_strip(c, 40);
     m.prepare();
-    ready_hold_row = '{2, 5, 8, 10};
-    ready_hold_word = '{253, 248, 255, 250};
-    ready_hold_cycles = '{1, 8, 1, 8};
+
+    // 1 and 8 cycles low, ending just before the next row's earliest pix_sync or 3 cycles after
+    // it, and 9 cycles low before it, one cycle more than the reference step can absorb
+    hold_sync = '{2, 4, 6, 8, 10};
+    hold_cycles = '{1, 8, 1, 8, 9};
+    hold_end = '{-1, -1, 3, 3, -1};
     random_from_row = 13;
     ready_percent = 70;
     start_strips();
-    commit_set(c);
-    run_strip(m);
-    foreach (row_clean[r]) if (r < 13) $display("r4: row %0d %s", r, row_clean[r] ? "clean" : "held");
-    foreach (ready_hold_row[i])
-      if (!row_clean[ready_hold_row[i] + 1] && ready_hold_row[i] != 8)
-        fail($sformatf("row %0d after the hold was not clean", ready_hold_row[i] + 1));
+    run_offered(c, m);
+    for (int r = 1; r < 14; r++)
+      $display("r4: row %0d %s, pix_sync %0d cycles after row %0d, first word after %0d, %0d words of row %0d still due",
+               r, row_clean[r] ? "clean" : "held", row_gap(r), r - 1,
+               row_first_cycle[r] - row_sync_cycle[r], row_due[r], r - 1);
+    check_row_spacing(m, 0, 2, "r4", shortest, longest);
     if (!row_clean[0] || !row_clean[1]) fail("rows 0 and 1 not clean");
-    ready_hold_row.delete();
-    ready_hold_word.delete();
-    ready_hold_cycles.delete();
+
+    // Every hold must meet words of the row before still to be taken. The reference step waits
+    // once more than 12 would be, and 8 cycles low just before it leave exactly 12. A hold that
+    // ends before the next row's pix_sync leaves that row clean, one that ends after it leaves it
+    // held, and the row after that is clean.
+    foreach (hold_sync[i]) begin
+      y = hold_sync[i] + 1;
+      if (row_due[y] == 0)
+        fail($sformatf("the hold before row %0d met no words of row %0d in flight", y, y - 1));
+      if (hold_cycles[i] <= 8 && row_gap(y) != ROW_CYCLES)
+        fail($sformatf("row %0d started %0d cycles after row %0d, although the hold before it was only %0d cycles",
+                       y, row_gap(y), y - 1, hold_cycles[i]));
+      if (hold_cycles[i] > 8 && row_gap(y) == ROW_CYCLES)
+        fail($sformatf("row %0d did not wait for credits after a %0d-cycle hold", y, hold_cycles[i]));
+      if (hold_cycles[i] == 8 && hold_end[i] == -1 && row_due[y] != 12)
+        fail($sformatf("%0d words of row %0d outstanding at the pix_sync after an 8-cycle hold, expected 12",
+                       row_due[y], y - 1));
+      if (hold_end[i] < 0 && !row_clean[y])
+        fail($sformatf("row %0d not clean after a hold that ended before its pix_sync", y));
+      if (hold_end[i] >= 0 && row_clean[y])
+        fail($sformatf("row %0d clean although pix_ready fell after its pix_sync", y));
+      if (!row_clean[y + 1]) fail($sformatf("row %0d after the hold not clean", y + 1));
+    end
+    hold_sync.delete();
+    hold_cycles.delete();
+    hold_end.delete();
+    hold_first.delete();
+    hold_last.delete();
     ready_percent = 100;
     check_counters();
   endtask
@@ -954,6 +1097,7 @@ module ramus_fru_tb;
     m.prepare();
     if (m.level(0, 0) != QUARTER || m.level(0, 1) != HALF || m.level(0, 2) != FULL)
       fail("r6 map");
+    word_timing = 1;
     start_strips();
     commit_set(c);
     run_strip(m);
@@ -988,42 +1132,103 @@ module ramus_fru_tb;
     strip_config_t c[4];
     string names[4];
     strip_model m;
-    real rate[4];
-    int rows_before, longest, allowed;
+    real rate[4], sustained[4];
+    int rows_before, shortest, longest;
     c[0] = make_config(0, 0, 255, 255, 0, 1, 0, 40);
     c[1] = make_config(200, 0, 0, 255, 0, 1, 0, 40);
     c[2] = make_config(200, 0, 0, 0, 0, 2, 0, 40);
     c[3] = make_config(10, 1, 1, 3, 0, 2, 1, 40);
     names = '{"all full", "all half", "all quarter", "mixed"};
-    allowed = 536;
+    word_timing = 1;
     start_strips();
     for (int i = 0; i < 4; i++) begin
       m = new_strip(c[i], 70 + i);
       m.prepare();
       rows_before = row_first_cycle.size();
-      commit_set(c[i]);
-      run_strip(m);
+      run_offered(c[i], m);
       rate[i] = strip_rate(m, first_beat_cycle, last_word_cycle);
-      check_row_times(m, rows_before, allowed, names[i], longest);
+      sustained[i] = sustained_rate(m, rows_before);
+      $display("r8: %s strip of %0d rows, %0.3f pixels a cycle sustained and %0.3f over %0d cycles, first row after %0d cycles, rows 1 and 2 %0d and %0d cycles after the row before",
+               names[i], m.height, sustained[i], rate[i], last_word_cycle - first_beat_cycle + 1,
+               row_first_cycle[rows_before] - first_beat_cycle, row_gap(rows_before + 1),
+               row_gap(rows_before + 2));
+      check_first_row(m, rows_before, {"r8 ", names[i]});
+      check_row_spacing(m, rows_before, 2, {"r8 ", names[i]}, shortest, longest);
       if (i == 0) check_beat_rate(m);
-      $display("r8: %s strip of %0d rows, %0d cycles, %0.3f pixels a cycle, first row after %0d cycles, rows at most %0d cycles apart",
-               names[i], m.height, last_word_cycle - first_beat_cycle + 1, rate[i],
-               row_first_cycle[rows_before] - first_beat_cycle, longest);
-      if (i == 0) allowed = longest + 2;
     end
-    if (rate[1] < 0.98 * rate[0])
-      fail($sformatf("all-half rate %0.3f more than 2%% below all-full %0.3f", rate[1], rate[0]));
+    if (sustained[1] < 0.98 * sustained[0])
+      fail($sformatf("all-half rate %0.3f more than 2%% below all-full %0.3f", sustained[1],
+                     sustained[0]));
     check_counters();
   endtask
 
-  // M1: WRITE-BACK AT LOW-TO-FULL EDGES
+  // M1: WRITE-BACK AT LOW-TO-FULL EDGES AND ACROSS ROW BOUNDARIES
+
+  function automatic string level_name(int lv);
+    return lv == FULL ? "full" : (lv == HALF ? "half" : "quarter");
+  endfunction
+
+  // At a tile-row boundary every level is at phase row 0, where only quarter tiles read ABOVE,
+  // and only through the flat test. So a boundary is counted where row y ends in a low-rate tile,
+  // row y+1 ends in a quarter tile and the map changes, and row y+1 must then depend on the last
+  // write-backs of row y.
+  task automatic check_boundaries(strip_model m, string what, inout int full_starts,
+                                  inout int low_starts, inout int half_ends);
+    int y, reach;
+    for (int t = 0; t + 1 < m.tiles_rows; t++) begin
+      y = 16 * t + 15;
+      if (m.level(TILES - 1, t) == FULL || m.level(TILES - 1, t + 1) != QUARTER ||
+          m.same_map(t, t + 1))
+        continue;
+      reach = m.above_reach(y, 12);
+      $display("%s: row %0d ends in a %s tile, row %0d starts in a %s tile, %0d of its pixels read the last 12 words of row %0d",
+               what, y, level_name(m.level(TILES - 1, t)), y + 1, level_name(m.level(0, t + 1)),
+               reach, y);
+      if (reach == 0)
+        fail($sformatf("%s: row %0d does not read the last write-backs of row %0d", what, y + 1, y));
+      if (m.level(0, t + 1) == FULL) full_starts++;
+      else low_starts++;
+      if (m.level(TILES - 1, t) == HALF) half_ends++;
+    end
+  endtask
 
   task automatic test_m1();
+    strip_config_t c[4];
+    strip_model m;
+    int full_starts[2], low_starts[2], half_ends;
+    bit backpressure;
     start_strips();
     run_one(make_config(31, 0, 0, 0, 0, 1, 0, 40), 80);
     run_one(make_config(31, 0, 0, 2, 0, 1, 0, 40), 81);
     run_one(make_config(50, 0, 10, 10, 0, 1, 1, 40), 82);
     run_one(make_config(40, 0, 8, 30, 0, 1, 0, 40), 83);
+    run_one(make_config(6, 0, 3, 20, 0, 1, 1, 40), 88);       // full tiles 3 to 9, the fullest queue
+
+    // Row boundaries at tile-row edges, the last four tile columns a ramp. The first two strips
+    // run with pix_ready high, the other two under random pix_ready.
+    c[0] = make_config(0, 1, 0, 40, 0, 3, 0, 60);      // column 0 half, full, half
+    c[1] = make_config(60, 0, 0, 1, 0, 2, 1, 60);      // column 60 full, then half
+    c[2] = make_config(62, 0, 0, 1, 0, 3, 1, 60);      // right edge half, half, quarter
+    c[3] = make_config(0, 1, 0, 24, 0, 2, 0, 60);      // column 0 half, then full
+    full_starts = '{0, 0};
+    low_starts = '{0, 0};
+    half_ends = 0;
+    for (int i = 0; i < 4; i++) begin
+      backpressure = i >= 2;
+      m = new_strip(c[i], 84 + i);
+      m.prepare(0, 5'b11111, WIDTH - 64);
+      check_boundaries(m, $sformatf("m1 strip %0d", 5 + i), full_starts[backpressure],
+                       low_starts[backpressure], half_ends);
+      ready_percent = backpressure ? 60 : 100;
+      run_offered(c[i], m);
+    end
+    ready_percent = 100;
+    for (int k = 0; k < 2; k++)
+      if (full_starts[k] == 0 || low_starts[k] == 0)
+        fail($sformatf("m1: boundaries %s need rows starting full and low-rate, seen %0d and %0d",
+                       k == 1 ? "under random pix_ready" : "with pix_ready high", full_starts[k],
+                       low_starts[k]));
+    if (half_ends == 0) fail("m1: no boundary after a row ending in a half tile");
     check_counters();
   endtask
 

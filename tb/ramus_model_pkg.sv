@@ -457,6 +457,17 @@ package ramus_model_pkg;
         end
     endfunction
 
+    // A grey ramp from column first_x on, four codes a row and one a column, so that the flat
+    // test of a row tells the row above from one four rows further up.
+    function void ramp_from(int first_x);
+      int v;
+      for (int y = 0; y < height; y++)
+        for (int x = first_x; x < WIDTH; x++) begin
+          v = 200 + 4 * y + x - first_x;
+          image[y * WIDTH + x] = pack_rgb(v, v, v);
+        end
+    endfunction
+
     function logic [29:0] source(int level_code, int index, int y);
       return image[y * WIDTH + index * step_of(level_code)];
     endfunction
@@ -779,9 +790,31 @@ package ramus_model_pkg;
       return expected[y * WORDS + x / 4][30*(x % 4) +: 30];
     endfunction
 
+    // Pixels of row y+1 that change when the last `count` words of row y in low-rate tiles are
+    // never written back, so that the pair read as ABOVE still holds row y-4 there.
+    function int above_reach(int y, int count);
+      logic [29:0] above[WIDTH];
+      bit dropped;
+      string trace;
+      int changed;
+      for (int x = 0; x < WIDTH; x++) above[x] = out_pixel(x, y);
+      for (int x = 4 * (WORDS - count); x < WIDTH; x++)
+        if (level(x / 16, y / 16) != FULL) above[x] = y >= 4 ? out_pixel(x, y - 4) : ~above[x];
+      changed = 0;
+      for (int x = 4 * (WORDS - count) - 1; x < WIDTH; x++)
+        if (compute_pixel(x, y + 1, above, dropped, trace) !== out_pixel(x, y + 1)) changed++;
+      return changed;
+    endfunction
+
+    function bit same_map(int t0, int t1);
+      for (int c = 0; c < TILES; c++) if (levels[t0][c] != levels[t1][c]) return 0;
+      return 1;
+    endfunction
+
     // whole flow for a clean or faulted stream
-    function void prepare(int gap_percent = 0, int style_mask = 5'b11111);
+    function void prepare(int gap_percent = 0, int style_mask = 5'b11111, int ramp_x = WIDTH);
       make_image(style_mask);
+      if (ramp_x < WIDTH) ramp_from(ramp_x);
       make_stream(gap_percent);
       ingest_all();
       reconstruct();
