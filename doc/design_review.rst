@@ -1,7 +1,7 @@
 ramus-fru design review
 =======================
 
-The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
+The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
 
 Findings
 --------
@@ -33,7 +33,7 @@ Findings
    * - R4
      - ``pix_ready`` low for one cycle at 3 lanes leaves a word in the output buffer that never drains, so every later row's first word is late.
      - serious
-     - A row's prologue starts only with the output buffer empty, and the 13-cycle offset is stated for rows with ``pix_ready`` high. The first word is flagged in the tag.
+     - The 13-cycle offset is stated for rows with ``pix_ready`` high from ``pix_sync`` to the first word, and a row's reference step waits for room for the words still ahead of its first word (the prologue first waited for an empty buffer, which T1 replaced). The first word is flagged in the tag.
      - ``test=r4``
    * - R5
      - Windows and gradient neighbours at a level boundary read words that ingest never wrote, so the RTL passes while gate-level runs from random memory fail.
@@ -63,7 +63,7 @@ Findings
    * - M1
      - At a low-rate to full-rate tile edge about 9 write-back words arrive while 3 cycles are free.
      - minor
-     - A 16-word write-back buffer.
+     - A 16-word write-back buffer, since T1 one for each row parity.
      - ``test=m1``
    * - M2
      - ``rst_n`` reaches the ports two edges late, so beats can be taken after it falls.
@@ -120,3 +120,103 @@ Findings
      - serious
      - The early pass is checked against the map of the tile row it serves, the other beats of rows 14 and 15 against the current one.
      - ``test=r2``
+   * - T1
+     - The workload sustains 2.793 pixels a cycle at 3 lanes (signoff-2), because a row's prologue waited for all 16 credits, so rows started 363 cycles apart where 346 steps are needed.
+     - serious
+     - Rows back to back: each step carries its own row, the maps are handed over two cycles after a tile row's last step, the reference step needs 5 credits, and the write-back buffer has a queue for each row parity. Rows are 346 cycles apart, 2.960 pixels a cycle sustained.
+     - ``test=workload`` (sustained rate at least 2.95, rows exactly 346 cycles apart), ``test=r8``, ``test=r4``, ``test=m1``, ``test=r1``
+   * - T2
+     - The floorplan sized the core from the netlist's area, so every RTL change moved the outline.
+     - minor
+     - Core and die fixed at the freeze, 331 rows by 6,620 sites. The floorplan check rejects another outline and reports starting utilization and aspect.
+     - ``make check-floorplan`` and ``make check-floorplan-bad`` (a die one site wider)
+   * - T3
+     - The packer's word assembly and the window's neighbour selects read past their arrays, so the equivalence proof let the RTL's x take any value.
+     - minor
+     - Explicit selects with a defined default. The proof is strict and refuses an RTL with open values before it starts.
+     - ``make eqcheck`` in CI, seen to refuse the RTL of commit 418b911
+   * - T4
+     - The pending row on the locked cell count listed a bar that fails nothing.
+     - minor
+     - Row removed. The sign-off reads the count as the planned size, and the README reports the synthesized count against the estimate.
+     - ``signoff run --release``
+   * - T5
+     - 1,737 hold buffers in 62,628 instances, nine in ten on the scan chains.
+     - minor
+     - Chains stitched again after the tree, leaf net by leaf net, so a shift path rarely crosses between branches. Classes of hold ends by script.
+     - run hold-1 (220 buffers on the same netlist), ``make hold-classes``
+   * - T6
+     - The layout picture showed routing over everything.
+     - minor
+     - Cells coloured by unit, macros named, pins by group, no routing, from the final layout.
+     - ``make picture``
+   * - V1
+     - The write-back latency that sizes the queues was not stated, and the bound rested on a search alone.
+     - minor
+     - The write reaches its pair 13 cycles after the read cycle of its completing step. The schedule model is committed with the specification, and the RTL asserts that no queue overflows.
+     - ``python3 doc/writeback_model.py 13``, the RTL assertion (seen to fail at a depth of 4), ``test=m1`` with the model's worst map
+   * - V2
+     - "The reference step needs 4 credits" could be read as taking 4, which would leak 3 a row.
+     - minor
+     - It issues only when 5 are free and takes one.
+     - ``test=workload`` (64 rows, each 346 cycles after the one before)
+   * - V3
+     - A row's ``pix_sync`` now comes before the last words of the row before, which no document said.
+     - minor
+     - Stated in the interface and the specification: up to 6 words with ``pix_ready`` high, up to 12 after backpressure.
+     - every run (the monitor counts the untaken words at each ``pix_sync``), ``test=r4``
+   * - V4
+     - "No read feeds an output more than 13 cycles later" is false for the prologue's coarse reads.
+     - minor
+     - Restated: a word is presented 13 cycles after the read that completes it.
+     - ``test=workload``, ``test=r6``, ``test=r8`` (every word against its completing read)
+   * - V5
+     - The stated reason against overlapping the prologue (a port conflict) was wrong.
+     - minor
+     - Corrected: it would need two steps a cycle and coarse windows that hold two rows.
+     - review of the read schedule
+   * - V6
+     - The list of what travels with a step left out the batch's column, the next tile row's levels and the word-assembly restart.
+     - minor
+     - Completed in the specification's pipeline section.
+     - ``test=r1``, ``test=r5``
+   * - V7
+     - The map hand-over and the next map build were not timed.
+     - minor
+     - Timed in the specification. The RTL asserts that only the next row's first two steps issue during the hand-over.
+     - ``test=r1``, ``test=r5``, ``test=r6``, the RTL assertion
+   * - V8
+     - Flow control across a strip boundary, and the eye bit and threshold of rows still in flight, were not defined.
+     - minor
+     - A strip starts only after the last word of the one before has been taken, so strip settings never change under a row in flight.
+     - ``test=r1`` (two strips back to back with other gaze and eye), strip-end check in every run
+   * - V9
+     - A fixed outline against 53% has no tolerance.
+     - minor
+     - The starting utilization is a reported figure after the freeze. The routed layout's utilization and timing are what sign-off judges.
+     - ``make check-floorplan``
+   * - V10
+     - ``strip_pixels_per_cycle`` was ill-defined and had no expected value.
+     - minor
+     - Redefined from the first tile beat, reported without a bound.
+     - ``test=workload``
+   * - V11
+     - The requirements speak of 3 pixels a cycle, which rows 346 cycles apart cannot reach.
+     - note
+     - The specification gives 2.960 sustained against the geometric limit of 2.994 and the reason for not overlapping the prologue.
+     - ``test=workload``
+   * - V12
+     - The count of outstanding words at a reference step was wrong.
+     - note
+     - Restated as the last few words of the row before.
+     - ``test=r4``
+   * - V13
+     - The ABOVE budget leaves out the last write-backs of the row before, and nothing orders ingest's FILL writes after a queue's last write to the same pair.
+     - note
+     - A queue drains within about 30 cycles of the next row's start, and ingest writes that pair about 300 cycles later.
+     - ``python3 doc/writeback_model.py``, ``test=m1``
+   * - V14
+     - "Finished" was undefined in both flow-control rules.
+     - note
+     - Reads end when step B-2 issues, a pass when its last beat is written.
+     - ``test=r1``, ``test=r8``

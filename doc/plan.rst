@@ -174,7 +174,7 @@ RB5, fill row            64 + 64 reads, 64 writes                      0.56     
 
 The table counts 342 cycles a row, and rows take 346 with the prologue, so each figure has that much in hand. Writing each four-sample beat as one pair word keeps RB4 at 0.75 where two coarse rows in one macro pair would have needed 1.5.
 
-The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. At a row boundary the last write-backs of row y arrive while row y+1 has started, and row y's CENTER pair is row y+1's ABOVE pair, which is free in only one step of four. A single queue would then hold row y+1's write-backs behind row y's, although row y+1's own CENTER pair is free: a model of the schedule over random and searched level maps filled all 16 words of a single queue, and 18 with one more cycle of latency. The write-back buffer therefore has two queues of 16 words, one for the rows with even y and one for odd y. Rows with even y write back only into RB0 and RB2 and rows with odd y only into RB1 and RB3, so each queue has its own write register and bus to its two pairs, and both heads can be written in one cycle. A queue's head is written whenever its pair is free. A word's write-back reaches its pair 13 cycles after the read cycle of the step that completes it (assembly in cycle 10, the queue in cycle 11, the write register in cycle 12), and the model never found more than 8 words in either queue (``python3 doc/writeback_model.py 13``). The RTL asserts that no queue overflows.
+The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. At a row boundary the last write-backs of row y arrive while row y+1 has started, and row y's CENTER pair is row y+1's ABOVE pair, which is free in only one step of four. A single queue would then hold row y+1's write-backs behind row y's, although row y+1's own CENTER pair is free: a model of the schedule over random and searched level maps filled all 16 words of a single queue, and 18 with one more cycle of latency. The write-back buffer therefore has two queues of 16 words, one for the rows with even y and one for odd y. Rows with even y write back only into RB0 and RB2 and rows with odd y only into RB1 and RB3, so each queue has its own write register and bus to its two pairs, and both heads can be written in one cycle. A queue's head is written whenever its pair is free. A word's write-back reaches its pair 13 cycles after the read cycle of the step that completes it (assembly in cycle 10, the queue in cycle 11, the write register in cycle 12), and the model never found more than 8 words in either queue (``python3 doc/writeback_model.py 13``). The RTL asserts that no queue overflows. Row y's queue is empty within about 30 cycles of row y+1's start, while ingest writes row y+4 into the same pair (its FILL slot) only after the reads of row y+1 have ended, about 300 cycles later, so an ingest write never meets a stale write-back.
 
 Reconstruction
 --------------
