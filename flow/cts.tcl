@@ -28,8 +28,10 @@ foreach bterm [$block getBTerms] {
   }
   if {!$bare} continue
   lassign [$bterm getFirstPinLocation] found x y
+  $net setDoNotTouch 0
   insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name port_buf \
     -net_name port_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  [$bterm getNet] setDoNotTouch 1
 }
 
 # SRAM CLOCK PINS

@@ -6,7 +6,14 @@ source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PORT BUFFERS
+# Each port's own net is left alone from here on, so that its buffer stays beside the pin. Repair
+# had replaced some tile input buffers by buffers 100 um inside, and a 25 fF port wire is more
+# than a neighbour's driver is given and than the timing model's lumped pin load can stand for.
 buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ni {POWER GROUND CLOCK} && [$bterm getName] ni {clk axi_aclk}} { $net setDoNotTouch 1 }
+}
 
 # DESIGN RULES
 # scan_en and test_mode are held by case analysis, so they are buffered only on request. Their
