@@ -511,6 +511,7 @@ module ramus_ingest (
   logic [21:0] marks [MARK_DEPTH];
   logic        mark_push;
   logic        mark_retire;
+  logic        retired;       // mark_retire a cycle late, off the path of the mark compare
   logic [$clog2(MARK_DEPTH)-1:0] mark_write;
   logic [$clog2(MARK_DEPTH)-1:0] mark_read;
   logic [12:0] rows_total;
@@ -541,6 +542,7 @@ module ramus_ingest (
       mark_write   <= '0;
       mark_read    <= '0;
       mark_count   <= '0;
+      retired      <= 1'b0;
       in_rows_done <= 13'd0;
       ingest_done  <= 1'b0;
     end else begin
@@ -551,7 +553,8 @@ module ramus_ingest (
       mark_write   <= mark_write + mark_push;
       mark_read    <= mark_read + mark_retire;
       mark_count   <= mark_count + mark_push - mark_retire;
-      in_rows_done <= in_rows_done + mark_retire;
+      retired      <= mark_retire;
+      in_rows_done <= in_rows_done + retired;
       ingest_done  <= (in_rows_done == rows_total);
     end
   end
