@@ -283,14 +283,17 @@ final-set: $(FINAL_FILES)
 eco: $(FLOW_DIR)/10_eco.gds
 
 # HAND-OFF
-# The block's views for the level above: GDS, netlist, abstract, the SDC as written after the
-# tree, and Liberty and SPEF for each corner. Each corner's model is written in a session of its
-# own, from the written SDC without its driving cells.
+# The block's views for the level above: GDS, netlist, abstract, the SDC of each mode as written
+# after the tree, SPEF for each corner, and Liberty for each corner and mode. Each model is
+# written in a session of its own, from its mode's written SDC without the driving cells.
 HANDOFF_DIR     := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
-MODEL_SDC       := $(FLOW_DIR)/handoff_model.sdc
-HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef .sdc) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_MODES   := func scan
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+RAW_LEF         := $(FLOW_DIR)/handoff_raw.lef
 
 .PHONY: handoff handoff-files
 handoff: final
@@ -302,21 +305,145 @@ $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/%: $(FINAL_DIR
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc &: $(FINAL_DIR)/$(TOP).odb flow/handoff.tcl $(LAYOUT_TCL) $(SDC_FILES)
+# The functional session also writes the raw abstract.
+$(HANDOFF_DIR)/$(TOP).func.sdc $(RAW_LEF) &: $(FINAL_DIR)/$(TOP).odb flow/handoff.tcl flow/load.tcl $(SDC_FILES)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(FINAL_DIR)/$(TOP).odb \
-	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff.log 2>&1 || { tail -20 $(LOG_DIR)/handoff.log; exit 1; }
+	MODE_SDC=$(FUNC_SDC) HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP).func.sdc RAW_LEF=$(RAW_LEF) FINAL_ODB=$(FINAL_DIR)/$(TOP).odb \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_func.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_func.log; exit 1; }
 
-$(MODEL_SDC): $(HANDOFF_DIR)/$(TOP).sdc
+$(HANDOFF_DIR)/$(TOP).scan.sdc: $(FINAL_DIR)/$(TOP).odb flow/handoff.tcl flow/load.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	MODE_SDC=$(SCAN_SDC) HANDOFF_SDC=$@ FINAL_ODB=$(FINAL_DIR)/$(TOP).odb \
+	  $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_scan.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_scan.log; exit 1; }
+
+# The raw abstract blocks every layer in use over the die, M8 and M9 and the implants too.
+$(HANDOFF_DIR)/$(TOP).lef: $(RAW_LEF) $(FINAL_DIR)/$(TOP).def flow/handoff_abstract.py
+	python3 flow/handoff_abstract.py $(RAW_LEF) $(FINAL_DIR)/$(TOP).def $@
+
+$(FLOW_DIR)/handoff_%.sdc: $(HANDOFF_DIR)/$(TOP).%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).odb $(MODEL_SDC) flow/handoff_model.tcl
+# $(call model,MODE,CORNER): the functional session of a corner extracts and writes its SPEF, which
+# the shift session reads.
+define model
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib $(if $(filter func,$(1)),$(HANDOFF_DIR)/$(TOP)_$(2).spef) &: $(FINAL_DIR)/$(TOP).odb \
+    $(FLOW_DIR)/handoff_$(1).sdc flow/handoff_model.tcl $(if $(filter func,$(1)),,$(HANDOFF_DIR)/$(TOP)_$(2).spef)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(FINAL_DIR)/$(TOP).odb MODEL_SDC=$(MODEL_SDC) \
-	  $(PNR) flow/handoff_model.tcl > $(LOG_DIR)/handoff_$*.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$*.log; exit 1; }
+	MODE=$(1) CORNER=$(2) FINAL_ODB=$(FINAL_DIR)/$(TOP).odb MODEL_SDC=$(FLOW_DIR)/handoff_$(1).sdc \
+	  SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef MODEL_LIB=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib \
+	  $$(PNR) flow/handoff_model.tcl > $(LOG_DIR)/handoff_$(1)_$(2).log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model,$(mode),$(corner)))))
+
+# HAND-OFF CHECKS
+# The abstract against the final DEF, and each timing model in a generated parent that puts a
+# register on every port, against the block's own timing of the same ports on the routed layout.
+# The block's session takes each input's slew from the parent's, so it runs second. It runs in
+# the router, whose timer wrote the models, because OpenSTA passes no edge through a clock gate
+# with its test enable held high and so leaves most shift paths untimed. Each check has a bad
+# case that it must reject.
+HANDOFF_CHECK_DIR     := $(CHECK_DIR)/handoff
+HANDOFF_CHECK_CORNERS ?= SS FF
+PORT_FLOP             := DFFHQNx1_ASAP7_75t_R
+CLOCK_PORTS           := clk axi_aclk
+MODEL_BAD_MODE        := func
+MODEL_BAD_CORNER      := SS
+ARC_TCL               := checks/handoff_arcs.tcl
+
+parent_timing = CORNER=$(2) TOP=$(TOP) PORT_FLOP=$(PORT_FLOP) CLOCK_PORTS="$(CLOCK_PORTS)" ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef \
+  PARENT=$(HANDOFF_CHECK_DIR)/parent.v MODEL_LIB=$(3) MODE_SDC=$(HANDOFF_DIR)/$(TOP).$(1).sdc ARCS=$(4).arcs SLEWS=$(4).slews \
+  $(OPENROAD) -no_splash -exit checks/handoff_parent.tcl > $(4).log 2>&1
+
+.PHONY: handoff-check check-handoff-abstract check-handoff-abstract-bad check-handoff-model check-handoff-model-bad
+HANDOFF_CHECKS := check-handoff-abstract check-handoff-abstract-bad check-handoff-model check-handoff-model-bad
+
+# Every check and bad case runs, whatever an earlier one gave, and the summary counts them.
+handoff-check:
+	@failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "pass $$check"; else echo "FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "handoff-check: $$(( $(words $(HANDOFF_CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-handoff-abstract: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def
+	python3 checks/handoff_abstract.py $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def $(TOP)
+
+check-handoff-abstract-bad: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 tests/cases/handoff_abstract_bad/edit.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CHECK_DIR)/abstract_bad.lef
+	@! python3 checks/handoff_abstract.py $(HANDOFF_CHECK_DIR)/abstract_bad.lef $(FINAL_DIR)/$(TOP).def $(TOP) \
+	  > $(HANDOFF_CHECK_DIR)/abstract_bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(HANDOFF_CHECK_DIR)/abstract_bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/handoff_abstract_bad/expected.txt
+	@grep '^FAIL' $(HANDOFF_CHECK_DIR)/abstract_bad.log
+	@echo "check-handoff-abstract rejects the bad case"
+
+$(HANDOFF_CHECK_DIR)/parent.v: $(HANDOFF_DIR)/$(TOP).lef checks/handoff_parent_netlist.py
+	@mkdir -p $(@D)
+	python3 checks/handoff_parent_netlist.py $< $(TOP) "$(CLOCK_PORTS)" $(PORT_FLOP) > $@.new && mv $@.new $@
+
+# $(call port_timing,MODE,CORNER): the parent's arcs and slews, then the block's own arcs.
+define port_timing
+$(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).arcs $(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).slews &: $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib \
+    $(HANDOFF_CHECK_DIR)/parent.v $(HANDOFF_DIR)/$(TOP).$(1).sdc checks/handoff_parent.tcl $(ARC_TCL)
+	$$(call parent_timing,$(1),$(2),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib,$(HANDOFF_CHECK_DIR)/parent_$(1)_$(2)) \
+	  || { tail -5 $(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_CHECK_DIR)/block_$(1)_$(2).arcs: $(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).slews $(FINAL_DIR)/$(TOP).def \
+    $(HANDOFF_DIR)/$(TOP)_$(2).spef $(FLOW_DIR)/handoff_$(1).sdc checks/handoff_block.tcl $(ARC_TCL)
+	CORNER=$(2) DEF=$(FINAL_DIR)/$(TOP).def SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef MODEL_SDC=$(FLOW_DIR)/handoff_$(1).sdc \
+	  SLEWS=$(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).slews ARCS=$$@.new \
+	  $$(PNR) checks/handoff_block.tcl > $(HANDOFF_CHECK_DIR)/block_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK_DIR)/block_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call port_timing,$(mode),$(corner)))))
+
+check-handoff-model: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+                       $(HANDOFF_CHECK_DIR)/parent_$(mode)_$(corner).arcs $(HANDOFF_CHECK_DIR)/block_$(mode)_$(corner).arcs))
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  log=$(HANDOFF_CHECK_DIR)/model_$${mode}_$$corner.log; \
+	  python3 checks/handoff_compare.py $$mode $$corner $(HANDOFF_CHECK_DIR)/block_$${mode}_$$corner.arcs \
+	    $(HANDOFF_CHECK_DIR)/parent_$${mode}_$$corner.arcs > $$log 2>&1 || failed=$$((failed + 1)); \
+	  grep -e '^FAIL' -e '^differs' -e ' compared' -e '^check_' $$log; \
+	done; done; \
+	test $$failed -eq 0
+
+# The bad case is a copy of one model with planted faults, timed against the same block arcs.
+check-handoff-model-bad: $(HANDOFF_CHECK_DIR)/block_$(MODEL_BAD_MODE)_$(MODEL_BAD_CORNER).arcs
+	python3 tests/cases/handoff_model_bad/edit.py $(HANDOFF_DIR)/$(TOP)_$(MODEL_BAD_MODE)_$(MODEL_BAD_CORNER).lib \
+	  $(HANDOFF_CHECK_DIR)/model_bad.lib
+	$(call parent_timing,$(MODEL_BAD_MODE),$(MODEL_BAD_CORNER),$(HANDOFF_CHECK_DIR)/model_bad.lib,$(HANDOFF_CHECK_DIR)/parent_bad) \
+	  || { tail -5 $(HANDOFF_CHECK_DIR)/parent_bad.log; exit 1; }
+	@! python3 checks/handoff_compare.py $(MODEL_BAD_MODE) $(MODEL_BAD_CORNER) $< $(HANDOFF_CHECK_DIR)/parent_bad.arcs \
+	  > $(HANDOFF_CHECK_DIR)/model_bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(HANDOFF_CHECK_DIR)/model_bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/handoff_model_bad/expected.txt
+	@grep '^FAIL' $(HANDOFF_CHECK_DIR)/model_bad.log
+	@echo "check-handoff-model rejects the bad case"
+
+# BUFFER TABLE
+# The withdrawn buffers and their SRAM pairs as placed in the final DEF, for the integration notes.
+.PHONY: buffer-table
+buffer-table:
+	python3 flow/buffer_table.py $(FINAL_DIR)/$(TOP).def $(PLATFORM_DIR)/lef/fakeram_256x64.lef > doc/buffer_table.rst.new
+	mv doc/buffer_table.rst.new doc/buffer_table.rst
+
+# HOLD CLASSES
+# Hold ends at FF in both modes by class, with the hold buffers charged to each.
+HOLD_LAYOUT ?= $(FINAL_DIR)/$(TOP).odb
+.PHONY: hold-classes
+hold-classes: $(HOLD_LAYOUT)
+	@mkdir -p $(REPORT_DIR)
+	LAYOUT=$(HOLD_LAYOUT) $(PNR) checks/hold_classes.tcl > $(REPORT_DIR)/hold_classes.log 2>&1 || { tail -20 $(REPORT_DIR)/hold_classes.log; exit 1; }
+	@sed -n '/^hold classes/,$$p' $(REPORT_DIR)/hold_classes.log
 
 # PICTURE
-# The final layout without its supply mesh, the SRAMs outlined and named.
+# Placed cells coloured by unit, the SRAMs outlined and named, the pins marked by group.
 picture: runs/layout.png
 
 runs/layout.png: $(FINAL_DIR)/$(TOP).def flow/picture.py
@@ -332,7 +459,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_ARGS   ?=
 SIGNOFF_LOGS   := $(FLOW_DIR)/logs/signoff
 FINAL_CHECKS   := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
-                  check-read-paths check-read-paths-bad report-clocks
+                  check-read-paths check-read-paths-bad report-clocks $(HANDOFF_CHECKS) hold-classes
 FINAL_CHECK_VARS = SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP).def \
                    CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef
 

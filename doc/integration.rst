@@ -1,61 +1,106 @@
 ramus-fru integration notes
 ===========================
 
-ramus-fru sits in the channel between the shading tile cache (north) and the lens-distortion warp (south), with the register port, clocks, resets and scan on the west edge. These notes give the outline and how it was sized, where each macro and pin stands, and what the chip must provide at the boundary. Figures are from the placement of commit 418b911 (run place-2 in runs/).
+``ramus_fru`` is one flat ASAP7 block that sits in the channel between the shading tile cache
+(north) and the lens-distortion warp (south). Tiles come in on the north edge, pixels leave on the
+south edge, and the register port, clocks, resets and scan are on the west edge. These notes give
+what the chip needs to place, connect, time and test it. Figures marked signoff-2 are from that
+run in the run table (*Runs*) and will be replaced by those of the final run. Every figure that
+involves the SRAMs rests on their typical-only Liberty and is an estimate.
 
 Outline
 -------
 
-We sized the core from the first synthesis at the specification's 53% starting utilization and 4:1 aspect:
+==================  =======================  =====================================================
+item                size                     notes
+==================  =======================  =====================================================
+die                 359.64 x 91.53 um        origin at the lower-left corner, no rotation
+core                357.48 x 89.37 um        1.08 um inside the die on every side
+macro row           twelve 16.72 x 42.0 um   along the north edge of the core, table below
+==================  =======================  =====================================================
 
-- cells and macros from synthesis: 16,962 um2, of which the twelve SRAMs take 8,427 um2 (16.72 x 42.0 um each);
-- core area 16,962 / 0.53 = 32,004 um2, so the height is sqrt(32,004 / 4) = 89.4 um and the width 357.6 um;
-- rounded to whole rows (0.27 um) and sites (0.054 um), the core is 357.48 x 89.37 um, and the die adds a margin of 1.08 um on every side, 359.64 x 91.53 um.
-
-Placement adds scan flops, taps and buffers, and fills 59.2% of the core.
-
-The macro row is 330.8 um long: six pairs of two macros 35.08 um apart (a macro and the 18.36 um channel between the pin edges), and 20.72 um from one pair to the next (a macro and two 2 um halos). Rows under 14 um beside a macro get no tap cells, so the row ends flush with the east edge of the core and leaves 26.5 um at the west end (24.5 um outside the first halo) for the sequencer and the register port. Below the macro row and its halo 45.3 um of rows remain for ingest, the window, the lanes and the packer.
+The core was sized from the first synthesis at 53% starting utilization and an aspect of 4:1.
+Cells and SRAMs took 16,962 um2, so the core needs 16,962 / 0.53 = 32,004 um2, a height of
+sqrt(32,004 / 4) = 89.4 um and a width of 357.6 um. Rounded to whole rows (0.27 um) and sites
+(0.054 um) this gives the core above. The routed layout fills 60.1% of it (signoff-2).
 
 Macros
 ------
 
-Every withdrawn 256x128 buffer is a pair of ``fakeram_256x64`` macros with one address. The lo macro is mirrored (MY, ``FN`` in DEF), so the pin edges of both face the pair's channel. Positions are the lower-left corners of the macro outlines in the die, in um.
+Every withdrawn 256x128 row buffer is a pair of ``fakeram_256x64`` macros that share one address.
+The lo macro is mirrored (MY, ``FN`` in DEF), so that the pin edges of both face the pair's
+channel. Corners are the lower-left corners of the macro outlines in the die, and the channel is
+the distance between the two pin edges. The full-rate pairs stand in the middle of the row,
+nearest the lanes, and the half-rate and quarter-rate pairs take the ends. The table is generated
+from the final DEF by ``make buffer-table`` and runs from west to east.
 
-=================  ===================  ============  ===========  ===========  ======
-withdrawn buffer   contents             pair          lo x         hi x         y
-=================  ===================  ============  ===========  ===========  ======
-row buffer 4       half-rate slots      ``u_rb4``     27.54        62.64        48.34
-row buffer 2       full-rate slot 2     ``u_rb2``     83.38        118.48       48.34
-row buffer 0       full-rate slot 0     ``u_rb0``     139.21       174.31       48.34
-row buffer 1       full-rate slot 1     ``u_rb1``     195.05       230.15       48.34
-row buffer 3       full-rate slot 3     ``u_rb3``     250.88       285.98       48.34
-row buffer 5       quarter-rate slots   ``u_rb5``     306.72       341.82       48.34
-=================  ===================  ============  ===========  ===========  ======
+.. include:: buffer_table.rst
 
-The table runs from west to east. Each pair holds ``u_lo/u_ram`` (mirrored) and ``u_hi/u_ram``.
+Pins and layers
+---------------
 
-The full-rate pairs are read in every row, so they stand in the middle of the row, nearest the lanes. The half and quarter pairs take the ends.
+==============  =====  =====  ============  ======================================
+group           count  edge   layers        placement
+==============  =====  =====  ============  ======================================
+tile input      130    north  M5, M7        spread evenly over the macro row's span
+pixel output    131    south  M5, M7        spread evenly over the core's width
+west edge       145    west   M4, M6        spread evenly over the core's height
+==============  =====  =====  ============  ======================================
 
-Pins
-----
+The tile input holds ``tile_valid``, ``tile_ready`` and ``tile_data[127:0]``, and the pixel output
+``pix_valid``, ``pix_ready``, ``pix_sync`` and ``pix_data[127:0]``. The west edge holds the
+clocks, the resets, the AXI port, ``irq``, ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``. Within each group the pins take the two layers in turn.
 
-=================================  =====  ======================  ===============================================
-ports                              edge   layers                  placement
-=================================  =====  ======================  ===============================================
-``tile_valid``, ``tile_ready``,    north  M5 and M7 in turn       spread evenly over the macro row's span
-``tile_data[127:0]``
-``pix_valid``, ``pix_ready``,      south  M5 and M7 in turn       spread evenly over the core's width
-``pix_sync``, ``pix_data[127:0]``
-clocks, resets, AXI, ``irq``,      west   M4 and M6 in turn       spread evenly over the core's height
-scan
-=================================  =====  ======================  ===============================================
+The east edge has no pins. Signals inside the block route on M1 to M7, and M8 and M9 carry only
+the supply mesh. The supply pins are the block's M9 straps, 1.6 um wide and running from 1.07 to
+90.46 um in y: VDD has 16 of them and VSS 17, alternating every 10.8 um from x = 4.28 um (VSS).
+The level above joins them from its own M9 or a higher layer.
 
-The east edge has no pins. The block's supply pins are its M9 straps, VDD and VSS.
+Views
+-----
+
+``make handoff`` writes the views from the final layout into ``handoff/`` of the flow folder.
+
+====================================  ==============================================================
+file                                  contents
+====================================  ==============================================================
+``ramus_fru.gds``                     the final merged GDS, as signed off
+``ramus_fru.v``                       the final netlist, with scan chains and hold buffers
+``ramus_fru.lef``                     abstract: the die, every pin as placed, blockages on M1 to M7
+``ramus_fru.func.sdc``                functional constraints as written after the clock tree
+``ramus_fru.scan.sdc``                shift constraints as written after the clock tree
+``ramus_fru_func_{SS,TT,FF}.lib``     timing model of the functional mode at each corner
+``ramus_fru_scan_{SS,TT,FF}.lib``     timing model of the shift mode at each corner
+``ramus_fru_{SS,TT,FF}.spef``         parasitics extracted from the routed wires
+====================================  ==============================================================
+
+The abstract blocks M1 to M7 over the whole die, so the level above routes over the block only on
+M8 and M9. The block's own M8 mesh (eight horizontal straps of 1.6 um) is not in the abstract,
+because the blockage would also cover the M9 pins. The level above must therefore keep its M8
+shapes off the block and check the merged GDS for shorts there.
+
+Each model is written in a session of its own from the routed layout's extracted wires and the
+mode's written SDC without its ``set_driving_cell`` lines, so the arcs start at the pins and the
+level above adds its own drivers. The scan models carry the shift ports (``scan_in``,
+``scan_out``, ``scan_en`` and ``test_mode``) at the 10 ns shift clocks. The models carry the
+block's derates in their setup and hold arcs, but their clock-to-output arcs carry none, so the
+level above must apply its own cell derate (5% on each side at sign-off) to them. The models
+leave out the maximum delay on ``rst_n`` and give that port a setup check against ``clk``
+instead.
+
+``make handoff-check`` checks the abstract against the final DEF and times each model in a parent
+that puts a flop on every port, against the block's own timing of the same ports at SS and FF.
+Every arc agrees within 5 ps or 2% except the setup of eight ``tile_data`` bits with long port
+wires (73, 76, 78, 80, 84, 88, 96 and 97), where the models ask 5 to 12 ps less than the block
+(signoff-2). The tile cache should keep 12 ps of its budget for them until
+the models are mended.
 
 Boundary timing
 ---------------
 
-Each budget is the share of the cycle that the neighbour takes, as input and output delay, counted from the mean clock arrival at the block's registers.
+Each budget is the share of the cycle that the neighbour takes, as input and output delay,
+counted from the mean clock arrival at the block's registers.
 
 =============================  ==============  ====================================================
 interface                      clock           budget
@@ -68,9 +113,91 @@ AXI4-Lite, ``irq``             ``axi_clk``     900 ps in and out
 scan (``scan`` mode)           shift clocks    900 ps in and out, every port
 =============================  ==============  ====================================================
 
-Each input is assumed driven by a ``BUFx4`` and each output to see 4 fF (a ``BUFx4`` input behind about 20 um of wire). ``axi_aclk`` must be the core clock divided by two, rising with every other ``clk`` edge, because every path between the two clocks is a single-cycle path with no synchronizer.
+Each input is assumed driven by a ``BUFx4`` and each output to see 4 fF (a ``BUFx4`` input behind
+about 20 um of wire). The unread inputs (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``,
+``axi_wstrb[3]`` and ``axi_wdata[31:17]``) have no arc.
 
-Resets and start-up
--------------------
+Clocks
+------
 
-``rst_n`` may be asserted at any time, and must stay low for at least 4 ``clk`` cycles. ``axi_aresetn`` follows AXI and must stay low for at least 2 ``axi_aclk`` cycles. Either can be applied alone, as the block specification describes. After reset, software writes a configuration set, commits it and sets ``CTRL.enable``. Until then ``tile_ready`` stays low.
+``axi_aclk`` must be ``clk`` divided by two, rising with every other ``clk`` edge and in phase with
+it. Every path between the two clocks is timed as a single-cycle path, and no synchronizer stands
+between them, so the level above must balance the two clock pins within its own skew budget.
+
+==============  ==============  =========  ==========================  ==========================
+clock           port            period     mean insertion, SS TT FF    range at the flops, SS
+==============  ==============  =========  ==========================  ==========================
+``core_clk``    ``clk``         909 ps     318.5, 242.1, 198.6 ps      311.3 to 331.8 ps
+``axi_clk``     ``axi_aclk``    1,818 ps   316.0, 233.4, 184.4 ps      314.7 to 317.0 ps
+==============  ==============  =========  ==========================  ==========================
+
+Insertion is the latest rising arrival at each register's clock pin, from the routed layout
+(signoff-2, ``make report-clocks``). The AXI tree starts with a chain of delay stages at its port,
+which the flow lengthens or shortens until the tree's mean insertion at SS is within half a stage
+(12 ps) of the core tree's.
+
+The twelve SRAM clock pins hang on a branch of their own off ``clk``, beside the root of the
+register tree, and are clocked early so that hold into the SRAMs holds at FF. The flow keeps them
+at least 25 ps before the flops' mean at FF. In signoff-2 they lead the mean by 27.6 to 34.7 ps at
+FF, 41.6 to 47.2 ps at TT and 64.2 to 69.1 ps at SS, and this comes off the SRAM write paths'
+setup slack.
+
+Resets
+------
+
+Each clock domain has its own reset, and either can be applied alone.
+
+==================  ==================  ===================================================================
+reset               minimum length      effect
+==================  ==================  ===================================================================
+``rst_n``           4 ``clk`` cycles    asynchronous assertion, released through a two-stage synchronizer.
+                                        It clears the strip in flight, both maps, ingest, the window, the
+                                        lanes, the output and write-back buffers, the error and strip
+                                        counters and the status bits. The register file keeps its values.
+``axi_aresetn``     2 ``axi_aclk``      synchronous to ``axi_aclk``. It returns every AXI channel and the
+                    cycles              register file to their reset values and clears the committed set. A
+                                        strip in flight runs to its end on its own copy of the set, and the
+                                        core counters and status bits are kept.
+==================  ==================  ===================================================================
+
+``rst_n`` takes effect at the ports at the second rising edge of ``clk`` after it falls: a tile
+beat or pixel word can still transfer at the first edge, and none from the second edge on. After
+``rst_n`` rises, the internal reset falls at the third rising edge of ``clk``, and the fourth edge
+is the first at which the core leaves its reset state. The core then needs a new committed set:
+``tile_ready`` stays low until software has written a set, committed it and set ``CTRL.enable``,
+and the core has copied it at strip start.
+
+During the AXI reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low. A transfer in flight is abandoned without a response, and the first
+access after the reset is served normally. An AXI write that would pulse the core (a status clear)
+while the core is in reset has no effect there.
+
+Scan
+----
+
+Every flop except the reset synchronizer's two is a scan flop. ``scan_en`` high shifts the chains,
+and ``test_mode`` high holds every clock gate open, so the gated flops shift too. Both must be low
+in functional operation, and both are timed as ports of the shift mode. The chains never mix the
+two clocks, and shift runs at 100 MHz on both clock ports.
+
+==========  ==============  ========  ==============================
+chains      clock           length    ports
+==========  ==============  ========  ==============================
+0 to 14     ``clk``         1,147 or  ``scan_in[14:0]``,
+                            1,148     ``scan_out[14:0]``
+15          ``axi_aclk``    170       ``scan_in[15]``, ``scan_out[15]``
+==========  ==============  ========  ==============================
+
+The even chains from 2 to 14 hold 1,148 flops and the others 1,147 (signoff-2, chain report of the
+stitching step). ASAP7's scan flop has only an inverting output, so a chain of odd length comes
+out inverted at its ``scan_out``. Capture is not checked by the project, which tests shift only.
+
+Power
+-----
+
+The block has one supply, VDD at 0.63 V at SS and 0.77 V at FF, with VSS as ground, both on the M9
+pins above. In signoff-2 the static IR drop was 2.1% (14.6 mV) against a limit of 3% per rail,
+with each SRAM drawing 3.5 mW as if it read every cycle, and the workload drew 111.7 mW at TT, of
+which 79.4 mW in the SRAMs. Both figures rest on the typical-only SRAM model and are estimates.
+Sign-off fed the grid over all of its M9 straps, so the level above must add the drop of its own
+grid down to them.

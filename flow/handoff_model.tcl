@@ -1,7 +1,8 @@
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
-set handoff $::env(HANDOFF_DIR)
+set mode $::env(MODE)
 set top $::env(TOP)
+set spef $::env(SPEF)
 
 # LIBRARIES
 # One corner a session, because with several loaded a view takes the slow corner's clock to
@@ -21,15 +22,19 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(FINAL_ODB)
 
 # CONSTRAINTS
-# The SDC written after the tree, without its driving cells, so that the model's arcs start at
-# the pins and a parent adds its own drivers.
+# The mode's SDC as written after the tree, without its driving cells. The model's arcs then
+# start at the pins, and the parent adds its own drivers.
 read_sdc $::env(MODEL_SDC)
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/${top}_$corner.spef
-read_spef $handoff/${top}_$corner.spef
+# The functional session of each corner extracts and writes the SPEF, and the shift session
+# reads it back.
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
 
 # TIMING MODEL
-write_timing_model -library_name ${top}_$corner -cell_name $top $handoff/${top}_$corner.lib
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $::env(MODEL_LIB)
 report_checks -path_delay min_max -format end -group_path_count 3 -digits 1

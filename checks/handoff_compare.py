@@ -1,0 +1,87 @@
+import sys
+
+# The method, in short: the parent registers every port of the model and reads each check's
+# library margin and each output's arrival; the block's own session reads the same port's path
+# on the routed layout and turns it into the same quantity. For an input that is the data delay
+# from the port to the register plus the register's setup, less the capture insertion (hold:
+# insertion plus hold, less data delay). For an output it is the arrival at the port from the
+# launching clock edge, insertion included. Both sides drive the inputs with the same flop and
+# load the outputs with the SDC's pin load.
+TOLERANCE_PS = 5.0
+TOLERANCE_SHARE = 0.02
+
+mode, corner, block_path, model_path = sys.argv[1:5]
+failures = 0
+
+
+def fail(text):
+    global failures
+    failures += 1
+    print(f"FAIL model: {text}")
+
+
+def read(path):
+    rows = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+        return rows
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if len(words) != 7 or words[0] not in ("arc", "bound", "through"):
+            fail(f"{path} line {number} is not understood: {line}")
+            continue
+        kind, port, clock, check, edge, value, other = words
+        try:
+            number_value = float(value)
+        except ValueError:
+            fail(f"{path} line {number} has no number: {line}")
+            continue
+        rows[(port, clock, check, edge)] = (kind, number_value, other)
+    if not rows:
+        fail(f"{path} holds no arc")
+    return rows
+
+
+block = read(block_path)
+model = read(model_path)
+
+compared = 0
+worst = (0.0, None)
+for key in sorted(set(block) | set(model)):
+    port, clock, check, edge = key
+    label = f"{check} {port} from {clock} ({edge})"
+    if key not in model:
+        kind, value, other = block[key]
+        fail(f"{label}: the model leaves out the block's {value:.1f} ps ({kind} to {other})")
+        continue
+    if key not in block:
+        fail(f"{label}: the model has {model[key][1]:.1f} ps, which the block does not time")
+        continue
+    block_kind, block_value, other = block[key]
+    model_value = model[key][1]
+    if block_kind == "bound":
+        print(f"differs: {label}: the block bounds the port at {block_value:.1f} ps by a maximum "
+              f"delay to {other}, which the model gives as a {check} check of {model_value:.1f} ps")
+        continue
+    if block_kind == "through":
+        fail(f"{label}: the block's path runs from the port {other}, which the model has no arc for")
+        continue
+    compared += 1
+    gap = model_value - block_value
+    allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(block_value))
+    if abs(gap) > worst[0]:
+        worst = (abs(gap), label)
+    if abs(gap) > allowed:
+        fail(f"{label}: model {model_value:.1f} ps, block {block_value:.1f} ps to {other} "
+             f"({gap:+.1f} ps, over {allowed:.1f})")
+
+summary = f"{compared} arcs of {mode} at {corner} compared"
+if worst[1]:
+    summary += f", widest gap {worst[0]:.1f} ps ({worst[1]})"
+print(summary)
+if failures:
+    print(f"check_handoff_model: {failures} failures")
+    sys.exit(1)
+print("check_handoff_model: pass")
