@@ -29,10 +29,12 @@ open(sys.argv[2], "w").write(head + ");" + body)
 PY
 cp -r "$STAGES" "$work/in/stages"
 
-# The proof is strict: the golden's x stays x, and an RTL that leaves any value open (x,
-# undriven, full_case) is refused before the proof, since any value that synthesis chose would
-# otherwise pass.
-if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+# The proof is strict: the netlist has to agree whatever an x of the reference holds. An RTL
+# signal that the reference finds left open (x, undriven, full_case) is refused before the proof.
+# The reference also writes x as the default of a case that its enclosing branch already covers
+# ("x Const") and as the fill of an indexed select ("x Index"); those are left to the strict proof.
+grep -E '^x (Const|Index) in ' "$work/in/findings.txt" | sed 's/^/eqcheck: left to the proof: /'
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | grep -vE '^x (Const|Index) in '; then
   echo "eqcheck: the RTL leaves the values above open, so no strict proof is made"
   exit 1
 fi
