@@ -6,14 +6,32 @@ source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PORT BUFFERS
-# Each port's own net is left alone from here on, so that its buffer stays beside the pin. Repair
-# had replaced some tile input buffers by buffers 100 um inside, and a 25 fF port wire is more
-# than a neighbour's driver is given and than the timing model's lumped pin load can stand for.
+# Every port's first cell stands beside its pin, and the port's own net is left alone from here
+# on. Global placement puts a port's buffer near its loads, up to 115 um from a tile pin, and a
+# 30 fF port wire is more than a neighbour's driver is given and than the timing model's lumped
+# pin load can stand for.
 buffer_ports
-foreach bterm [[ord::get_db_block] getBTerms] {
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_reach [expr {10 * $dbu}]
+set moved 0
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$net getSigType] ni {POWER GROUND CLOCK} && [$bterm getName] ni {clk axi_aclk}} { $net setDoNotTouch 1 }
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk axi_aclk}} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set far 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    if {abs($cell_x - $x) + abs($cell_y - $y) > $pin_reach} { set far 1 }
+  }
+  if {$far} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name pin_buf \
+      -net_name pin_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr moved
+  }
+  [$bterm getNet] setDoNotTouch 1
 }
+puts "port buffers: $moved ports got a buffer at the pin"
 
 # DESIGN RULES
 # scan_en and test_mode are held by case analysis, so they are buffered only on request. Their
