@@ -289,7 +289,8 @@ module ramus_packer #(
       end
     end
 
-    no_overflow: assert property (@(posedge clk) disable iff (rst)
+    // Judged only once the reset is known low, because from an unknown start the count is unknown.
+    no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                   !(push && !pop && count == (POINTER+1)'(WRITEBACK_DEPTH)));
 
     // WRITE-BACK REGISTER AT THE MACRO ROW

@@ -435,7 +435,7 @@ module ramus_sequencer #(
   assign level_half_word    = swap_pending ? map_next[1:0] : map_cur[2*half_index[6:1] +: 2];
   assign level_quarter_word = swap_pending ? map_next[1:0] : map_cur[2*quarter_index[5:0] +: 2];
 
-  hand_over_prologue: assert property (@(posedge clk) disable iff (rst)
+  hand_over_prologue: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                        issue && swap_pending |-> step < 10'd2);
 
   always_comb begin
