@@ -67,7 +67,7 @@ file                                  contents
 ====================================  ==============================================================
 ``ramus_fru.gds``                     the final merged GDS, as signed off
 ``ramus_fru.v``                       the final netlist, with scan chains and hold buffers
-``ramus_fru.lef``                     abstract: the die, every pin as placed, blockages on M1 to M7
+``ramus_fru.lef``                     abstract: the die, every pin as placed, supply pins on M8 and M9, blockages on M1 to M7
 ``ramus_fru.func.sdc``                functional constraints as written after the clock tree
 ``ramus_fru.scan.sdc``                shift constraints as written after the clock tree
 ``ramus_fru_func_{SS,TT,FF}.lib``     timing model of the functional mode at each corner
@@ -76,9 +76,9 @@ file                                  contents
 ====================================  ==============================================================
 
 The abstract blocks M1 to M7 over the whole die, so the level above routes over the block only on
-M8 and M9. The block's own M8 mesh (eight horizontal straps of 1.6 um) is not in the abstract,
-because the blockage would also cover the M9 pins. The level above must therefore keep its M8
-shapes off the block and check the merged GDS for shorts there.
+M8 and M9. The block's own M8 mesh (eight horizontal straps of 1.6 um, four of each supply) is
+given as further shapes of the VDD and VSS pins, so the level above sees it and can connect its
+own grid to it or keep its signals off it.
 
 Each model is written in a session of its own from the routed layout's extracted wires and the
 mode's written SDC without its ``set_driving_cell`` lines, so the arcs start at the pins and the
