@@ -4,9 +4,9 @@ ramus-fru integration notes
 ``ramus_fru`` is one flat ASAP7 block that sits in the channel between the shading tile cache
 (north) and the lens-distortion warp (south). Tiles come in on the north edge, pixels leave on the
 south edge, and the register port, clocks, resets and scan are on the west edge. These notes give
-what the chip needs to place, connect, time and test it. Figures marked signoff-2 are from that
-run in the run table (*Runs*) and will be replaced by those of the final run. Every figure that
-involves the SRAMs rests on their typical-only Liberty and is an estimate.
+what the chip needs to place, connect, time and test it. Figures from a run are from release-1, the
+sign-off run of release 1.0 in the run table (*Runs*). Every figure that involves the SRAMs rests
+on their typical-only Liberty and is an estimate.
 
 Outline
 -------
@@ -22,7 +22,7 @@ macro row           twelve 16.72 x 42.0 um   along the north edge of the core, t
 The core was sized from the first synthesis at 53% starting utilization and an aspect of 4:1.
 Cells and SRAMs took 16,962 um2, so the core needs 16,962 / 0.53 = 32,004 um2, a height of
 sqrt(32,004 / 4) = 89.4 um and a width of 357.6 um. Rounded to whole rows (0.27 um) and sites
-(0.054 um) this gives the core above. The routed layout fills 60.1% of it (signoff-2).
+(0.054 um) this gives the core above. The netlist of release 1.0 starts at 55.7% of it, and the routed layout fills 62.6%.
 
 Macros
 ------
@@ -55,7 +55,9 @@ clocks, the resets, the AXI port, ``irq``, ``scan_en``, ``test_mode``, ``scan_in
 The east edge has no pins. Signals inside the block route on M1 to M7, and M8 and M9 carry only
 the supply mesh. The supply pins are the block's M9 straps, 1.6 um wide and running from 1.07 to
 90.46 um in y: VDD has 16 of them and VSS 17, alternating every 10.8 um from x = 4.28 um (VSS).
-The level above joins them from its own M9 or a higher layer.
+The level above joins them from its own M9 or a higher layer. Below them runs the block's M8
+mesh, eight horizontal straps of 1.6 um (four of each supply, one every 10.8 um from y = 5.08 um),
+which the abstract gives as further shapes of the same pins.
 
 Views
 -----
@@ -91,10 +93,10 @@ instead.
 
 ``make handoff-check`` checks the abstract against the final DEF and times each model in a parent
 that puts a flop on every port, against the block's own timing of the same ports at SS and FF.
-Every arc agrees within 5 ps or 2% except the setup of eight ``tile_data`` bits with long port
-wires (73, 76, 78, 80, 84, 88, 96 and 97), where the models ask 5 to 12 ps less than the block
-(signoff-2). The tile cache should keep 12 ps of its budget for them until
-the models are mended.
+Every arc agrees within 5 ps or 2%: in release-1 the widest gap over 1,396 functional and 1,524
+shift arcs, at SS and at FF, was 3.0 ps (setup of ``tile_data[84]``). Every port's first cell
+stands beside its pin, so a port's own wire is short and the models' lumped pin load stands for
+it.
 
 Boundary timing
 ---------------
@@ -127,20 +129,21 @@ between them, so the level above must balance the two clock pins within its own 
 ==============  ==============  =========  ==========================  ==========================
 clock           port            period     mean insertion, SS TT FF    range at the flops, SS
 ==============  ==============  =========  ==========================  ==========================
-``core_clk``    ``clk``         909 ps     318.5, 242.1, 198.6 ps      311.3 to 331.8 ps
-``axi_clk``     ``axi_aclk``    1,818 ps   316.0, 233.4, 184.4 ps      314.7 to 317.0 ps
+``core_clk``    ``clk``         909 ps     342.9, 258.0, 209.9 ps      330.5 to 354.9 ps
+``axi_clk``     ``axi_aclk``    1,818 ps   344.4, 254.3, 200.9 ps      343.7 to 344.9 ps
 ==============  ==============  =========  ==========================  ==========================
 
 Insertion is the latest rising arrival at each register's clock pin, from the routed layout
-(signoff-2, ``make report-clocks``). The AXI tree starts with a chain of delay stages at its port,
+(release-1, ``make report-clocks``). The AXI tree starts with a chain of delay stages at its port,
 which the flow lengthens or shortens until the tree's mean insertion at SS is within half a stage
 (12 ps) of the core tree's.
 
 The twelve SRAM clock pins hang on a branch of their own off ``clk``, beside the root of the
-register tree, and are clocked early so that hold into the SRAMs holds at FF. The flow keeps them
-at least 25 ps before the flops' mean at FF. In signoff-2 they lead the mean by 27.6 to 34.7 ps at
-FF, 41.6 to 47.2 ps at TT and 64.2 to 69.1 ps at SS, and this comes off the SRAM write paths'
-setup slack.
+register tree, and are clocked early so that hold into the SRAMs holds at FF. The flow aims to
+keep them 25 ps before the flops' mean at FF. In release-1 they lead the mean by 15.6 to 27.2 ps
+at FF, 26.8 to 38.4 ps at TT and 44.1 to 54.2 ps at SS, which comes off the SRAM write paths'
+setup slack, and 150 hold buffers on the SRAM inputs make up the rest of the 50 ps that the macro
+needs.
 
 Resets
 ------
@@ -183,21 +186,21 @@ two clocks, and shift runs at 100 MHz on both clock ports.
 ==========  ==============  ========  ==============================
 chains      clock           length    ports
 ==========  ==============  ========  ==============================
-0 to 14     ``clk``         1,147 or  ``scan_in[14:0]``,
-                            1,148     ``scan_out[14:0]``
+0 to 14     ``clk``         1,295 or  ``scan_in[14:0]``,
+                            1,296     ``scan_out[14:0]``
 15          ``axi_aclk``    170       ``scan_in[15]``, ``scan_out[15]``
 ==========  ==============  ========  ==============================
 
-The even chains from 2 to 14 hold 1,148 flops and the others 1,147 (signoff-2, chain report of the
-stitching step). ASAP7's scan flop has only an inverting output, so a chain of odd length comes
+Chain 0 holds 1,295 flops and chains 1 to 14 hold 1,296 (release-1, chain report of the clock-tree
+stage, which orders each chain along the tree's leaves). ASAP7's scan flop has only an inverting output, so a chain of odd length comes
 out inverted at its ``scan_out``. Capture is not checked by the project, which tests shift only.
 
 Power
 -----
 
 The block has one supply, VDD at 0.63 V at SS and 0.77 V at FF, with VSS as ground, both on the M9
-pins above. In signoff-2 the static IR drop was 2.1% (14.6 mV) against a limit of 3% per rail,
-with each SRAM drawing 3.5 mW as if it read every cycle, and the workload drew 111.7 mW at TT, of
-which 79.4 mW in the SRAMs. Both figures rest on the typical-only SRAM model and are estimates.
+pins above. In release-1 the static IR drop was 2.1% (14.8 mV) against a limit of 3% per rail,
+with each SRAM drawing 3.5 mW as if it read every cycle, and the workload drew 112.6 mW at TT, of
+which 79.5 mW in the SRAMs. Both figures rest on the typical-only SRAM model and are estimates.
 Sign-off fed the grid over all of its M9 straps, so the level above must add the drop of its own
 grid down to them.

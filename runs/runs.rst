@@ -22,6 +22,9 @@ signoff-1                 sign-off     +29.5       0.0        -0.0007   0       
 modes-1                   GDS (ECO)    +59.7       0.0        +5.6      0         0      19,199       `cts_route_modes.rst`_
 signoff-2                 sign-off     +73.0       0.0        +5.5      0         0      19,200       `signoff_full_2.rst`_
 hold-1                    GDS (ECO)    +70.2       0.0        +6.7      0         0      18,954       `hold_buffers.rst`_
+rows-1                    GDS (ECO)    +53.9       0.0        +5.8      0         0      20,066       `signoff_release_1.rst`_
+release-0                 sign-off     +28.3       0.0        +6.1      0         0      20,011       `signoff_release_1.rst`_
+release-1                 sign-off     +28.3       0.0        +6.1      0         0      20,011       `signoff_release_1.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -32,3 +35,4 @@ hold-1                    GDS (ECO)    +70.2       0.0        +6.7      0       
 .. _signoff_full_2.rst: signoff_full_2.rst
 .. _signoff_full_1.rst: signoff_full_1.rst
 .. _hold_buffers.rst: hold_buffers.rst
+.. _signoff_release_1.rst: signoff_release_1.rst
