@@ -398,7 +398,7 @@ The outline was sized from the first synthesis of the full RTL and is fixed from
 RTL freeze
 ~~~~~~~~~~
 
-The RTL froze at commit 418b911, with the outline above. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message and in its run record. The changes since then are listed in *ramus-fru design review*.
+The RTL froze at commit 418b911, with the outline above. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message and in its run record. The changes for review findings are listed in *ramus-fru design review*, and the run record of release 1.0 lists every change with its reason.
 
 Verification
 ------------
