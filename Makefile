@@ -493,3 +493,90 @@ signoff:
 	grep -h -e '^pass ' -e '^FAIL ' $(SIGNOFF_LOGS)/signoff-checks.log 2>/dev/null; \
 	echo "signoff: $$passed passed, $$((3 - passed)) failed"; \
 	test $$passed -eq 3
+
+# RELEASE 1.1: THE POSITION REGISTER AS AN ECO
+# Release 1.1 is release 1.0's routed layout with the POSITION register spliced in. The patches in
+# eco/ apply to a copy of the sources, whose synthesis is the reference of the change. The ECO's
+# targets run in a second make on the copy, with the layout folder at ECO_DIR.
+ECO_DIR        ?= build/eco
+RELEASE_DIR    ?= build/flow
+ECO_SRC        := $(ECO_DIR)/src
+ECO_DESIGN     := $(ECO_SRC)/design.json
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG     ?= signoff/$(TOP)_eco1.toml
+ECO_CHECK_DIR  ?= build/checks-eco
+ECO_VARS        = FLOW_DIR=$(ECO_DIR) DESIGN=$(ECO_DESIGN) CHECK_DIR=$(ECO_CHECK_DIR) FINAL_STAGE=11_position \
+                  FINAL_GDS=11_position RELEASE_DIR=$(RELEASE_DIR)
+ECO_SPLICE_DIR := $(FLOW_DIR)/splice
+ECO_SPLICE_RTL  = $(ECO_SRC)/rtl/ramus_position.sv eco/position_splice.sv
+
+# The copy holds rtl/, tb/ and design.json, patched, with design.json's paths moved into it.
+$(ECO_SRC)/inputs.key: FORCE
+	$(call key,$(DESIGN) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES),)
+
+$(ECO_DESIGN): $(ECO_SRC)/inputs.key
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DESIGN)
+	cp -r rtl tb $(ECO_SRC)/
+	cp $(DESIGN) $(ECO_DESIGN)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC)
+
+include tools/eco.mk
+
+# The splice as its own small netlist, and its cells as a Tcl list for the stage.
+$(ECO_SPLICE_DIR)/cells.tcl: $(ECO_SPLICE_DIR)/ramus_position_splice.v eco/splice_cells.py
+	python3 eco/splice_cells.py $< > $@.new && mv $@.new $@
+
+# The stage starts from release 1.0's final database and adds cells only.
+ECO_START := $(RELEASE_DIR)/final/$(TOP).odb
+
+$(FLOW_DIR)/11_position.key: $(ECO_SPLICE_DIR)/cells.tcl FORCE
+	$(call key,$(ECO_START) $(ECO_SPLICE_DIR)/cells.tcl eco/position.tcl $(CORNER_TCL) flow/check_macros.tcl \
+	  $(LAYOUT_TCL) $(SDC_FILES),THREADS=$(THREADS) $(PLATFORM_DIR))
+
+$(FLOW_DIR)/11_position.odb $(FLOW_DIR)/11_position.def &: $(FLOW_DIR)/11_position.key
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	START_ODB=$(ECO_START) SPLICE_CELLS=$(ECO_SPLICE_DIR)/cells.tcl ECO_DIR=$(FLOW_DIR) \
+	  $(PNR) eco/position.tcl > $(LOG_DIR)/11_position.log 2>&1 || { tail -20 $(LOG_DIR)/11_position.log; exit 1; }
+
+$(FLOW_DIR)/11_position.v $(FLOW_DIR)/11_position_pg.v: $(FLOW_DIR)/11_position.def ;
+$(eval $(call stream,11_position,11_position))
+
+.PHONY: eco-position eco-files eco-handoff
+eco-position: final $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory eco-files $(ECO_VARS)
+eco-files: $(SYNTH_NETLIST) $(FINAL_FILES)
+	@grep -h '^position ' $(REPORT_DIR)/position.rpt
+eco-handoff: eco-position
+	@$(MAKE) --no-print-directory handoff-files $(ECO_VARS)
+
+# Checks of the ECO layout. It adds no register and moves no cell, so the placement and chains
+# are release 1.0's: the scan check shifts the ECO netlist through release 1.0's chain list, and
+# the floorplan check, which reads the placed database, is not repeated. The buffer table must
+# come out unchanged, and the final netlist must be proved equal to the patched RTL.
+ECO_CHECKS       := eqcheck-final check-scan check-scan-bad check-reset-x check-reset-x-bad check-read-paths \
+                    check-read-paths-bad report-clocks $(HANDOFF_CHECKS) hold-classes check-buffer-table
+ECO_CHECK_VARS    = $(ECO_VARS) SCAN_NETLIST=$(ECO_DIR)/final/$(TOP).v SCAN_CHAINS=$(RELEASE_DIR)/scan_chains.txt \
+                    CHECK_DEF=$(ECO_DIR)/final/$(TOP).def CHECK_SPEF=$(ECO_DIR)/handoff/$(TOP)_SS.spef
+
+.PHONY: check-buffer-table eco-build eco-run eco-checks
+check-buffer-table: $(FINAL_DIR)/$(TOP).def
+	python3 flow/buffer_table.py $< $(PLATFORM_DIR)/lef/fakeram_256x64.lef | diff -u doc/buffer_table.rst -
+	@echo "buffer table unchanged"
+
+eco-build: eco-handoff
+
+eco-run:
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+
+eco-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	for check in $(ECO_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(SIGNOFF_LOGS)/eco-$$check.log 2>&1; then \
+	    echo "pass $$check"; else echo "FAIL $$check (see $(SIGNOFF_LOGS)/eco-$$check.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "eco checks: $$(( $(words $(ECO_CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0

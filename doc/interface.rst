@@ -73,6 +73,10 @@ offset   name               type   fields
 0x010    ``IRQ_ENABLE``     RW     0 ``tile_error``, 1 ``strip_done``
 0x014    ``ERR_COUNT``      RO     15:0 tiles dropped or with discarded beats, wraps
 0x018    ``STRIP_COUNT``    RO     15:0 strips completed, wraps
+0x01C    ``POSITION``       RO     12:0 ``out_rows`` (``pix_sync`` pulses of the strip so far, that is rows
+                                   started), 28:16 ``in_rows`` (input rows of the strip whose last beat
+                                   has been taken at ``tile_ready``); from release 1.1, see
+                                   `Strip position`_
 0x020    ``GAZE``           RW     7:0 ``gaze_x``, 15:8 ``gaze_y`` (panel tile coordinates)
 0x024    ``RADII``          RW     7:0 ``r_full``, 15:8 ``r_half`` (tiles, Chebyshev distance)
 0x028    ``STRIP``          RW     7:0 ``offset`` (panel tile column of the strip's column 0),
@@ -82,7 +86,7 @@ offset   name               type   fields
                                    set for the next strip; reads 1 until the core takes that set
 =======  =================  =====  ==============================================================
 
-Every RW register resets to zero with ``axi_aresetn``. ``IRQ_STATUS``, ``ERR_COUNT``, ``STRIP_COUNT`` and the ``STATUS`` bits ``active`` and ``ingest_done`` reset with ``rst_n``. ``irq`` is registered on ``axi_aclk`` and is ``|(IRQ_STATUS & IRQ_ENABLE)`` one AXI cycle later. Unused bits read as zero.
+Every RW register resets to zero with ``axi_aresetn``. ``IRQ_STATUS``, ``ERR_COUNT``, ``STRIP_COUNT``, ``POSITION`` and the ``STATUS`` bits ``active`` and ``ingest_done`` reset with ``rst_n``. ``irq`` is registered on ``axi_aclk`` and is ``|(IRQ_STATUS & IRQ_ENABLE)`` one AXI cycle later. Unused bits read as zero.
 
 Strip sequence
 ~~~~~~~~~~~~~~
@@ -91,6 +95,21 @@ Strip sequence
 2. When ``CTRL.enable`` is 1, ``COMMIT.pending`` is 1 and no strip is in flight, the core copies the committed set at once, ``COMMIT.pending`` falls, ``STATUS.active`` rises, and ``tile_ready`` may rise.
 3. While the strip runs, software may write the next strip's registers and commit them. Writes after a commit change only the registers, never the committed set, so a set that is half written when a strip starts is never used.
 4. When the strip's last word has been taken at ``pix_ready``, ``STATUS.active`` falls, ``STRIP_COUNT`` counts and ``IRQ_STATUS.strip_done`` is set.
+
+Strip position
+~~~~~~~~~~~~~~
+
+``POSITION`` tells software where a strip that has stopped stands. Output row y starts only when input rows up to y+1 have arrived (the whole strip for the last row), so a strip that stops with ``in_rows`` below ``out_rows`` + 2 and below the strip's height waits for the tile source, and one that stops with more input rows waits for the warp to take words. Release 1.0 has no ``POSITION`` and answers 0x01C with SLVERR. Both fields are 13 bits, so a strip of 4,096 rows reads 4,096 at its end.
+
+Both fields count events at the ports from the copy of a committed set, that is from the ``clk`` edge at which ``STATUS.active`` rises. From that edge they read 0 until their first event, and after the strip ends they keep their values until the next copy. ``rst_n`` clears them, and ``axi_aresetn`` leaves them unchanged. A write to 0x01C changes nothing and returns OKAY, like a write to the other read-only registers.
+
+Input row y is the main pass of row y. For y = 16t+14 with a tile row t+1 in the strip, it also takes the early pass that follows that main pass, so its last beat is the last beat of the early pass. The early pass of tile row 0 comes before the main pass of row 0 and counts with row 0.
+
+A read returns the counts as they stand at the ``axi_aclk`` edge that takes its address (``axi_arvalid`` and ``axi_arready`` both high), and every ``axi_aclk`` edge is also a ``clk`` edge:
+
+- ``out_rows`` includes every ``pix_sync`` pulse sampled high at a ``clk`` edge up to and including that edge.
+- ``in_rows`` includes a row once ingest has decoded its last beat. A beat taken at ``clk`` edge T is decoded in the cycle after T, so the row is seen by a read whose address is taken at edge T+2 or later. While ingest's write buffer is full the decode waits, and ``tile_ready`` is low until it is done: the row is then seen from the edge after the first edge after T at which ``tile_ready`` is sampled high. Only for the strip's last row does ``tile_ready`` stay low after its last beat, so a late decode of that row is not seen at the ports.
+- A pass that ingest ends with a zero fill (see *ramus-fru block specification*, "Tile checks and dropped tiles") counts when its fill ends.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -114,4 +133,7 @@ set registers written after ``COMMIT``             the committed set is unchange
 ``axi_aresetn`` during a strip                     the strip runs on; channels, register file and ``pending`` reset
 ``axi_aresetn`` during an AXI transfer             the transfer is abandoned with no response; the first access after
                                                    the reset ends is served normally
+``POSITION`` read in the cycle of a row event      the edge that takes the read address decides, as in `Strip position`_
+``POSITION`` read in the cycle of the copy         a read whose address is taken at the copy edge returns the last strip's
+                                                   counts, and any later read returns 0 until the first event
 =================================================  ======================================================================
