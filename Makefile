@@ -284,14 +284,16 @@ eco: $(FLOW_DIR)/10_eco.gds
 
 # HAND-OFF
 # The block's views for the level above: GDS, netlist, abstract, the SDC of each mode as written
-# after the tree, SPEF for each corner, and Liberty for each corner and mode. Each model is
-# written in a session of its own, from its mode's written SDC without the driving cells.
+# after the tree, SPEF for each corner, Liberty for each corner and mode, and the parent's
+# constraint on rst_n for each corner. Each model is written in a session of its own, from its
+# mode's written SDC without the driving cells.
 HANDOFF_DIR     := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func scan
 HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_rst_n_$(corner).sdc) \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 RAW_LEF         := $(FLOW_DIR)/handoff_raw.lef
 
@@ -324,26 +326,28 @@ $(FLOW_DIR)/handoff_%.sdc: $(HANDOFF_DIR)/$(TOP).%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # $(call model,MODE,CORNER): the functional session of a corner extracts and writes its SPEF, which
-# the shift session reads.
+# the shift session reads, and the parent's constraint on rst_n.
 define model
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib $(if $(filter func,$(1)),$(HANDOFF_DIR)/$(TOP)_$(2).spef) &: $(FINAL_DIR)/$(TOP).odb \
-    $(FLOW_DIR)/handoff_$(1).sdc flow/handoff_model.tcl $(if $(filter func,$(1)),,$(HANDOFF_DIR)/$(TOP)_$(2).spef)
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib $(if $(filter func,$(1)),$(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_DIR)/$(TOP)_rst_n_$(2).sdc) &: \
+    $(FINAL_DIR)/$(TOP).odb $(FLOW_DIR)/handoff_$(1).sdc flow/handoff_model.tcl $(if $(filter func,$(1)),,$(HANDOFF_DIR)/$(TOP)_$(2).spef)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	MODE=$(1) CORNER=$(2) FINAL_ODB=$(FINAL_DIR)/$(TOP).odb MODEL_SDC=$(FLOW_DIR)/handoff_$(1).sdc \
 	  SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef MODEL_LIB=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib \
-	  $$(PNR) flow/handoff_model.tcl > $(LOG_DIR)/handoff_$(1)_$(2).log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$(1)_$(2).log; exit 1; }
+	  RESET_SDC=$(HANDOFF_DIR)/$(TOP)_rst_n_$(2).sdc $$(PNR) flow/handoff_model.tcl > $(LOG_DIR)/handoff_$(1)_$(2).log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model,$(mode),$(corner)))))
 
 # HAND-OFF CHECKS
 # The abstract against the final DEF, and each timing model in a generated parent that puts a
 # register on every port, against the block's own timing of the same ports on the routed layout.
+# The parent sources the corner's constraint on rst_n, whose maximum delay to the pin must match
+# what the block leaves of its own bound.
 # The block's session takes each input's slew from the parent's, so it runs second. It runs in
 # the router, whose timer wrote the models, because OpenSTA passes no edge through a clock gate
 # with its test enable held high and so leaves most shift paths untimed. Each check has a bad
 # case that it must reject.
 HANDOFF_CHECK_DIR     := $(CHECK_DIR)/handoff
-HANDOFF_CHECK_CORNERS ?= SS FF
+HANDOFF_CHECK_CORNERS ?= SS TT FF
 PORT_FLOP             := DFFHQNx1_ASAP7_75t_R
 CLOCK_PORTS           := clk axi_aclk
 MODEL_BAD_MODE        := func
@@ -352,7 +356,7 @@ ARC_TCL               := checks/handoff_arcs.tcl
 
 parent_timing = CORNER=$(2) TOP=$(TOP) PORT_FLOP=$(PORT_FLOP) CLOCK_PORTS="$(CLOCK_PORTS)" ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef \
   PARENT=$(HANDOFF_CHECK_DIR)/parent.v MODEL_LIB=$(3) MODE_SDC=$(HANDOFF_DIR)/$(TOP).$(1).sdc ARCS=$(4).arcs SLEWS=$(4).slews \
-  $(OPENROAD) -no_splash -exit checks/handoff_parent.tcl > $(4).log 2>&1
+  RESET_SDC=$(5) $(OPENROAD) -no_splash -exit checks/handoff_parent.tcl > $(4).log 2>&1
 
 .PHONY: handoff-check check-handoff-abstract check-handoff-abstract-bad check-handoff-model check-handoff-model-bad
 HANDOFF_CHECKS := check-handoff-abstract check-handoff-abstract-bad check-handoff-model check-handoff-model-bad
@@ -387,8 +391,8 @@ $(HANDOFF_CHECK_DIR)/parent.v: $(HANDOFF_DIR)/$(TOP).lef checks/handoff_parent_n
 # $(call port_timing,MODE,CORNER): the parent's arcs and slews, then the block's own arcs.
 define port_timing
 $(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).arcs $(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).slews &: $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib \
-    $(HANDOFF_CHECK_DIR)/parent.v $(HANDOFF_DIR)/$(TOP).$(1).sdc checks/handoff_parent.tcl $(ARC_TCL)
-	$$(call parent_timing,$(1),$(2),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib,$(HANDOFF_CHECK_DIR)/parent_$(1)_$(2)) \
+    $(HANDOFF_DIR)/$(TOP)_rst_n_$(2).sdc $(HANDOFF_CHECK_DIR)/parent.v $(HANDOFF_DIR)/$(TOP).$(1).sdc checks/handoff_parent.tcl $(ARC_TCL)
+	$$(call parent_timing,$(1),$(2),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib,$(HANDOFF_CHECK_DIR)/parent_$(1)_$(2),$(HANDOFF_DIR)/$(TOP)_rst_n_$(2).sdc) \
 	  || { tail -5 $(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).log; exit 1; }
 
 $(HANDOFF_CHECK_DIR)/block_$(1)_$(2).arcs: $(HANDOFF_CHECK_DIR)/parent_$(1)_$(2).slews $(FINAL_DIR)/$(TOP).def \
@@ -408,15 +412,16 @@ check-handoff-model: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 	  log=$(HANDOFF_CHECK_DIR)/model_$${mode}_$$corner.log; \
 	  python3 checks/handoff_compare.py $$mode $$corner $(HANDOFF_CHECK_DIR)/block_$${mode}_$$corner.arcs \
 	    $(HANDOFF_CHECK_DIR)/parent_$${mode}_$$corner.arcs > $$log 2>&1 || failed=$$((failed + 1)); \
-	  grep -e '^FAIL' -e '^differs' -e ' compared' -e '^check_' $$log; \
+	  grep -e '^FAIL' -e '^bound' -e ' compared' -e '^check_' $$log; \
 	done; done; \
 	test $$failed -eq 0
 
-# The bad case is a copy of one model with planted faults, timed against the same block arcs.
+# The bad case is a copy of one model and of its corner's rst_n constraint with planted faults,
+# timed against the same block arcs.
 check-handoff-model-bad: $(HANDOFF_CHECK_DIR)/block_$(MODEL_BAD_MODE)_$(MODEL_BAD_CORNER).arcs
 	python3 tests/cases/handoff_model_bad/edit.py $(HANDOFF_DIR)/$(TOP)_$(MODEL_BAD_MODE)_$(MODEL_BAD_CORNER).lib \
-	  $(HANDOFF_CHECK_DIR)/model_bad.lib
-	$(call parent_timing,$(MODEL_BAD_MODE),$(MODEL_BAD_CORNER),$(HANDOFF_CHECK_DIR)/model_bad.lib,$(HANDOFF_CHECK_DIR)/parent_bad) \
+	  $(HANDOFF_CHECK_DIR)/model_bad.lib $(HANDOFF_DIR)/$(TOP)_rst_n_$(MODEL_BAD_CORNER).sdc $(HANDOFF_CHECK_DIR)/rst_n_bad.sdc
+	$(call parent_timing,$(MODEL_BAD_MODE),$(MODEL_BAD_CORNER),$(HANDOFF_CHECK_DIR)/model_bad.lib,$(HANDOFF_CHECK_DIR)/parent_bad,$(HANDOFF_CHECK_DIR)/rst_n_bad.sdc) \
 	  || { tail -5 $(HANDOFF_CHECK_DIR)/parent_bad.log; exit 1; }
 	@! python3 checks/handoff_compare.py $(MODEL_BAD_MODE) $(MODEL_BAD_CORNER) $< $(HANDOFF_CHECK_DIR)/parent_bad.arcs \
 	  > $(HANDOFF_CHECK_DIR)/model_bad.log 2>&1

@@ -46,6 +46,7 @@ if {![llength $data_inputs]} { error "$::env(SLEWS) holds no input" }
 # INPUTS
 # The setup a port needs is its data delay to the register plus the register's setup, less the
 # capture clock's insertion; hold is the insertion plus the register's hold, less the data delay.
+# A port under a maximum delay (rst_n) leaves the parent the bound less its delay to the register.
 foreach port $data_inputs {
   set name [get_full_name $port]
   dict for {clock clock_port} $clock_ports {
@@ -56,7 +57,8 @@ foreach port $data_inputs {
         set end [lindex $ends 0]
         set endpoint [get_full_name [$end pin]]
         if {[$end is_path_delay]} {
-          emit bound $name $clock_port $check $edge [format %.2f [ps [$end data_required_time]]] $endpoint
+          set internal [expr {[arrival_at $end $endpoint] - [arrival_at $end $name]}]
+          emit bound $name - max_delay $edge [format %.2f [expr {[ps [$end data_required_time]] - $internal}]] $endpoint
         } elseif {[$end is_output_delay]} {
           emit through $name $clock_port $check $edge [format %.2f [expr {[arrival_at $end $endpoint] - [arrival_at $end $name]}]] $endpoint
         } else {

@@ -6,7 +6,9 @@ import sys
 # from the port to the register plus the register's setup, less the capture insertion (hold:
 # insertion plus hold, less data delay). For an output it is the arrival at the port from the
 # launching clock edge, insertion included. Both sides drive the inputs with the same flop and
-# load the outputs with the SDC's pin load.
+# load the outputs with the SDC's pin load. A port that the block bounds by a maximum delay alone
+# (rst_n) has no check in the model, and the parent's own maximum delay to its pin must match what
+# the block leaves of the bound.
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.02
 
@@ -44,11 +46,43 @@ def read(path):
     return rows
 
 
-block = read(block_path)
-model = read(model_path)
+def split(rows):
+    bounds = {key: row[1:] for key, row in rows.items() if row[0] == "bound"}
+    return bounds, {key: row for key, row in rows.items() if row[0] != "bound"}
 
+
+def allowance(value):
+    return max(TOLERANCE_PS, TOLERANCE_SHARE * abs(value))
+
+
+block_bounds, block = split(read(block_path))
+model_bounds, model = split(read(model_path))
+
+# BOUNDS
+for key in sorted(set(block_bounds) | set(model_bounds)):
+    port, clock, check, edge = key
+    label = f"maximum delay to {port} ({edge})"
+    if key not in model_bounds:
+        value, other = block_bounds[key]
+        fail(f"{label}: no parent constraint bounds the pin, where the block leaves {value:.1f} ps to {other}")
+        continue
+    if key not in block_bounds:
+        fail(f"{label}: the parent's constraint allows {model_bounds[key][0]:.1f} ps, which the block does not bound")
+        continue
+    parent_value = model_bounds[key][0]
+    block_value, other = block_bounds[key]
+    gap = parent_value - block_value
+    text = (f"{label}: the parent's constraint allows {parent_value:.1f} ps, the block leaves {block_value:.1f} ps "
+            f"to {other} ({gap:+.1f} ps")
+    if abs(gap) > allowance(block_value):
+        fail(f"{text}, over {allowance(block_value):.1f})")
+    else:
+        print(f"bound: {text})")
+
+# ARCS
 compared = 0
 worst = (0.0, None)
+bounded = {key[0] for key in block_bounds}
 for key in sorted(set(block) | set(model)):
     port, clock, check, edge = key
     label = f"{check} {port} from {clock} ({edge})"
@@ -57,20 +91,20 @@ for key in sorted(set(block) | set(model)):
         fail(f"{label}: the model leaves out the block's {value:.1f} ps ({kind} to {other})")
         continue
     if key not in block:
-        fail(f"{label}: the model has {model[key][1]:.1f} ps, which the block does not time")
+        if port in bounded:
+            fail(f"{label}: the model gives the port a {check} check of {model[key][1]:.1f} ps, where the block "
+                 f"bounds it by a maximum delay alone")
+        else:
+            fail(f"{label}: the model has {model[key][1]:.1f} ps, which the block does not time")
         continue
     block_kind, block_value, other = block[key]
     model_value = model[key][1]
-    if block_kind == "bound":
-        print(f"differs: {label}: the block bounds the port at {block_value:.1f} ps by a maximum "
-              f"delay to {other}, which the model gives as a {check} check of {model_value:.1f} ps")
-        continue
     if block_kind == "through":
         fail(f"{label}: the block's path runs from the port {other}, which the model has no arc for")
         continue
     compared += 1
     gap = model_value - block_value
-    allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(block_value))
+    allowed = allowance(block_value)
     if abs(gap) > worst[0]:
         worst = (abs(gap), label)
     if abs(gap) > allowed:

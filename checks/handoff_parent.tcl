@@ -22,6 +22,10 @@ foreach port $::env(CLOCK_PORTS) {
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 
+# RESET CONSTRAINT
+# The block's constraint on rst_n for this corner, sourced as a parent would.
+source $::env(RESET_SDC)
+
 # DERATES AND LOADS
 # The model's clock-to-output arcs carry no derate, while its checks carry the block's own. A
 # parent applies its cell derates to the model's arcs as to any cell, so the block's are taken
@@ -75,6 +79,18 @@ foreach pin $inputs {
           emit arc $name $clock $check $edge [format %.2f [ps [$end margin]]] model
         }
       }
+    }
+  }
+}
+
+# BOUNDED INPUTS
+# The constraint's own delay, without the setup of any check that the model puts at the pin
+foreach pin $inputs {
+  foreach edge {rise fall} {
+    set end [lindex [find_timing_paths -${edge}_to $pin -path_delay max] 0]
+    if {$end ne "" && [$end is_path_delay]} {
+      set delay [ps [expr {[$end data_required_time] + [$end margin]}]]
+      emit bound [get_property $pin lib_pin_name] - max_delay $edge [format %.2f $delay] parent
     }
   }
 }

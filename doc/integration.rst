@@ -75,6 +75,7 @@ file                                  contents
 ``ramus_fru_func_{SS,TT,FF}.lib``     timing model of the functional mode at each corner
 ``ramus_fru_scan_{SS,TT,FF}.lib``     timing model of the shift mode at each corner
 ``ramus_fru_{SS,TT,FF}.spef``         parasitics extracted from the routed wires
+``ramus_fru_rst_n_{SS,TT,FF}.sdc``    the level above's maximum delay to ``rst_n`` at each corner
 ====================================  ==============================================================
 
 The abstract blocks M1 to M7 over the whole die, so the level above routes over the block only on
@@ -87,16 +88,29 @@ mode's written SDC without its ``set_driving_cell`` lines, so the arcs start at 
 level above adds its own drivers. The scan models carry the shift ports (``scan_in``,
 ``scan_out``, ``scan_en`` and ``test_mode``) at the 10 ns shift clocks. The models carry the
 block's derates in their setup and hold arcs, but their clock-to-output arcs carry none, so the
-level above must apply its own cell derate (5% on each side at sign-off) to them. The models
-leave out the maximum delay on ``rst_n`` and give that port a setup check against ``clk``
-instead.
+level above must apply its own cell derate (5% on each side at sign-off) to them.
+
+The models give ``rst_n`` no arc, because the block bounds it by a maximum delay to its reset
+synchronizer and not by a check against a clock. The level above times it with the constraint file
+of each corner (``ramus_fru_rst_n_{SS,TT,FF}.sdc``), sourced after its own constraints. The file
+bounds the rising edge, the release, at the ``rst_n`` pin of every ``ramus_fru`` instance, counted
+from the parent's reset source without its clock latency. Its delay is what remains of the block's
+bound (450 ps, widened by the synchronizer flops' negative recovery time) once the block's own delay
+from the pin is taken off, with the pin driven by the ``BUFx4`` that the block assumes on every
+input. A slower edge at the pin lengthens the block's share. The delays are given under *Boundary
+timing*. OpenSTA warns that the pin is not a valid endpoint (STA-1551) and times it as an internal
+endpoint all the same. A level above that times all corners in one session uses the SS file, whose
+delay is the smallest.
 
 ``make handoff-check`` checks the abstract against the final DEF and times each model in a parent
-that puts a flop on every port, against the block's own timing of the same ports at SS and FF.
-Every arc agrees within 5 ps or 2%: in release-1 the widest gap over 1,396 functional and 1,524
-shift arcs, at SS and at FF, was 3.0 ps (setup of ``tile_data[84]``). Every port's first cell
-stands beside its pin, so a port's own wire is short and the models' lumped pin load stands for
-it.
+that puts a flop on every port and sources the corner's ``rst_n`` file, against the block's own
+timing of the same ports at SS, TT and FF. Every arc and every ``rst_n`` delay agrees within 5 ps
+or 2%. In the hand-off check on the release-1.0 layout the widest gap over 1,396 functional and
+1,524 shift arcs was 3.0 ps at SS, 2.7 ps at TT and 2.9 ps at FF, each on the setup of
+``tile_data[84]``. With the parent's ``DFFHQNx1`` driving ``rst_n``, whose edge is slower than a
+``BUFx4``'s, the block left 4.9, 2.9 and 1.8 ps less of its bound than the files give at SS, TT
+and FF. Every port's first cell stands beside its pin, so a port's own wire is short and the
+models' lumped pin load stands for it.
 
 Boundary timing
 ---------------
@@ -111,7 +125,9 @@ tile input                     ``core_clk``    410 ps in and out
 pixel output                   ``core_clk``    365 ps in and out
 AXI4-Lite, ``irq``             ``axi_clk``     900 ps in and out
 ``axi_aresetn``                ``axi_clk``     900 ps
-``rst_n``                      asynchronous    at most 450 ps to the synchronizer, no hold check
+``rst_n``                      asynchronous    at most 408.9 ps (SS), 424.2 ps (TT) and 430.3 ps
+                                               (FF) from the parent's source to the pin, no hold
+                                               check
 scan (``scan`` mode)           shift clocks    900 ps in and out, every port
 =============================  ==============  ====================================================
 

@@ -1,8 +1,9 @@
 import re
 import sys
 
-# A timing model with three planted faults, for check_handoff_model to reject.
-good_path, bad_path = sys.argv[1:3]
+# A timing model with four planted faults and a reset constraint with one, for check_handoff_model
+# to reject.
+good_path, bad_path, good_reset, bad_reset = sys.argv[1:5]
 text = open(good_path).read()
 
 
@@ -46,6 +47,16 @@ def later(group):
     return re.sub(r"-?\d+\.?\d*(?=[,\"])", lambda value: f"{float(value.group(0)) + 40:.2f}", group)
 
 
+# rst_n with tile_valid's setup check against clk
+start, end = pin_span("tile_valid")
+setup = [text[a:b] for a, b in timing_groups(start, end) if "timing_type : setup_rising;" in text[a:b]]
+if not setup:
+    sys.exit(f"edit: tile_valid has no setup arc in {good_path}")
+start, end = pin_span("rst_n")
+if "timing()" in text[start:end]:
+    sys.exit(f"edit: rst_n already has an arc in {good_path}")
+text = text[:end - 1] + setup[0] + "\n    " + text[end - 1:]
+
 # The pixel valid output without its clock-to-output arcs
 replace_groups("pix_valid", "rising_edge", lambda group: "")
 
@@ -56,3 +67,10 @@ replace_groups("tile_valid", "setup_rising", later)
 replace_groups("axi_wvalid", "hold_rising", lambda group: "")
 
 open(bad_path, "w").write(text)
+
+# A reset constraint that hands the parent the block's whole 450 ps
+reset = open(good_reset).read()
+reset, count = re.subn(r"set_max_delay [0-9.]+ ", "set_max_delay 450.0 ", reset)
+if count != 1:
+    sys.exit(f"edit: {good_reset} holds {count} maximum delays, not one")
+open(bad_reset, "w").write(reset)
