@@ -458,8 +458,8 @@ runs/layout.png: $(FINAL_DIR)/$(TOP).def flow/picture.py
 
 # SIGN-OFF
 # The whole flow to the final set and its views, the sign-off command on them, then the own checks
-# on the final layout. Every part runs even where an earlier one failed, and the summary counts
-# them. Each part is also a target of its own: signoff-build, signoff-run and signoff-checks.
+# on the final layout. The target signoff, at the end of this file, runs these parts for release
+# 1.0 and then the same parts for the ECO of release 1.1.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_ARGS   ?=
 SIGNOFF_LOGS   := $(FLOW_DIR)/logs/signoff
@@ -483,21 +483,6 @@ signoff-checks:
 	done; \
 	echo "checks: $$(( $(words $(FINAL_CHECKS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
-
-signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@passed=0; \
-	for part in signoff-build signoff-run signoff-checks; do \
-	  if $(MAKE) --no-print-directory $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; then \
-	    echo "pass $$part"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$part (see $(SIGNOFF_LOGS)/$$part.log)"; [ $$part != signoff-build ] || break; \
-	  fi; \
-	done; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-run.log 2>/dev/null | tail -1; \
-	grep -h -e '^pass ' -e '^FAIL ' $(SIGNOFF_LOGS)/signoff-checks.log 2>/dev/null; \
-	echo "signoff: $$passed passed, $$((3 - passed)) failed"; \
-	test $$passed -eq 3
 
 # RELEASE 1.1: THE POSITION REGISTER AS AN ECO
 # Release 1.1 is release 1.0's routed layout with the POSITION register spliced in. The patches in
@@ -562,14 +547,29 @@ eco-handoff: eco-position
 # the floorplan check, which reads the placed database, is not repeated. The buffer table must
 # come out unchanged, and the final netlist must be proved equal to the patched RTL.
 ECO_CHECKS       := eqcheck-final check-scan check-scan-bad check-reset-x check-reset-x-bad check-read-paths \
-                    check-read-paths-bad report-clocks $(HANDOFF_CHECKS) hold-classes check-buffer-table
+                    check-read-paths-bad report-clocks $(HANDOFF_CHECKS) hold-classes check-buffer-table check-buffer-table-bad
 ECO_CHECK_VARS    = $(ECO_VARS) SCAN_NETLIST=$(ECO_DIR)/final/$(TOP).v SCAN_CHAINS=$(RELEASE_DIR)/scan_chains.txt \
                     CHECK_DEF=$(ECO_DIR)/final/$(TOP).def CHECK_SPEF=$(ECO_DIR)/handoff/$(TOP)_SS.spef
 
-.PHONY: check-buffer-table eco-build eco-run eco-checks
+.PHONY: check-buffer-table check-buffer-table-bad eco-build eco-run eco-checks
+buffer_table_check = python3 flow/buffer_table.py $(1) $(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(2).rst \
+  && { diff -u doc/buffer_table.rst $(2).rst > $(2).diff || { echo "FAIL buffer table differs from doc/buffer_table.rst"; false; }; }
+
 check-buffer-table: $(FINAL_DIR)/$(TOP).def
-	python3 flow/buffer_table.py $< $(PLATFORM_DIR)/lef/fakeram_256x64.lef | diff -u doc/buffer_table.rst -
+	@mkdir -p $(CHECK_DIR)/buffer_table
+	@$(call buffer_table_check,$<,$(CHECK_DIR)/buffer_table/final) || { cat $(CHECK_DIR)/buffer_table/final.diff; exit 1; }
 	@echo "buffer table unchanged"
+
+# The bad case moves one SRAM in a copy of the DEF.
+check-buffer-table-bad: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_DIR)/buffer_table
+	python3 tests/cases/buffer_table_bad/edit.py $< $(CHECK_DIR)/buffer_table/bad.def
+	@! ( $(call buffer_table_check,$(CHECK_DIR)/buffer_table/bad.def,$(CHECK_DIR)/buffer_table/bad) ) > $(CHECK_DIR)/buffer_table/bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/buffer_table/bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/buffer_table_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/buffer_table/bad.log
+	@echo "check-buffer-table rejects the bad case"
 
 eco-build: eco-handoff
 
@@ -581,7 +581,32 @@ eco-checks:
 	@failed=0; \
 	for check in $(ECO_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(SIGNOFF_LOGS)/eco-$$check.log 2>&1; then \
-	    echo "pass $$check"; else echo "FAIL $$check (see $(SIGNOFF_LOGS)/eco-$$check.log)"; failed=$$((failed + 1)); fi; \
+	    echo "pass eco-$$check"; else echo "FAIL eco-$$check (see $(SIGNOFF_LOGS)/eco-$$check.log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "eco checks: $$(( $(words $(ECO_CHECKS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF OF BOTH RELEASES
+# Every part runs even where an earlier one failed, except those that need a build that failed,
+# and the summary counts them. Each part is also a target of its own.
+SIGNOFF_PARTS := signoff-build signoff-run signoff-checks eco-build eco-run eco-checks
+
+.PHONY: eco-src
+eco-src: $(ECO_DESIGN)
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; skip=" "; \
+	for part in $(SIGNOFF_PARTS); do \
+	  case "$$skip" in *" $$part "*) echo "skip $$part"; continue;; esac; \
+	  if $(MAKE) --no-print-directory $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; then \
+	    echo "pass $$part"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$part (see $(SIGNOFF_LOGS)/$$part.log)"; \
+	    case $$part in signoff-build) break;; eco-build) skip=" eco-run eco-checks ";; esac; \
+	  fi; \
+	done; \
+	for run in signoff-run eco-run; do grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | tail -1; done; \
+	grep -h -e '^pass ' -e '^FAIL ' $(SIGNOFF_LOGS)/signoff-checks.log $(SIGNOFF_LOGS)/eco-checks.log 2>/dev/null; \
+	echo "signoff: $$passed passed, $$(( $(words $(SIGNOFF_PARTS)) - passed )) failed"; \
+	test $$passed -eq $(words $(SIGNOFF_PARTS))

@@ -174,7 +174,9 @@ RB5, fill row            64 + 64 reads, 64 writes                      0.56     
 
 The table counts 342 cycles a row, and rows take 346 with the prologue, so each figure has that much in hand. Writing each four-sample beat as one pair word keeps RB4 at 0.75 where two coarse rows in one macro pair would have needed 1.5.
 
-The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. At a row boundary the last write-backs of row y arrive while row y+1 has started, and row y's CENTER pair is row y+1's ABOVE pair, which is free in only one step of four. A single queue would then hold row y+1's write-backs behind row y's, although row y+1's own CENTER pair is free: a model of the schedule over random and searched level maps filled all 16 words of a single queue, and 18 with one more cycle of latency. The write-back buffer therefore has two queues of 16 words, one for the rows with even y and one for odd y. Rows with even y write back only into RB0 and RB2 and rows with odd y only into RB1 and RB3, so each queue has its own write register and bus to its two pairs, and both heads can be written in one cycle. A queue's head is written whenever its pair is free. A word's write-back reaches its pair 13 cycles after the read cycle of the step that completes it (assembly in cycle 10, the queue in cycle 11, the write register in cycle 12), and the model never found more than 8 words in either queue (``python3 doc/writeback_model.py 13``). The RTL asserts that no queue overflows. Row y's queue is empty within about 30 cycles of row y+1's start, while ingest writes row y+4 into the same pair (its FILL slot) only after the reads of row y+1 have ended, about 300 cycles later, so an ingest write never meets a stale write-back.
+The CENTER pair's write-back trails its reads by the pipeline depth, so at a low-rate to full-rate tile edge up to 9 words arrive while only 3 cycles are free. At a row boundary the last write-backs of row y arrive while row y+1 has started, and row y's CENTER pair is row y+1's ABOVE pair, which is free in only one step of four. A single queue would then hold row y+1's write-backs behind row y's, although row y+1's own CENTER pair is free: a model of the schedule over random and searched level maps filled all 16 words of a single queue, and 18 with one more cycle of latency. The write-back buffer therefore has two queues of 16 words, one for the rows with even y and one for odd y. Rows with even y write back only into RB0 and RB2 and rows with odd y only into RB1 and RB3, so each queue has its own write register and bus to its two pairs, and both heads can be written in one cycle. A queue's head is written whenever its pair is free. A word is assembled in cycle 10 after the read cycle of the step that completes it and enters its queue in cycle 11. The queue's count is registered, so the word reaches the write register at the end of cycle 12 at the earliest and its pair 14 cycles after the read (the release 1.0 text said 13, and a probe of the RTL matched the model at 14 on every write-back of a run and at 13 on none).
+
+We bound the queues by running the model on every level map that a configuration set can produce. The run takes every tile-row map of the density rule for every gaze, radius, offset and strip length, with every pair of maps on consecutive tile rows, and runs the model on every window of three rows that a strip allows, tile-row boundaries and the first and last rows of a strip included (``python3 doc/writeback_bound.py 13 14``, under a minute on four cores). No producible map puts more than 8 words in either queue, at 13 cycles of latency and at 14 alike. Many sets reach 8, among them gaze (4, 0) with ``r_full`` = 1, ``r_half`` = 4 and ``offset`` = 0, whose rows have full tiles 3 to 5 after three low-rate tiles. The same run finds the exact maximum over all 2^64 patterns of full and low-rate tiles in a row, and it is also 8 words, so each 16-word queue has 8 words in hand. The model assumes rows back to back with ``pix_ready`` high, so stalls of the output are not part of the bound. The RTL asserts that no queue overflows. Row y's queue is empty within about 30 cycles of row y+1's start, while ingest writes row y+4 into the same pair (its FILL slot) only after the reads of row y+1 have ended, about 300 cycles later, so an ingest write never meets a stale write-back.
 
 Reconstruction
 --------------
@@ -399,6 +401,19 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL froze at commit 418b911, with the outline above. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message and in its run record. The changes for review findings are listed in *ramus-fru design review*, and the run record of release 1.0 lists every change with its reason.
+
+Release 1.1 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 (commit b521e51) stays frozen: its RTL, scripts and ``make signoff`` rebuild its routed database exactly. Release 1.1 adds the read-only ``POSITION`` register (see *ramus-fru interface*, "Strip position") as a functional ECO on that database. The RTL and testbench changes are patches in ``eco/``, which ``make`` applies to a copy of the sources, and the copy's synthesis is the reference netlist of the change.
+
+The register adds no flop. Both fields come from state that the design already holds, and only combinational terms are added:
+
+- ``out_rows`` is the sequencer's ``out_rows_done`` plus one while the current row's reference step has issued and its ``pix_sync`` cycle has come (``step`` past 5 and ``issue_reference`` low).
+- ``in_rows`` is ingest's ``in_rows_done`` plus the row retiring in ``retired`` plus the rows still marked in ``mark_count``, which together count every row whose last pass ingest has closed. It reads 0 while the sequencer is in ``MAPS`` or in the ``strip_start`` cycle, because ingest keeps the last strip's counts until ``strip_start``.
+- The register port decodes word 0x007 for reads and writes, both answered OKAY.
+
+The ECO stage (``eco/position.tcl``) splices only the added terms into release 1.0's final database. The terms are synthesized as their own small netlist (``eco/position_splice.sv``), which takes the old next state of each changed response flop (``axi_rdata`` 28:16 and 12:0, ``axi_rresp[1]``, ``axi_bresp[1]``) and drives the new one, so no cell of release 1.0 is removed. Each register that the splice reads drives it through a buffer placed beside the register, so that the register's own paths see one small pin more and none of the splice's wire. The new cells take the sites that fill leaves free, with every other cell locked, the nets whose pins changed are routed again, and fill goes back. No repair runs, because the routed layout meets timing without one. Since no register is added, the clock tree, the scan chains and the floorplan are release 1.0's.
 
 Verification
 ------------
