@@ -1,7 +1,7 @@
 ramus-fru design review
 =======================
 
-The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
+The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
 
 Findings
 --------
@@ -220,3 +220,48 @@ Findings
      - note
      - Reads end when step B-2 issues, a pass when its last beat is written.
      - ``test=r1``, ``test=r8``
+   * - F1
+     - No run makes a row wait for ingest in mid-strip, though a tile cache that falls behind does that in ordinary operation.
+     - moderate
+     - Existing runs get idle stretches in the tile stream that make rows wait for ingest many times in mid-strip, in every level. The 346-cycle spacing check applies to rows that did not wait for input.
+     - ``test=m1`` (72 rows wait for input, 21 after idles in full, 22 in half and 29 in quarter tiles, with every word checked and every clean row at 13 cycles)
+   * - F2
+     - The 16-word write-back queues rest on a search that found at most 8 words. An overflow would corrupt pixels silently.
+     - serious
+     - An exhaustive run of the queue model over every map that a configuration set can produce bounds both queues at 8 words, and the exact maximum over all patterns of a row is also 8. The write-back latency is 14 cycles in the RTL, not 13 as the specification said, and the bound holds at both.
+     - ``python3 doc/writeback_bound.py 13 14``; ``test=m1``, whose strip reaches the bound's 8 words
+   * - F3
+     - The TT Liberty models are delivered but not compared with the block.
+     - moderate
+     - The model check times the TT models as it does SS and FF.
+     - ``make handoff-check``
+   * - F4
+     - The models give ``rst_n`` a setup arc in place of its maximum delay, so a parent would time it against a clock that it does not have.
+     - moderate
+     - The models carry no arc on ``rst_n``. Each corner has a parent constraint with the block's bound less its own delay from the pin, and the integration notes say how to apply it.
+     - ``make handoff-check`` (the ``rst_n`` bound, with a bad case)
+   * - E1
+     - A field counting input rows that ingest has completed trails the last beat by the write queue's wait, which no port shows, and keeps the last strip's count for about 130 cycles after the next copy, so no exact bench check can be written.
+     - serious
+     - Both fields count port events (``pix_sync`` pulses, input rows whose last beat was taken) and read 0 from the copy of the set. The interface gives the AXI edge at which a read first sees each event.
+     - ``POSITION`` reads in every run with strips, each checked at the edge that took its address; ``test=r2`` and ``test=m1`` (source stops), ``test=r4`` (warp stop), ``test=r1`` (back-to-back strips), ``test=resets``, ``test=commit`` (a read at the copy edge)
+   * - E2
+     - The bench already has twelve runs, the most that sign-off takes, so a thirteenth fails the design check, and a worst map from arbitrary patterns may be one that no configuration produces.
+     - moderate
+     - The new checks fold into existing runs, and the queue bound runs over producible maps, with arbitrary patterns as margin.
+     - the design check of both configurations; ``python3 doc/writeback_bound.py 13 14``; ``test=m1``
+   * - E3
+     - Sweeping the old decode gates removes start cells, which the frozen placement check fails, and the router also moves neighbouring nets, so a reroute bound guessed from the cone is exceeded.
+     - serious
+     - The ECO splices only the added terms in front of the response flops and removes no cell. The bounds on cells and nets come from a trial of the ECO.
+     - the frozen check and goals of the ECO configuration (146 cells added, none removed or moved, 254 nets rerouted in the trial)
+   * - E4
+     - A register copied from the netlist stays a plain flop, which breaks full scan and the floorplan check, and stitching it changes the chain list that the scan check reads.
+     - serious
+     - Both fields are derived from existing flops, so the ECO adds no register and the chains, clock tree and floorplan stay release 1.0's.
+     - the ECO configuration's equivalence and frozen clock-tree checks; ``check-scan`` on the ECO netlist with release 1.0's chains
+   * - E5
+     - A 12-bit input-row field wraps to 0 at the end of a 4,096-row strip.
+     - moderate
+     - Both fields are 13 bits, at 12:0 and 28:16.
+     - *ramus-fru interface*; ``test=registers`` (field positions and widths)
