@@ -85,6 +85,7 @@ unit_order = ["u_ingest", "u_sequencer", "u_window", "lane0", "lane1", "lane2", 
                "u_axi_regs", "u_rb", "u_reset_sync"]
 unit_pattern = re.compile(r"^(u_ingest|u_sequencer|u_window|u_packer|u_axi_regs|u_reset_sync|u_rb)\d?\.|^lane\\?\[(\d)\\?\]\.")
 classes = [
+    ("eco", re.compile(r"^eco_")),
     ("fill", re.compile(r"^FILLER_")),
     ("tap", re.compile(r"^(TAP_|PHY_EDGE_)")),
     ("clock", re.compile(r"^(clkbuf_|sram_clock_head)")),
@@ -149,8 +150,8 @@ colours = {"u_ingest": 0x4e79a7, "u_sequencer": 0xf28e2b, "u_window": 0xe15759, 
            "lane1": 0x6cc24a, "lane2": 0xa8dc8c, "u_packer": 0xb07aa1, "u_axi_regs": 0xedc948,
            "u_rb": 0x9c755f, "u_reset_sync": 0xff5fa0,
            "logic": 0xc0c0c0, "clock": 0x000000, "hold": 0x5a5a5a, "repair": 0x8c8c8c,
-           "port": 0x00a5b5, "tap": 0xd2d2d2, "fill": 0xf2f2f2, "other": 0xff00ff}
-neutral = [("clock", "clock tree"), ("hold", "hold"), ("repair", "repair"), ("port", "ports, scan"),
+           "port": 0x00a5b5, "tap": 0xd2d2d2, "fill": 0xf2f2f2, "eco": 0x0000ff, "other": 0xff00ff}
+neutral = [("eco", "ECO cells"), ("clock", "clock tree"), ("hold", "hold"), ("repair", "repair"), ("port", "ports, scan"),
            ("tap", "taps"), ("fill", "fill")]
 
 # LAYOUT
