@@ -1,4 +1,4 @@
-# Worst setup paths in the functional mode from the given register outputs (FROM) or into the
+# Worst setup or hold paths (DELAY max or min) in the functional mode from the given register outputs (FROM) or into the
 # given register inputs (TO), on a routed DEF with its SPEF, for the ECO's run record.
 source checks/load_design.tcl
 
@@ -8,5 +8,5 @@ foreach pattern $::env(PINS) {
 }
 set side [expr {$::env(SIDE) eq "to" ? "-to" : "-from"}]
 puts "paths $::env(SIDE) [llength $ends] pins ($::env(PINS))"
-report_checks -path_delay max $side $ends -group_path_count $::env(COUNT) -endpoint_path_count 1 -format end -digits 1
-report_checks -path_delay max $side $ends -fields {fanout cap} -digits 1
+report_checks -path_delay $::env(DELAY) $side $ends -group_path_count $::env(COUNT) -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay $::env(DELAY) $side $ends -fields {fanout cap} -digits 1
