@@ -25,6 +25,10 @@ hold-1                    GDS (ECO)    +70.2       0.0        +6.7      0       
 rows-1                    GDS (ECO)    +53.9       0.0        +5.8      0         0      20,066       `signoff_release_1.rst`_
 release-0                 sign-off     +28.3       0.0        +6.1      0         0      20,011       `signoff_release_1.rst`_
 release-1                 sign-off     +28.3       0.0        +6.1      0         0      20,011       `signoff_release_1.rst`_
+position-1                GDS (ECO)    -17.4       -0.0       +5.7      0         0      20,020       `signoff_release_1_1.rst`_
+position-2                GDS (ECO)    +13.3       0.0        +5.7      0         0      20,024       `signoff_release_1_1.rst`_
+eco-trial                 sign-off     +18.2       0.0        +6.2      0         0      20,024       `signoff_release_1_1.rst`_
+release-1.1               sign-off     +18.2       0.0        +6.2      0         0      20,024       `signoff_release_1_1.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -36,3 +40,4 @@ release-1                 sign-off     +28.3       0.0        +6.1      0       
 .. _signoff_full_1.rst: signoff_full_1.rst
 .. _hold_buffers.rst: hold_buffers.rst
 .. _signoff_release_1.rst: signoff_release_1.rst
+.. _signoff_release_1_1.rst: signoff_release_1_1.rst

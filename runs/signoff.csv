@@ -16,3 +16,20 @@ ramus_fru,setup_slack_ns,0.028265
 ramus_fru,synth_cells,55211
 ramus_fru,timed_endpoints,80256
 ramus_fru,wire_length_um,651716
+ramus_fru_eco1,bench_pixels_per_cycle,2.96
+ramus_fru_eco1,bench_read_to_output_cycles,13
+ramus_fru_eco1,bench_strip_pixels_per_cycle,2.927
+ramus_fru_eco1,cell_area_um2,11485.7
+ramus_fru_eco1,core_area_um2,31948
+ramus_fru_eco1,die_area_um2,32917.8
+ramus_fru_eco1,excepted_endpoints,8
+ramus_fru_eco1,exceptions,8
+ramus_fru_eco1,hold_slack_ns,0.006169
+ramus_fru_eco1,max_delays_ns,0.45
+ramus_fru_eco1,period_ns,0.909
+ramus_fru_eco1,pixel_rate_gpix_s,3.25633
+ramus_fru_eco1,power_mw,112.637
+ramus_fru_eco1,setup_slack_ns,0.018203
+ramus_fru_eco1,synth_cells,54858
+ramus_fru_eco1,timed_endpoints,80256
+ramus_fru_eco1,wire_length_um,653351
