@@ -4,9 +4,16 @@ ramus-fru integration notes
 ``ramus_fru`` is one flat ASAP7 block that sits in the channel between the shading tile cache
 (north) and the lens-distortion warp (south). Tiles come in on the north edge, pixels leave on the
 south edge, and the register port, clocks, resets and scan are on the west edge. These notes give
-what the chip needs to place, connect, time and test it. Figures from a run are from release-1, the
-sign-off run of release 1.0 in the run table (*Runs*). Every figure that involves the SRAMs rests
-on their typical-only Liberty and is an estimate.
+what the chip needs to place, connect, time and test it. Figures from a run are from release-1.1,
+the sign-off run of both releases in the run table (*Runs*), and are those of release 1.1 unless
+release 1.0 is named. Every figure that involves the SRAMs rests on their typical-only Liberty and
+is an estimate.
+
+Release 1.1 is release 1.0's routed layout with the ``POSITION`` register spliced in by a
+functional ECO: 146 cells added in free sites, no cell moved or removed, and the nets whose pins
+changed routed again. The outline, the pins and their order, the macros, the power grid, the clock
+trees and the scan chains are release 1.0's, so everything below holds for both releases unless it
+names one. Release 1.1's views come from the ECO layout.
 
 Outline
 -------
@@ -22,7 +29,8 @@ macro row           twelve 16.72 x 42.0 um   along the north edge of the core, t
 The core was sized from the first synthesis at 53% starting utilization and an aspect of 4:1.
 Cells and SRAMs took 16,962 um2, so the core needs 16,962 / 0.53 = 32,004 um2, a height of
 sqrt(32,004 / 4) = 89.4 um and a width of 357.6 um. Rounded to whole rows (0.27 um) and sites
-(0.054 um) this gives the core above. The netlist of release 1.0 starts at 55.7% of it, and the routed layout fills 62.6%.
+(0.054 um) this gives the core above. The netlist of release 1.0 starts at 55.7% of it, its routed layout fills 62.6%, and release
+1.1's ECO layout 62.7%.
 
 Macros
 ------
@@ -62,7 +70,9 @@ which the abstract gives as further shapes of the same pins.
 Views
 -----
 
-``make handoff`` writes the views from the final layout into ``handoff/`` of the flow folder.
+``make eco-handoff`` writes the views of release 1.1 from the ECO layout into ``build/eco/handoff``,
+and ``make handoff`` those of release 1.0 from its final layout into ``build/flow/handoff``. Both
+sets have the files below.
 
 ====================================  ==============================================================
 file                                  contents
@@ -105,9 +115,9 @@ delay is the smallest.
 ``make handoff-check`` checks the abstract against the final DEF and times each model in a parent
 that puts a flop on every port and sources the corner's ``rst_n`` file, against the block's own
 timing of the same ports at SS, TT and FF. Every arc and every ``rst_n`` delay agrees within 5 ps
-or 2%. In the hand-off check on the release-1.0 layout the widest gap over 1,396 functional and
-1,524 shift arcs was 3.0 ps at SS, 2.7 ps at TT and 2.9 ps at FF, each on the setup of
-``tile_data[84]``. With the parent's ``DFFHQNx1`` driving ``rst_n``, whose edge is slower than a
+or 2%. In release-1.1 the widest gap over 1,396 functional and 1,524 shift arcs was 3.0 ps at SS,
+2.7 ps at TT and 2.9 ps at FF on both layouts, each on the setup of ``tile_data[84]``. With the
+parent's ``DFFHQNx1`` driving ``rst_n``, whose edge is slower than a
 ``BUFx4``'s, the block left 4.9, 2.9 and 1.8 ps less of its bound than the files give at SS, TT
 and FF. Every port's first cell stands beside its pin, so a port's own wire is short and the
 models' lumped pin load stands for it.
@@ -146,17 +156,18 @@ between them, so the level above must balance the two clock pins within its own 
 clock           port            period     mean insertion, SS TT FF    range at the flops, SS
 ==============  ==============  =========  ==========================  ==========================
 ``core_clk``    ``clk``         909 ps     342.9, 258.0, 209.9 ps      330.5 to 354.9 ps
-``axi_clk``     ``axi_aclk``    1,818 ps   344.4, 254.3, 200.9 ps      343.7 to 344.9 ps
+``axi_clk``     ``axi_aclk``    1,818 ps   344.9, 254.6, 201.1 ps      344.1 to 345.4 ps
 ==============  ==============  =========  ==========================  ==========================
 
 Insertion is the latest rising arrival at each register's clock pin, from the routed layout
-(release-1, ``make report-clocks``). The AXI tree starts with a chain of delay stages at its port,
+(release-1.1, ``make report-clocks`` on release 1.1's layout; in release 1.0 the ``axi_clk``
+means are 0.2 to 0.5 ps lower and the ``core_clk`` figures the same). The AXI tree starts with a chain of delay stages at its port,
 which the flow lengthens or shortens until the tree's mean insertion at SS is within half a stage
 (12 ps) of the core tree's.
 
 The twelve SRAM clock pins hang on a branch of their own off ``clk``, beside the root of the
 register tree, and are clocked early so that hold into the SRAMs holds at FF. The flow aims to
-keep them 25 ps before the flops' mean at FF. In release-1 they lead the mean by 15.6 to 27.2 ps
+keep them 25 ps before the flops' mean at FF. In release-1.1 they lead the mean by 15.6 to 27.2 ps
 at FF, 26.8 to 38.4 ps at TT and 44.1 to 54.2 ps at SS, which comes off the SRAM write paths'
 setup slack, and 150 hold buffers on the SRAM inputs make up the rest of the 50 ps that the macro
 needs.
@@ -207,7 +218,7 @@ chains      clock           length    ports
 15          ``axi_aclk``    170       ``scan_in[15]``, ``scan_out[15]``
 ==========  ==============  ========  ==============================
 
-Chain 0 holds 1,295 flops and chains 1 to 14 hold 1,296 (release-1, chain report of the clock-tree
+Chain 0 holds 1,295 flops and chains 1 to 14 hold 1,296 (release-1.1, chain report of the clock-tree
 stage, which orders each chain along the tree's leaves). ASAP7's scan flop has only an inverting output, so a chain of odd length comes
 out inverted at its ``scan_out``. Capture is not checked by the project, which tests shift only.
 
@@ -215,7 +226,7 @@ Power
 -----
 
 The block has one supply, VDD at 0.63 V at SS and 0.77 V at FF, with VSS as ground, both on the M9
-pins above. In release-1 the static IR drop was 2.1% (14.8 mV) against a limit of 3% per rail,
+pins above. In release-1.1 the static IR drop was 2.1% (14.8 mV) against a limit of 3% per rail,
 with each SRAM drawing 3.5 mW as if it read every cycle, and the workload drew 112.6 mW at TT, of
 which 79.5 mW in the SRAMs. Both figures rest on the typical-only SRAM model and are estimates.
 Sign-off fed the grid over all of its M9 straps, so the level above must add the drop of its own
