@@ -6,7 +6,7 @@ ramus-fru is the foveated reconstruction unit of a headset display processor. It
 
 *The routed layout of release 1.1: cells coloured by unit, the ECO's cells in blue beside the AXI registers, the twelve SRAMs along the north edge, pins by group (tile input north, pixel output south, AXI, clocks, resets and scan west). Drawn by `make picture` from the ECO layout.*
 
-**Release 1.1 is commit ecc057f.** It is release 1.0 with the read-only `POSITION` register at 0x01C, added as a functional ECO on release 1.0's routed layout. `make signoff` in a fresh clone of it, with build/ empty, rebuilt release 1.0 from synthesis to its hand-off views, signed it off, then built the ECO and its views and signed those off, and ran every own check on both layouts. The sign-off command ended `SIGNOFF PASS` on both configurations (`SIGNOFF PASS ramus_fru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS ramus_fru_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`), and all 29 own checks passed. `signoff run signoff/ramus_fru_eco1.toml --release` then ended `SIGNOFF PASS ramus_fru_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with nothing open. The run is release-1.1 (runs/signoff_release_1_1.rst). Later commits change only documents and run records.
+**Release 1.1 is commit ecc057f.** It is release 1.0 with the read-only `POSITION` register at 0x01C, added as a functional ECO on release 1.0's routed layout. `make signoff` in a fresh clone of it, with build/ empty, rebuilt release 1.0 from synthesis to its hand-off views, signed it off, then built the ECO and its views and signed those off, and ran every own check on both layouts. The sign-off command ended `SIGNOFF PASS` on both configurations (`SIGNOFF PASS ramus_fru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS ramus_fru_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`), and all 29 own checks passed. `signoff run signoff/ramus_fru_eco1.toml --release` then ended `SIGNOFF PASS ramus_fru_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with nothing open. The run is release-1.1 (runs/signoff_release_1_1.rst). Later commits change only documents, run records and the path report (eco/report_through.tcl) that the run record quotes, which no build or check runs.
 
 ## Targets and results
 
