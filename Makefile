@@ -6,6 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR     ?= build/flow
 OPENROAD     ?= openroad
 SIGNOFF      ?= signoff
+SETTINGS     ?= flow/settings.tcl
 
 TOP       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
@@ -14,12 +15,12 @@ SYNTH_DIR     := $(FLOW_DIR)/1_synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 REPORT_DIR    := $(FLOW_DIR)/reports
 LOG_DIR       := $(FLOW_DIR)/logs
-FUNC_SDC      := constraints/$(TOP).func.sdc
-SCAN_SDC      := constraints/$(TOP).scan.sdc
-SDC_FILES     := $(wildcard constraints/*.sdc)
-LAYOUT_TCL    := flow/load.tcl flow/settings.tcl flow/read_constraints.tcl
+FUNC_SDC      ?= constraints/$(TOP).func.sdc
+SCAN_SDC      ?= constraints/$(TOP).scan.sdc
+SDC_FILES     ?= $(FUNC_SDC) constraints/$(TOP).ports.sdc $(SCAN_SDC)
+LAYOUT_TCL    := flow/load.tcl $(SETTINGS) flow/read_constraints.tcl
 
-export PLATFORM_DIR FLOW_DIR REPORT_DIR TOP FUNC_SDC SCAN_SDC SYNTH_NETLIST
+export PLATFORM_DIR FLOW_DIR REPORT_DIR TOP FUNC_SDC SCAN_SDC SYNTH_NETLIST SETTINGS
 
 .PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad counts clean FORCE
 all: place
@@ -89,19 +90,20 @@ place: $(FLOW_DIR)/6_place.def
 
 # CHECKS
 early: $(FLOW_DIR)/6_place.def
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_DIR)/6_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place.def
 
 check-floorplan: $(FLOW_DIR)/6_place.def
 	DEF=$(FLOW_DIR)/6_place.def \
 	  $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl
 
 # The committed bad case must fail the check, and for each fault that it plants.
+FLOORPLAN_BAD_EXPECTED ?= tests/cases/floorplan_bad/expected.txt
 check-floorplan-bad: $(FLOW_DIR)/6_place.def
 	@! DEF=$(FLOW_DIR)/6_place.def EDITS=tests/cases/floorplan_bad/edits.tcl \
 	  $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1
 	@while read -r expected; do \
 	  grep -qF -- "$$expected" $(LOG_DIR)/check_floorplan_bad.log || { echo "missing fault: $$expected"; exit 1; }; \
-	done < tests/cases/floorplan_bad/expected.txt
+	done < $(FLOORPLAN_BAD_EXPECTED)
 	@grep '^FAIL' $(LOG_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan rejects the bad case"
 
@@ -208,6 +210,23 @@ check-read-paths-bad: $(CHECK_DEF)
 	done < tests/cases/read_paths_bad/expected.txt
 	@grep '^FAIL' $(CHECK_DIR)/read_paths/bad.log
 	@echo "check-read-paths rejects the bad case"
+
+# SLVT SHARE
+# Counted on the DEF that is signed off, because the tree, routing and ECO repair change it after
+# placement.
+.PHONY: check-slvt check-slvt-bad
+check-slvt: $(CHECK_DEF)
+	python3 checks/slvt_share.py $(CHECK_DEF)
+
+check-slvt-bad: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/slvt
+	python3 tests/cases/slvt_bad/edit.py $(CHECK_DEF) $(CHECK_DIR)/slvt/bad.def
+	@! python3 checks/slvt_share.py $(CHECK_DIR)/slvt/bad.def > $(CHECK_DIR)/slvt/bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/slvt/bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/slvt_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/slvt/bad.log
+	@echo "check-slvt rejects the bad case"
 
 # CLOCK TREE REPORT
 # One session a corner, because a clock pin's arrival is read as the worst over the loaded corners.
@@ -433,10 +452,11 @@ check-handoff-model-bad: $(HANDOFF_CHECK_DIR)/block_$(MODEL_BAD_MODE)_$(MODEL_BA
 
 # BUFFER TABLE
 # The withdrawn buffers and their SRAM pairs as placed in the final DEF, for the integration notes.
+BUFFER_TABLE ?= doc/buffer_table.rst
 .PHONY: buffer-table
 buffer-table:
-	python3 flow/buffer_table.py $(FINAL_DIR)/$(TOP).def $(PLATFORM_DIR)/lef/fakeram_256x64.lef > doc/buffer_table.rst.new
-	mv doc/buffer_table.rst.new doc/buffer_table.rst
+	python3 flow/buffer_table.py $(FINAL_DIR)/$(TOP).def $(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(BUFFER_TABLE).new
+	mv $(BUFFER_TABLE).new $(BUFFER_TABLE)
 
 # HOLD CLASSES
 # Hold ends at FF in both modes by class, with the hold buffers charged to each.
@@ -464,15 +484,23 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_ARGS   ?=
 SIGNOFF_LOGS   := $(FLOW_DIR)/logs/signoff
 FINAL_CHECKS   := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
-                  check-read-paths check-read-paths-bad report-clocks $(HANDOFF_CHECKS) hold-classes
+                  check-read-paths check-read-paths-bad check-slvt check-slvt-bad report-clocks $(HANDOFF_CHECKS) hold-classes
 FINAL_CHECK_VARS = SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(TOP).def \
                    CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef
 
 .PHONY: signoff signoff-build signoff-run signoff-checks
 signoff-build: handoff
 
+# A release is signed off only by SIGNOFF PASS. The grade's verdict may also be SIGNOFF OPEN while
+# its misses stand in tb/pending, which the release run then refuses.
+SIGNOFF_VERDICT ?= PASS
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(notdir $(basename $(SIGNOFF_CONFIG))).log 2>&1; \
+	  status=$$?; tail -40 $(SIGNOFF_LOGS)/$(notdir $(basename $(SIGNOFF_CONFIG))).log; \
+	  tail -1 $(SIGNOFF_LOGS)/$(notdir $(basename $(SIGNOFF_CONFIG))).log | grep -Eq '^SIGNOFF ($(SIGNOFF_VERDICT)) ' \
+	  || { echo "FAIL verdict: $(SIGNOFF_CONFIG) needs SIGNOFF $(SIGNOFF_VERDICT)"; exit 1; }; \
+	  exit $$status
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -547,13 +575,14 @@ eco-handoff: eco-position
 # the floorplan check, which reads the placed database, is not repeated. The buffer table must
 # come out unchanged, and the final netlist must be proved equal to the patched RTL.
 ECO_CHECKS       := eqcheck-final check-scan check-scan-bad check-reset-x check-reset-x-bad check-read-paths \
-                    check-read-paths-bad report-clocks $(HANDOFF_CHECKS) hold-classes check-buffer-table check-buffer-table-bad
+                    check-read-paths-bad check-slvt check-slvt-bad report-clocks $(HANDOFF_CHECKS) hold-classes \
+                    check-buffer-table check-buffer-table-bad
 ECO_CHECK_VARS    = $(ECO_VARS) SCAN_NETLIST=$(ECO_DIR)/final/$(TOP).v SCAN_CHAINS=$(RELEASE_DIR)/scan_chains.txt \
                     CHECK_DEF=$(ECO_DIR)/final/$(TOP).def CHECK_SPEF=$(ECO_DIR)/handoff/$(TOP)_SS.spef
 
 .PHONY: check-buffer-table check-buffer-table-bad eco-build eco-run eco-checks
 buffer_table_check = python3 flow/buffer_table.py $(1) $(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(2).rst \
-  && { diff -u doc/buffer_table.rst $(2).rst > $(2).diff || { echo "FAIL buffer table differs from doc/buffer_table.rst"; false; }; }
+  && { diff -u $(BUFFER_TABLE) $(2).rst > $(2).diff || { echo "FAIL buffer table differs from $(BUFFER_TABLE)"; false; }; }
 
 check-buffer-table: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)/buffer_table
@@ -574,7 +603,7 @@ check-buffer-table-bad: $(FINAL_DIR)/$(TOP).def
 eco-build: eco-handoff
 
 eco-run:
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+	@$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 eco-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -586,10 +615,77 @@ eco-checks:
 	echo "eco checks: $$(( $(words $(ECO_CHECKS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# SIGN-OFF OF BOTH RELEASES
-# Every part runs even where an earlier one failed, except those that need a build that failed,
-# and the summary counts them. Each part is also a target of its own.
-SIGNOFF_PARTS := signoff-build signoff-run signoff-checks eco-build eco-run eco-checks
+# RELEASE 1.2: THE 1.25 GHZ GRADE
+# The grade is release 1.1's function at 800 ps, built from synthesis to GDS on release 1.0's
+# outline and pins. Its sources are a copy of rtl/, tb/ and design.json with the patches of
+# release 1.1 and the grade's own, and its clocks in design.json are the grade's. Every target of
+# this file runs on the grade as grade-TARGET, in a second make with the grade's files.
+GRADE_DIR      ?= build/grade
+GRADE_SRC      := $(GRADE_DIR)/src
+GRADE_DESIGN   := $(GRADE_SRC)/design.json
+GRADE_PATCHES  := eco/position_1_rtl.patch eco/position_2_bench.patch $(sort $(wildcard grade/*.patch))
+GRADE_CLOCKS   := clk=0.800 axi_aclk=1.600
+GRADE_VARS      = FLOW_DIR=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/checks-grade SETTINGS=flow/settings_1g25.tcl \
+                  FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_1g25.txt \
+                  FUNC_SDC=constraints/$(TOP)_1g25.func.sdc SIGNOFF_CONFIG=signoff/$(TOP)_1g25.toml \
+                  SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25.rst FINAL_CHECKS="$(GRADE_CHECKS)"
+
+# The grade's own checks on its final layout: those of release 1.0, the strict equivalence of the
+# final netlist with the patched RTL, the pin file against release 1.0's DEF and the grade's
+# buffer table.
+GRADE_CHECKS   := $(FINAL_CHECKS) eqcheck-final check-release-pins check-release-pins-bad \
+                  check-buffer-table check-buffer-table-bad
+
+$(GRADE_SRC)/inputs.key: FORCE
+	$(call key,$(DESIGN) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.sv) $(GRADE_PATCHES),$(GRADE_CLOCKS))
+
+$(GRADE_DESIGN): $(GRADE_SRC)/inputs.key
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_DESIGN)
+	cp -r rtl tb $(GRADE_SRC)/
+	cp $(DESIGN) $(GRADE_DESIGN)
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	python3 flow/grade_design.py $(GRADE_DESIGN) $(GRADE_SRC) flow/settings_1g25.tcl constraints/$(TOP)_1g25.func.sdc $(GRADE_CLOCKS)
+
+.PHONY: grade-src
+grade-src: $(GRADE_DESIGN)
+
+grade-%: $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# PINS OF RELEASE 1.0
+# The grade's floorplan copies release 1.0's pins from a committed file, since CI places the grade
+# without building release 1.0. The file must equal the pins of release 1.0's final DEF.
+RELEASE_PINS := flow/pins_release_1_0.def
+.PHONY: release-pins check-release-pins check-release-pins-bad
+release-pins: $(RELEASE_DIR)/final/$(TOP).def
+	python3 flow/release_pins.py $< "release 1.0" > $(RELEASE_PINS).new && mv $(RELEASE_PINS).new $(RELEASE_PINS)
+
+PINS_DEF ?= $(RELEASE_DIR)/final/$(TOP).def
+check-release-pins: $(PINS_DEF)
+	@mkdir -p $(CHECK_DIR)/pins
+	python3 flow/release_pins.py $< "release 1.0" > $(CHECK_DIR)/pins/pins_of_$(notdir $<)
+	@diff -u $(RELEASE_PINS) $(CHECK_DIR)/pins/pins_of_$(notdir $<) > $(CHECK_DIR)/pins/pins_of_$(notdir $<).diff \
+	  || { echo "FAIL pins: $(RELEASE_PINS) differs from the pins of $<"; head -20 $(CHECK_DIR)/pins/pins_of_$(notdir $<).diff; exit 1; }
+	@echo "$(RELEASE_PINS) equals the pins of $<"
+
+# The bad case moves one tile pin by a site in a copy of the DEF.
+check-release-pins-bad: $(RELEASE_DIR)/final/$(TOP).def
+	@mkdir -p $(CHECK_DIR)/pins
+	python3 tests/cases/release_pins_bad/edit.py $< $(CHECK_DIR)/pins/bad.def
+	@! $(MAKE) --no-print-directory check-release-pins PINS_DEF=$(CHECK_DIR)/pins/bad.def > $(CHECK_DIR)/pins/bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/pins/bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/release_pins_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/pins/bad.log
+	@echo "check-release-pins rejects the bad case"
+
+# SIGN-OFF OF THE THREE RELEASES
+# Release 1.0, the ECO of release 1.1 and the grade of release 1.2, in that order, since the later
+# two start from release 1.0's final layout. Every part runs even where an earlier one failed,
+# except those that need a build that failed, and the summary counts them. Each part is also a
+# target of its own.
+SIGNOFF_PARTS := signoff-build signoff-run signoff-checks eco-build eco-run eco-checks \
+                 grade-signoff-build grade-signoff-run grade-signoff-checks
 
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
@@ -603,10 +699,15 @@ signoff:
 	    echo "pass $$part"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL $$part (see $(SIGNOFF_LOGS)/$$part.log)"; \
-	    case $$part in signoff-build) break;; eco-build) skip=" eco-run eco-checks ";; esac; \
+	    case $$part in \
+	      signoff-build) break;; \
+	      eco-build) skip="$$skip eco-run eco-checks ";; \
+	      grade-signoff-build) skip="$$skip grade-signoff-run grade-signoff-checks ";; \
+	    esac; \
 	  fi; \
 	done; \
-	for run in signoff-run eco-run; do grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | tail -1; done; \
-	grep -h -e '^pass ' -e '^FAIL ' $(SIGNOFF_LOGS)/signoff-checks.log $(SIGNOFF_LOGS)/eco-checks.log 2>/dev/null; \
+	for run in signoff-run eco-run grade-signoff-run; do grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | tail -1; done; \
+	grep -h -e '^pass ' -e '^FAIL ' $(SIGNOFF_LOGS)/signoff-checks.log $(SIGNOFF_LOGS)/eco-checks.log \
+	  $(SIGNOFF_LOGS)/grade-signoff-checks.log 2>/dev/null; \
 	echo "signoff: $$passed passed, $$(( $(words $(SIGNOFF_PARTS)) - passed )) failed"; \
 	test $$passed -eq $(words $(SIGNOFF_PARTS))

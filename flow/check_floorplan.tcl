@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(SETTINGS)
 
 # TARGETS
 # The floorplan and scan targets of the specification, against which both the flow's settings and
@@ -219,6 +219,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "pins: [join [lmap {side count} $sides {format "%s %d" $side $count}] {, }]"
+
+# A grade keeps the pins of the release that it replaces, layer and shape alike.
+if {[info exists pin_reference]} {
+  source flow/pin_reference.tcl
+  set reference [reference_pins $pin_reference]
+  set same 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {![dict exists $reference $name]} { fail pins "$name is not in $pin_reference"; continue }
+    set shapes [lmap pin [$bterm getBPins] {
+      lmap box [$pin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+    }]
+    if {$shapes ne [list [list [dict get $reference $name]]]} {
+      fail pins "$name differs from $pin_reference"
+    } else {
+      incr same
+    }
+    dict unset reference $name
+  }
+  foreach name [dict keys $reference] { fail pins "$name of $pin_reference is missing" }
+  puts "pins: $same signal pins as in $pin_reference"
+}
 
 # SUPPLY LAYERS
 # M8 and M9 carry supply wires only, and the supply pins are M9 straps.

@@ -1,5 +1,5 @@
 source flow/load_corners.tcl
-source flow/settings.tcl
+source $::env(SETTINGS)
 source flow/report_corners.tcl
 set flow $::env(FLOW_DIR)
 set reports $::env(REPORT_DIR)

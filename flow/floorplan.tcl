@@ -1,5 +1,5 @@
 source flow/load.tcl
-source flow/settings.tcl
+source $::env(SETTINGS)
 set flow $::env(FLOW_DIR)
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(TOP)
@@ -153,13 +153,27 @@ proc port_names {patterns} {
   return $names
 }
 
-set row_llx [expr {[[[lindex [lindex $row 0] 2] getBBox] xMin] / double($dbu)}]
-set row_urx [expr {[[[lindex [lindex $row end] 3] getBBox] xMax] / double($dbu)}]
-spread_pins [port_names {tile_valid tile_ready tile_data[*]}] north {M5 M7} $row_llx $row_urx
-spread_pins [port_names {pix_valid pix_ready pix_sync pix_data[*]}] south {M5 M7} $core_llx $core_urx
+# A grade of an earlier release keeps that release's pins, shape for shape, so that it stays a
+# drop-in for the same channel.
+if {[info exists pin_reference]} {
+  source flow/pin_reference.tcl
+  dict for {name shape} [reference_pins $pin_reference] {
+    lassign $shape layer llx lly urx ury
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "$pin_reference names pin $name, which the netlist does not have" }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] $llx $lly $urx $ury
+    $pin setPlacementStatus FIRM
+  }
+} else {
+  set row_llx [expr {[[[lindex [lindex $row 0] 2] getBBox] xMin] / double($dbu)}]
+  set row_urx [expr {[[[lindex [lindex $row end] 3] getBBox] xMax] / double($dbu)}]
+  spread_pins [port_names {tile_valid tile_ready tile_data[*]}] north {M5 M7} $row_llx $row_urx
+  spread_pins [port_names {pix_valid pix_ready pix_sync pix_data[*]}] south {M5 M7} $core_llx $core_urx
 
-set west [port_names {clk axi_aclk rst_n axi_aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r* irq scan_en test_mode scan_in[*] scan_out[*]}]
-spread_pins $west west {M4 M6} $core_lly $core_ury
+  set west [port_names {clk axi_aclk rst_n axi_aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r* irq scan_en test_mode scan_in[*] scan_out[*]}]
+  spread_pins $west west {M4 M6} $core_lly $core_ury
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

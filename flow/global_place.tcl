@@ -1,5 +1,5 @@
 source flow/load.tcl
-source flow/settings.tcl
+source $::env(SETTINGS)
 set flow $::env(FLOW_DIR)
 read_db $flow/3_scan.odb
 source flow/read_constraints.tcl

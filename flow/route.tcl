@@ -1,5 +1,5 @@
 source flow/load_corners.tcl
-source flow/settings.tcl
+source $::env(SETTINGS)
 source flow/report_corners.tcl
 source flow/clock_match.tcl
 set flow $::env(FLOW_DIR)
