@@ -79,14 +79,19 @@ proc tree_order {net} {
   return $order
 }
 
-# The flop whose SI a net reaches, through any buffers that placement put on it.
-proc shift_load {net} {
+# The flop whose SI a net reaches, through any buffers that placement put on it, and through
+# inverter pairs, which repair uses as buffers at tighter clocks.
+proc shift_load {net {inverted 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set found [shift_load [[$inst findITerm Y] getNet]]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      if {!$inverted} { return $inst }
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set found [shift_load [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
       if {$found ne ""} { return $found }
     }
   }
@@ -136,7 +141,7 @@ for {set index 0} {[$block findInst scan_in_gate_$index] ne "NULL"} {incr index}
     if {[llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} continue
     foreach iterm [$net getITerms] {
       set driver [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+      if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} continue
       lappend old_nets [[$driver findITerm A] getNet]
       odb::dbInst_destroy $driver
     }
