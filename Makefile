@@ -4,6 +4,7 @@ THREADS      ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR     ?= build/flow
+RELEASE_DIR  ?= build/flow
 OPENROAD     ?= openroad
 SIGNOFF      ?= signoff
 SETTINGS     ?= flow/settings.tcl
@@ -228,6 +229,20 @@ check-slvt-bad: $(CHECK_DEF)
 	@grep '^FAIL' $(CHECK_DIR)/slvt/bad.log
 	@echo "check-slvt rejects the bad case"
 
+# SLACK CLASSES
+# Setup endpoints of the functional mode under SLACK_MARGIN ps at SS, grouped by register family,
+# on a placed DEF with ideal clocks or on a routed one with its SPEF, and the worst path into each
+# group of pins in SLACK_PATHS.
+SLACK_MARGIN ?= 0
+SLACK_PATHS  ?=
+.PHONY: slack-classes
+slack-classes: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/slack
+	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS=SS MARGIN=$(SLACK_MARGIN) PATHS='$(SLACK_PATHS)' \
+	  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/slack_classes.tcl > $(CHECK_DIR)/slack/classes.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/slack/classes.log; exit 1; }
+	@sed -n '/^slack classes/,$$p' $(CHECK_DIR)/slack/classes.log
+
 # CLOCK TREE REPORT
 # One session a corner, because a clock pin's arrival is read as the worst over the loaded corners.
 # Before the tree is built the figures are those of the bare clock nets.
@@ -450,6 +465,23 @@ check-handoff-model-bad: $(HANDOFF_CHECK_DIR)/block_$(MODEL_BAD_MODE)_$(MODEL_BA
 	@grep '^FAIL' $(HANDOFF_CHECK_DIR)/model_bad.log
 	@echo "check-handoff-model rejects the bad case"
 
+# PINS OF THE ABSTRACT
+# A grade's abstract must carry exactly the pins of release 1.0's, so that it drops into the same
+# channel. The bad case moves one pin in a copy of the abstract.
+.PHONY: check-handoff-pins check-handoff-pins-bad
+check-handoff-pins: $(HANDOFF_DIR)/$(TOP).lef $(RELEASE_DIR)/handoff/$(TOP).lef
+	python3 checks/lef_pins.py $^
+
+check-handoff-pins-bad: $(HANDOFF_DIR)/$(TOP).lef $(RELEASE_DIR)/handoff/$(TOP).lef
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 tests/cases/lef_pins_bad/edit.py $< $(HANDOFF_CHECK_DIR)/pins_bad.lef
+	@! python3 checks/lef_pins.py $(HANDOFF_CHECK_DIR)/pins_bad.lef $(RELEASE_DIR)/handoff/$(TOP).lef > $(HANDOFF_CHECK_DIR)/pins_bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(HANDOFF_CHECK_DIR)/pins_bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/lef_pins_bad/expected.txt
+	@grep '^FAIL' $(HANDOFF_CHECK_DIR)/pins_bad.log
+	@echo "check-handoff-pins rejects the bad case"
+
 # BUFFER TABLE
 # The withdrawn buffers and their SRAM pairs as placed in the final DEF, for the integration notes.
 BUFFER_TABLE ?= doc/buffer_table.rst
@@ -517,7 +549,6 @@ signoff-checks:
 # eco/ apply to a copy of the sources, whose synthesis is the reference of the change. The ECO's
 # targets run in a second make on the copy, with the layout folder at ECO_DIR.
 ECO_DIR        ?= build/eco
-RELEASE_DIR    ?= build/flow
 ECO_SRC        := $(ECO_DIR)/src
 ECO_DESIGN     := $(ECO_SRC)/design.json
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
@@ -631,10 +662,10 @@ GRADE_VARS      = FLOW_DIR=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/c
                   SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25.rst FINAL_CHECKS="$(GRADE_CHECKS)"
 
 # The grade's own checks on its final layout: those of release 1.0, the strict equivalence of the
-# final netlist with the patched RTL, the pin file against release 1.0's DEF and the grade's
-# buffer table.
-GRADE_CHECKS   := $(FINAL_CHECKS) eqcheck-final check-release-pins check-release-pins-bad \
-                  check-buffer-table check-buffer-table-bad
+# final netlist with the patched RTL, the pin file against release 1.0's DEF, the abstract's pins
+# against release 1.0's and the grade's buffer table.
+GRADE_CHECKS   := $(FINAL_CHECKS) eqcheck-final check-release-pins check-release-pins-bad check-handoff-pins \
+                  check-handoff-pins-bad check-buffer-table check-buffer-table-bad
 
 $(GRADE_SRC)/inputs.key: FORCE
 	$(call key,$(DESIGN) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.sv) $(GRADE_PATCHES),$(GRADE_CLOCKS))

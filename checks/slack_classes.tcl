@@ -43,3 +43,12 @@ foreach {title table} {"endpoint families" by_end "start and end families" by_pa
     puts [format "%8.1f ps %6d  %s" {*}$figures $key]
   }
 }
+
+# WORST PATHS
+# The worst setup path into each group of endpoints named in PATHS, as pin patterns.
+if {[info exists ::env(PATHS)]} {
+  foreach pattern $::env(PATHS) {
+    puts "worst path to $pattern:"
+    report_checks -path_delay max -scene $scene -to [get_pins $pattern] -fields {fanout cap slew} -digits 1
+  }
+}
