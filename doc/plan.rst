@@ -349,7 +349,7 @@ scan shift  ``clk``         ``scan_clk``          10 ns         27 ps, 8 ps
 scan shift  ``axi_aclk``    ``scan_axi_clk``      10 ns         55 ps, 8 ps
 ==========  ==============  ====================  ============  ===========================
 
-The AXI clock is divided from the core clock outside the block and rises with every other core clock edge. The two are timed together as synchronous clocks, every path between them is a single-cycle path, and no synchronizer sits between them. The AXI tree's insertion delay is matched to the core tree's mean.
+The 1.25 GHz grade of release 1.2 runs ``core_clk`` at 800 ps and ``axi_clk`` at 1,600 ps with the same uncertainties. The AXI clock is divided from the core clock outside the block and rises with every other core clock edge. The two are timed together as synchronous clocks, every path between them is a single-cycle path, and no synchronizer sits between them. The AXI tree's insertion delay is matched to the core tree's mean.
 
 Resets
 ~~~~~~
@@ -414,6 +414,82 @@ The register adds no flop. Both fields come from state that the design already h
 - The register port decodes word 0x007 for reads and writes, both answered OKAY.
 
 The ECO stage (``eco/position.tcl``) splices only the added terms into release 1.0's final database. The terms are synthesized as their own small netlist (``eco/position_splice.sv``), which takes the old next state of each changed response flop (``axi_rdata`` 28:16 and 12:0, ``axi_rresp[1]``, ``axi_bresp[1]``) and drives the new one, so no cell of release 1.0 is removed. Each register that the splice reads drives it through a buffer placed beside the register, so that the register's own paths see one small pin more and none of the splice's wire. The new cells take the sites that fill leaves free, with every other cell locked, the nets whose pins changed are routed again, and fill goes back. No repair runs, because the routed layout meets timing without one. Since no register is added, the clock tree, the scan chains and the floorplan are release 1.0's.
+
+Release 1.2 grade
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a 1.25 GHz speed grade of release 1.1: the same function, ``POSITION`` included, with ``core_clk`` at 800 ps and ``axi_clk`` at 1,600 ps. It is a new implementation from synthesis to GDS, and a drop-in for release 1.0 in the same channel, so it keeps release 1.0's outline, pins and pin order. Every port keeps its cycle behaviour, and the limits other than the two periods and the SRAM power are release 1.0's.
+
+The grade's sources are release 1.0's ``rtl/`` and ``tb/`` with release 1.1's two patches and any patch of the grade's own from ``grade/``, applied to a copy by ``make``. A grade patch is written only for a path that a timing report of the grade shows. None was needed: the grade met 800 ps with release 1.1's RTL unchanged, so ``grade/`` holds no patch and the grade's RTL equals release 1.1's reference sources.
+
+Timing budget
+^^^^^^^^^^^^^
+
+The 109 ps come off every path that the core clock times. The uncertainty, the port delays and the setup and hold margins are fixed figures in ps, so the budgets left inside the block shrink by the full 109 ps, and by 218 ps on paths that the AXI clock times at both ends.
+
+================================  ==============================  =========  =========
+path                              budget inside the block         909 ps     800 ps
+================================  ==============================  =========  =========
+register to register, core        period less 27 ps               882 ps     773 ps
+core to AXI and AXI to core       core period less 55 or 27 ps    854 ps     745 ps
+register to register, AXI         period less 55 ps               1,763 ps   1,545 ps
+tile input to its register        period less 410 and 27 ps       472 ps     363 ps
+pixel output from its register    period less 365 and 27 ps       517 ps     408 ps
+AXI port to or from a register    AXI period less 900 and 55 ps   863 ps     645 ps
+================================  ==============================  =========  =========
+
+Each figure still loses the register's setup time or clock-to-output, and gains or loses the register's clock arrival against the clock tree's mean, since port delays count from that mean.
+
+To see where the 109 ps bind, we timed release 1.1's final layout with the grade's constraints and its SS parasitics from the hand-off (``make slack-classes`` on that layout, run survey-1 in *ramus-fru runs*). 1,468 functional endpoints in 28 register families missed 800 ps, the worst by 95.4 ps. They fall into these classes:
+
+=====================================  ==========  =========  ======================================================
+class                                  endpoints   worst      start and cause
+=====================================  ==========  =========  ======================================================
+row start (``state``, ``current``)     23          -95.4 ps   ``in_rows_done`` compared with ``y`` + 2 and + 3 in a
+                                                              ripple of full adders, then the state decode
+ingest counters and pass maps          195         -76.6 ps   ``mark_read`` to ``mark_count``, ``beats_taken`` to
+                                                              ``pass_map``, ``out_rows_done`` to the row counts
+``POSITION`` read (``axi_rdata``)      18          -72.3 ps   ``retired`` and ``in_rows_done`` through the added
+                                                              terms, core to AXI in one core cycle
+tile inputs (``port_beat``)            99          -57.3 ps   a chain of four ``BUFx2`` from the pin past the macro
+                                                              row to ingest
+gaze distances and maps                40          -42.2 ps   the state to ``distance_y`` at strip start, and
+                                                              ``distance_x`` to ``map_cur``
+lanes (luma, gradients, class copies)  259         -50.8 ps   ``neighbours`` to luma, magnitudes to the one-hot
+                                                              class copies
+window neighbours                      629         -26.0 ps   the column-select offsets into the neighbourhood
+write-back and SRAM write data         205         -23.0 ps   ``g_writeback.en`` to ingest's write data and RB3's
+                                                              ``wd_in``
+=====================================  ==========  =========  ======================================================
+
+Release 1.1's netlist was synthesized for 909 ps, so its adders are ripple chains of full adders where the slack allowed, and its cells are mostly LVT and RVT (1.9% SLVT). The plan fixed each class at its cause in this order: placement and sizing, then the Vt mix, then a grade patch.
+
+- Synthesis for 800 ps, which picks faster adder and compare structures, and repair at placement, after the clock tree and on the ECO database, with SLVT cells only where a path needs them.
+- The tile inputs stay a physical fix (G1 in *ramus-fru design review*), because an added input stage would change ``tile_ready``'s behaviour and the ``POSITION`` counts. Every pin is copied from release 1.0's final DEF, and the first register of each tile bit and its wire are placed and buffered for the 363 ps budget. A register under its pin, below the macro row, was the next step had that not been enough.
+- The ``POSITION`` read paths are a class of their own (G2). A fix has to keep every read exact, since the locked testbench checks each read at the edge that took its address.
+- A grade patch only for a class that survives all of the above, with its path and slack from a grade report.
+
+On the grade's own placed layout, synthesized for 800 ps, no endpoint missed 800 ps (worst slack +19.9 ps with ideal clocks, run place-g1), and only four endpoints were under 30 ps: the row start from ``in_rows_done`` and ``distance_x`` from the state. The classes above were closed by synthesis and repair alone, so no grade patch was written.
+
+Vt plan
+^^^^^^^
+
+Synthesis maps with LVT first and RVT and SLVT available, so LVT gives the flops and most gates, and SLVT enters where the 800 ps estimate needs it. Placement repair then sizes and swaps on the failing paths. The SLVT share is reported at every stage and checked on every final layout against the specification's 28% (``make check-slvt``), because the tree, routing and ECO repair change it after placement:
+
+====================  ==========  ===========
+stage (grade)         instances   SLVT
+====================  ==========  ===========
+synthesis             54,856      1.8%
+placement             63,593      4.5%
+clock tree            64,809      3.2%
+routing               64,822      3.2%
+final (ECO)           64,885      3.2%
+====================  ==========  ===========
+
+Clock tree and SRAM offset
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade's tree is built by release 1.0's script. The SRAM branch's rule is a fixed margin at FF and does not depend on the period: the branch is padded while it is more than 35 ps early at FF, which left the SRAM clock pins 18.5 ps ahead of the flops' mean at FF and 37.1 ps at SS (release 1.0: 17.3 and 40.3 ps). The SRAM write paths give that lead back at SS, and at 800 ps they keep positive slack, while the read paths into the window registers keep the four-gate column select that ``make check-read-paths`` holds.
 
 Verification
 ------------
