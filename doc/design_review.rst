@@ -1,7 +1,7 @@
 ramus-fru design review
 =======================
 
-The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
+The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
 
 Findings
 --------
@@ -265,3 +265,38 @@ Findings
      - moderate
      - Both fields are 13 bits, at 12:0 and 28:16.
      - *ramus-fru interface*; ``test=registers`` (field positions and widths)
+   * - G1
+     - ``tile_data[117]`` to ``u_ingest.port_beat[117]`` has +47.8 ps at 909 ps in release 1.0, from the pin's buffer past the macro row to ingest, so about -61 ps at 800 ps. The floorplan derives the tile pins from the macro row, so any change to the row moves every pin and fails the frozen pin check.
+     - serious
+     - The grade's floorplan copies every pin from release 1.0's final DEF (through the committed ``flow/pins_release_1_0.def``, which a check holds equal to that DEF), and the first tile registers and their wires are placed and buffered for the 363 ps budget. The floorplan check compares the grade's pins with release 1.0's, and the abstract's pins are compared with release 1.0's abstract.
+     - the grade configuration's frozen check (pins, pin order, outline); ``make grade-check-floorplan``, ``check-release-pins`` and ``check-handoff-pins``, each with a bad case; the tile input paths at SS in the grade's run record
+   * - G2
+     - The slack survey came from release 1.0, which has no ``POSITION``. Release 1.1's read paths from ``u_ingest.retired`` (+45.6 ps) and ``u_ingest.in_rows_done`` (+59.0 ps) become about -63 and -50 ps at 800 ps, and the row-start compare lost 10.1 ps to the ``POSITION`` load.
+     - serious
+     - The baseline is release 1.1's final layout timed at 800 ps with its SS parasitics (survey-1), its classes counted below 0 ps with ``POSITION`` as a class of its own, and any fix kept exact at every read.
+     - the locked testbench's ``POSITION`` reads on the grade's sources; the grade's setup at SS
+   * - G3
+     - The SLVT share is checked only on the placed DEF, while the tree, routing and ECO repair change it afterwards (3.4% to 2.1% seen), so a final layout over 28% would pass.
+     - moderate
+     - ``make check-slvt`` counts the SLVT share on the final DEF of every configuration, with a bad case, and the stage reports give it at each stage.
+     - ``check-slvt`` and ``check-slvt-bad`` in ``make signoff`` on the final layouts of releases 1.0 and 1.1 and of the grade
+   * - G4
+     - Stage scripts source the settings file by a fixed path and derive the SDC and the early run's configuration from the top's name, so ``make early`` on the grade would time it at 909 ps and pass, and the floorplan check would read release 1.0's settings.
+     - serious
+     - The settings file, the SDC files and the sign-off configuration come from make variables whose defaults are release 1.0's, and the grade's targets set them. Release 1.0's final DEF, netlist and GDS are shown unchanged by checksum after the change.
+     - the checksums in the grade's run record; ``make grade-early`` and ``make grade-check-floorplan`` reading the grade's configuration and settings
+   * - G5
+     - ``make buffer-table`` rewrites release 1.0's table, which release 1.1's own check compares with its layout, so a grade whose pair order differs fails release 1.1's check inside ``make signoff``.
+     - moderate
+     - The grade has its own table, ``doc/buffer_table_1g25.rst``, written by ``make grade-buffer-table``. Release 1.0's table stays.
+     - release 1.1's ``check-buffer-table`` and the grade's, each with its bad case, in ``make signoff``
+   * - G6
+     - The grade's copy of design.json keeps the 0.909 and 1.818 ns clocks, which the bench runs and the power check take as the period, so power and IR drop are measured at 1.1 GHz and the power check's period item fails.
+     - moderate
+     - ``make grade-src`` writes the copy's clocks as 0.800 and 1.600 ns.
+     - the grade's power check; the workload's period in its log
+   * - G7
+     - The locked pending row ``*`` also matches items of releases 1.0 and 1.1, whose runs would then end SIGNOFF OPEN with exit 0, which ``make signoff`` counted as passing.
+     - moderate
+     - ``make signoff`` requires ``SIGNOFF PASS`` as the last line for releases 1.0 and 1.1, and the project lists no item of theirs.
+     - ``make signoff``'s verdict lines
