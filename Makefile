@@ -232,13 +232,14 @@ check-slvt-bad: $(CHECK_DEF)
 # SLACK CLASSES
 # Setup endpoints of the functional mode under SLACK_MARGIN ps at SS, grouped by register family,
 # on a placed DEF with ideal clocks or on a routed one with its SPEF, and the worst path into each
-# group of pins in SLACK_PATHS.
+# group of pins in SLACK_PATHS and out of each in SLACK_FROM.
 SLACK_MARGIN ?= 0
 SLACK_PATHS  ?=
+SLACK_FROM   ?=
 .PHONY: slack-classes
 slack-classes: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)/slack
-	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS=SS MARGIN=$(SLACK_MARGIN) PATHS='$(SLACK_PATHS)' \
+	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS=SS MARGIN=$(SLACK_MARGIN) PATHS='$(SLACK_PATHS)' FROM='$(SLACK_FROM)' \
 	  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/slack_classes.tcl > $(CHECK_DIR)/slack/classes.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/slack/classes.log; exit 1; }
 	@sed -n '/^slack classes/,$$p' $(CHECK_DIR)/slack/classes.log
@@ -501,9 +502,10 @@ hold-classes: $(HOLD_LAYOUT)
 
 # PICTURE
 # Placed cells coloured by unit, the SRAMs outlined and named, the pins marked by group.
-picture: runs/layout.png
+PICTURE ?= runs/layout.png
+picture: $(PICTURE)
 
-runs/layout.png: $(FINAL_DIR)/$(TOP).def flow/picture.py
+$(PICTURE): $(FINAL_DIR)/$(TOP).def flow/picture.py
 	@mkdir -p $(LOG_DIR)
 	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(FINAL_DIR)/$(TOP).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd width=1600 -rd height=460 > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
@@ -659,7 +661,7 @@ GRADE_CLOCKS   := clk=0.800 axi_aclk=1.600
 GRADE_VARS      = FLOW_DIR=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/checks-grade SETTINGS=flow/settings_1g25.tcl \
                   FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_1g25.txt \
                   FUNC_SDC=constraints/$(TOP)_1g25.func.sdc SIGNOFF_CONFIG=signoff/$(TOP)_1g25.toml \
-                  SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25.rst FINAL_CHECKS="$(GRADE_CHECKS)"
+                  SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25.rst PICTURE=runs/layout_1g25.png FINAL_CHECKS="$(GRADE_CHECKS)"
 
 # The grade's own checks on its final layout: those of release 1.0, the strict equivalence of the
 # final netlist with the patched RTL, the pin file against release 1.0's DEF, the abstract's pins

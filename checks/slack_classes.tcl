@@ -45,10 +45,14 @@ foreach {title table} {"endpoint families" by_end "start and end families" by_pa
 }
 
 # WORST PATHS
-# The worst setup path into each group of endpoints named in PATHS, as pin patterns.
-if {[info exists ::env(PATHS)]} {
-  foreach pattern $::env(PATHS) {
-    puts "worst path to $pattern:"
-    report_checks -path_delay max -scene $scene -to [get_pins $pattern] -fields {fanout cap slew} -digits 1
+# The worst setup path into each group of endpoints named in PATHS, and out of each group of
+# register pins or ports named in FROM, as pin patterns.
+foreach {variable side} {PATHS to FROM from} {
+  if {![info exists ::env($variable)]} continue
+  foreach pattern $::env($variable) {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} { set pins [get_ports $pattern] }
+    puts "worst path $side $pattern:"
+    report_checks -path_delay max -scene $scene -$side $pins -fields {fanout cap slew} -digits 1
   }
 }
