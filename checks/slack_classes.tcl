@@ -36,7 +36,13 @@ foreach path_end $ends {
   }
 }
 
-puts "slack classes: [llength $ends] endpoints under $margin ps at $scene"
+set failing 0
+set total 0.0
+foreach path_end $ends {
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {$slack < 0} { incr failing; set total [expr {$total + $slack}] }
+}
+puts "slack classes: [llength $ends] endpoints under $margin ps at $scene, $failing failing with a total of [format %.1f [expr {$total / 1000}]] ns"
 foreach {title table} {"endpoint families" by_end "start and end families" by_pair} {
   puts "$title:"
   foreach {key figures} [lsort -stride 2 -real -index {1 0} [set $table]] {

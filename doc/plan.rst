@@ -440,25 +440,25 @@ AXI port to or from a register    AXI period less 900 and 55 ps   863 ps     645
 
 Each figure still loses the register's setup time or clock-to-output, and gains or loses the register's clock arrival against the clock tree's mean, since port delays count from that mean.
 
-To see where the 109 ps bind, we timed release 1.1's final layout with the grade's constraints and its SS parasitics from the hand-off (``make slack-classes`` on that layout, run survey-1 in *ramus-fru runs*). 1,468 functional endpoints in 28 register families missed 800 ps, the worst by 95.4 ps. They fall into these classes:
+To see where the 109 ps bind, we timed release 1.1's final layout with the grade's constraints and its SS parasitics from the hand-off (``make slack-classes`` on that layout, run survey-1 in *ramus-fru runs*). 329 functional endpoints in 28 register families missed 800 ps, the worst by 95.4 ps and 8.0 ns in total. They fall into these classes:
 
 =====================================  ==========  =========  ======================================================
 class                                  endpoints   worst      start and cause
 =====================================  ==========  =========  ======================================================
-row start (``state``, ``current``)     23          -95.4 ps   ``in_rows_done`` compared with ``y`` + 2 and + 3 in a
+row start (``state``, ``current``)     7           -95.4 ps   ``in_rows_done`` compared with ``y`` + 2 and + 3 in a
                                                               ripple of full adders, then the state decode
-ingest counters and pass maps          195         -76.6 ps   ``mark_read`` to ``mark_count``, ``beats_taken`` to
+ingest counters and pass maps          148         -76.6 ps   ``mark_read`` to ``mark_count``, ``beats_taken`` to
                                                               ``pass_map``, ``out_rows_done`` to the row counts
-``POSITION`` read (``axi_rdata``)      18          -72.3 ps   ``retired`` and ``in_rows_done`` through the added
+``POSITION`` read (``axi_rdata``)      3           -72.3 ps   ``retired`` and ``in_rows_done`` through the added
                                                               terms, core to AXI in one core cycle
-tile inputs (``port_beat``)            99          -57.3 ps   a chain of four ``BUFx2`` from the pin past the macro
+tile inputs (``port_beat``)            10          -57.3 ps   a chain of four ``BUFx2`` from the pin past the macro
                                                               row to ingest
-gaze distances and maps                40          -42.2 ps   the state to ``distance_y`` at strip start, and
+gaze distances and maps                5           -42.2 ps   the state to ``distance_y`` at strip start, and
                                                               ``distance_x`` to ``map_cur``
-lanes (luma, gradients, class copies)  259         -50.8 ps   ``neighbours`` to luma, magnitudes to the one-hot
+lanes (luma, gradients, class copies)  70          -50.8 ps   ``neighbours`` to luma, magnitudes to the one-hot
                                                               class copies
-window neighbours                      629         -26.0 ps   the column-select offsets into the neighbourhood
-write-back and SRAM write data         205         -23.0 ps   ``g_writeback.en`` to ingest's write data and RB3's
+window neighbours                      42          -26.0 ps   the column-select offsets into the neighbourhood
+write-back and SRAM write data         44          -23.0 ps   ``g_writeback.en`` to ingest's write data and RB3's
                                                               ``wd_in``
 =====================================  ==========  =========  ======================================================
 

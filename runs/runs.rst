@@ -6,7 +6,8 @@ flops, clock gates, 5 % OCV (10 % on the SRAMs) and uncertainty in, on placement
 with ideal clocks. Area is cells and SRAMs. Figures that involve the SRAMs rest on their
 typical-only Liberty and are estimates. From the clock tree on, setup is read at SS and hold at
 FF (0.77 V, 0 C) on propagated clocks, and on extracted wires once the design is routed. From
-modes-1 on, hold is the worse of the functional and shift modes.
+modes-1 on, hold is the worse of the functional and shift modes. From survey-1 on, the rows are
+those of the 1.25 GHz grade at 800 ps, survey-1 being release 1.1's layout timed at that period.
 
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 Run                       Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)   Record
@@ -29,6 +30,11 @@ position-1                GDS (ECO)    -17.4       -0.0       +5.7      0       
 position-2                GDS (ECO)    +13.3       0.0        +5.7      0         0      20,024       `signoff_release_1_1.rst`_
 eco-trial                 sign-off     +18.2       0.0        +6.2      0         0      20,024       `signoff_release_1_1.rst`_
 release-1.1               sign-off     +18.2       0.0        +6.2      0         0      20,024       `signoff_release_1_1.rst`_
+survey-1                  survey       -95.4       -8.0       not run   n/a       n/a    20,024       `grade_1g25_first.rst`_
+place-g1                  placement    +19.9       0          not run   not run   n/a    19,725       `grade_1g25_first.rst`_
+cts-g1                    clock tree   stopped     n/a        n/a       not run   n/a    n/a          `grade_1g25_first.rst`_
+route-g1                  GDS (ECO)    +13.1       0.0        +5.7      0         0      19,970       `grade_1g25_first.rst`_
+timing-g1                 sign-off     +19.8       0.0        +5.5      0         0      19,970       `grade_1g25_first.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -41,3 +47,4 @@ release-1.1               sign-off     +18.2       0.0        +6.2      0       
 .. _hold_buffers.rst: hold_buffers.rst
 .. _signoff_release_1.rst: signoff_release_1.rst
 .. _signoff_release_1_1.rst: signoff_release_1_1.rst
+.. _grade_1g25_first.rst: grade_1g25_first.rst
