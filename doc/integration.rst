@@ -15,6 +15,13 @@ changed routed again. The outline, the pins and their order, the macros, the pow
 trees and the scan chains are release 1.0's, so everything below holds for both releases unless it
 names one. Release 1.1's views come from the ECO layout.
 
+Release 1.2 is a 1.25 GHz grade of release 1.1, with ``core_clk`` at 800 ps and ``axi_clk`` at
+1,600 ps, built anew from synthesis. It keeps release 1.0's outline, pins and pin order, and its
+abstract carries exactly release 1.0's pins, so it drops into the same channel. Its macro row,
+power grid and chain lengths come out as release 1.0's, but its cells, clock trees, chain order
+and wiring are its own. The sections below hold for the grade where the last section, *1.25 GHz
+grade*, says nothing else.
+
 Outline
 -------
 
@@ -231,3 +238,36 @@ with each SRAM drawing 3.5 mW as if it read every cycle, and the workload drew 1
 which 79.5 mW in the SRAMs. Both figures rest on the typical-only SRAM model and are estimates.
 Sign-off fed the grid over all of its M9 straps, so the level above must add the drop of its own
 grid down to them.
+
+1.25 GHz grade
+--------------
+
+``make grade-handoff`` writes the grade's views into ``build/grade/handoff``, with the same files
+as the other releases. The port budgets are the same figures in ps as above, so the block keeps
+109 ps less of each core cycle and 218 ps less of each AXI cycle for itself. The grade's own
+buffer table (``doc/buffer_table_1g25.rst``, from ``make grade-buffer-table``) equals release
+1.0's: the same pairs at the same corners and channels.
+
+Figures below are from release-1.2, the sign-off run of the three releases (*Runs*).
+
+=======================================  =============================  ============================
+item                                     grade                          release 1.1
+=======================================  =============================  ============================
+``core_clk``, ``axi_clk``                800 ps, 1,600 ps               909 ps, 1,818 ps
+``core_clk`` mean insertion, SS TT FF    336.1, 254.7, 208.4 ps         342.9, 258.0, 209.9 ps
+``axi_clk`` mean insertion, SS TT FF     342.9, 253.3, 200.1 ps         344.9, 254.6, 201.1 ps
+``core_clk`` range at the flops, SS      323.4 to 348.3 ps              330.5 to 354.9 ps
+SRAM clock lead on the flops' mean, FF   20.0 to 27.0 ps                15.6 to 27.2 ps
+``rst_n`` bound, SS TT FF                407.1, 423.2, 429.0 ps         408.9, 424.2, 430.3 ps
+widest gap, models against the block     3.4 ps                         3.0 ps
+hold buffers                             366                            303
+static IR drop, worse rail               2.29% (16.0 mV)                2.11% (14.8 mV)
+power on the workload, TT                127.8 mW, 90.2 mW in SRAMs     112.6 mW, 79.5 mW in SRAMs
+power on the workload, SS                120.4 mW                       106.1 mW
+=======================================  =============================  ============================
+
+The ``rst_n`` files of each corner give the bounds above, which the level above applies as for the
+other releases. The models were compared with the block at SS, TT and FF in both modes, every arc
+within 5 ps or 2%. The drop and power take each SRAM at 3.98 mW, the specification's 3.5 mW scaled
+to 1.25 GHz, and rest on the typical-only SRAM model, so they are estimates. Power at SS comes from
+the sign-off command's power check with its corner set to SS (run power-ss-1).

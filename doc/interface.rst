@@ -9,9 +9,9 @@ Ports
 =====================  =====  =====  ============  ==========================================================
 port                   dir    bits   clock         meaning
 =====================  =====  =====  ============  ==========================================================
-``clk``                in     1                    core clock, 1.1 GHz
+``clk``                in     1                    core clock, 1.1 GHz (1.25 GHz in the grade of release 1.2)
 ``rst_n``              in     1      async         core reset, low active
-``axi_aclk``           in     1                    AXI clock, 550 MHz, rising with every other ``clk`` edge
+``axi_aclk``           in     1                    AXI clock, 550 MHz (625 MHz in the grade), rising with every other ``clk`` edge
 ``axi_aresetn``        in     1      axi_aclk      AXI reset, low active
 ``tile_valid``         in     1      clk           a tile beat is offered
 ``tile_ready``         out    1      clk           the beat is taken when both are high

@@ -3,7 +3,7 @@ ramus-fru block specification
 
 ramus-fru is the foveated reconstruction unit of the headset display processor. The GPU shades each 16x16 tile at full, half or quarter rate, depending on the tile's distance from the gaze point. The block takes the shaded samples of one vertical strip, 1,024 pixels wide, keeps the rows that reconstruction needs in six row buffers, classifies the local edge direction at every pixel, and interpolates the missing pixels along that direction. It drives full-resolution rows to the lens-distortion warp, and writes each finished row back to the row buffers as the upper neighbour of the next row.
 
-The block is one flat level, ``ramus_fru``, on ASAP7 at 1.1 GHz in the SS corner (0.63 V, 100 C). One instance serves both eyes, one strip at a time. Ports and registers are specified in the interface document (*ramus-fru interface*), integration in *ramus-fru integration notes*.
+The block is one flat level, ``ramus_fru``, on ASAP7 at 1.1 GHz in the SS corner (0.63 V, 100 C), with a 1.25 GHz grade in release 1.2 (see `Release 1.2 grade`_). One instance serves both eyes, one strip at a time. Ports and registers are specified in the interface document (*ramus-fru interface*), integration in *ramus-fru integration notes*.
 
 .. contents::
    :local:
@@ -330,7 +330,7 @@ The reference step of a row issues only when at least 5 credits are free, and li
 Expected throughput
 ~~~~~~~~~~~~~~~~~~~
 
-Every row runs the same 346 read steps at 3 lanes (342 lane batches and four steps of prologue), and rows follow each other without a gap, so with ``pix_ready`` high and the tile stream at the rate that ``tile_ready`` allows, rows start 346 cycles apart. The sustained rate is 1024 / 346 = 2.960 pixels a cycle, or 3.26 Gpixel/s at 1.1 GHz, against the geometric limit of 1024 / 342 = 2.994 and the 1.91 pixels a cycle (2.1 Gpixel/s) required. At 2 lanes a row takes 516 cycles and the rate is 1.98. Ingest has one row time, 346 cycles, for each input row of at most 320 beats.
+Every row runs the same 346 read steps at 3 lanes (342 lane batches and four steps of prologue), and rows follow each other without a gap, so with ``pix_ready`` high and the tile stream at the rate that ``tile_ready`` allows, rows start 346 cycles apart. The sustained rate is 1024 / 346 = 2.960 pixels a cycle, or 3.26 Gpixel/s at 1.1 GHz and 3.70 Gpixel/s at the grade's 1.25 GHz, against the geometric limit of 1024 / 342 = 2.994 and the 1.91 pixels a cycle (2.1 Gpixel/s) required. At 2 lanes a row takes 516 cycles and the rate is 1.98. Ingest has one row time, 346 cycles, for each input row of at most 320 beats.
 
 The testbench reports two figures of its workload run:
 
@@ -440,7 +440,7 @@ AXI port to or from a register    AXI period less 900 and 55 ps   863 ps     645
 
 Each figure still loses the register's setup time or clock-to-output, and gains or loses the register's clock arrival against the clock tree's mean, since port delays count from that mean.
 
-To see where the 109 ps bind, we timed release 1.1's final layout with the grade's constraints and its SS parasitics from the hand-off (``make slack-classes`` on that layout, run survey-1 in *ramus-fru runs*). 329 functional endpoints in 28 register families missed 800 ps, the worst by 95.4 ps and 8.0 ns in total. They fall into these classes:
+To see where the 109 ps bind, we timed release 1.1's final layout with the grade's constraints and its SS parasitics from the hand-off (``make slack-classes`` on that layout, run survey-1 in *Runs*). 329 functional endpoints in 28 register families missed 800 ps, the worst by 95.4 ps and 8.0 ns in total. They fall into these classes:
 
 =====================================  ==========  =========  ======================================================
 class                                  endpoints   worst      start and cause

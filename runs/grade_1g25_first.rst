@@ -99,17 +99,12 @@ Release 1.0 unchanged
 
 The scripts that release 1.0 shares with the grade now take the settings file, the constraints and
 the sign-off configuration from make variables, the floorplan copies pins from a file when the
-settings name one, and the tree's re-stitch follows inverters. Release 1.0's stages whose scripts
-changed ran again (floorplan, global placement, stitch, clock tree, routing and ECO), and its final
-files are byte for byte those of release-1.1 on commit ecc057f:
-
-====================  ================================================================
-file                  SHA-256 before and after
-====================  ================================================================
-``ramus_fru.def``     7d57b4eaf4bc5440...
-``ramus_fru.v``       235800b5534dad03...
-``ramus_fru.gds``     6c5239cc9c0c31ba...
-====================  ================================================================
+settings name one, and the tree's re-stitch follows inverters. In this working build, release
+1.0's stages whose scripts changed ran again (floorplan, global placement, stitch, clock tree,
+routing and ECO), and its final DEF, netlist and database came out byte for byte as in release-1.1
+on commit ecc057f. The GDS was not streamed again, since its DEF had not changed. The release run
+rebuilt everything from a fresh clone and compares all three files, the GDS included (*Release
+1.2: the 1.25 GHz grade and the sign-off of three releases*).
 
 Checks
 ------

@@ -35,6 +35,8 @@ place-g1                  placement    +19.9       0          not run   not run 
 cts-g1                    clock tree   stopped     n/a        n/a       not run   n/a    n/a          `grade_1g25_first.rst`_
 route-g1                  GDS (ECO)    +13.1       0.0        +5.7      0         0      19,970       `grade_1g25_first.rst`_
 timing-g1                 sign-off     +19.8       0.0        +5.5      0         0      19,970       `grade_1g25_first.rst`_
+power-ss-1                power at SS  n/a         n/a        n/a       n/a       n/a    19,970       `signoff_release_1_2.rst`_
+release-1.2               sign-off     +19.8       0.0        +5.5      0         0      19,970       `signoff_release_1_2.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -48,3 +50,4 @@ timing-g1                 sign-off     +19.8       0.0        +5.5      0       
 .. _signoff_release_1.rst: signoff_release_1.rst
 .. _signoff_release_1_1.rst: signoff_release_1_1.rst
 .. _grade_1g25_first.rst: grade_1g25_first.rst
+.. _signoff_release_1_2.rst: signoff_release_1_2.rst

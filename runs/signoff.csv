@@ -16,6 +16,23 @@ ramus_fru,setup_slack_ns,0.028265
 ramus_fru,synth_cells,55211
 ramus_fru,timed_endpoints,80256
 ramus_fru,wire_length_um,651716
+ramus_fru_1g25,bench_pixels_per_cycle,2.96
+ramus_fru_1g25,bench_read_to_output_cycles,13
+ramus_fru_1g25,bench_strip_pixels_per_cycle,2.927
+ramus_fru_1g25,cell_area_um2,11432.4
+ramus_fru_1g25,core_area_um2,31948
+ramus_fru_1g25,die_area_um2,32917.8
+ramus_fru_1g25,excepted_endpoints,8
+ramus_fru_1g25,exceptions,8
+ramus_fru_1g25,hold_slack_ns,0.005533
+ramus_fru_1g25,max_delays_ns,0.45
+ramus_fru_1g25,period_ns,0.8
+ramus_fru_1g25,pixel_rate_gpix_s,3.7
+ramus_fru_1g25,power_mw,127.846
+ramus_fru_1g25,setup_slack_ns,0.019807
+ramus_fru_1g25,synth_cells,54856
+ramus_fru_1g25,timed_endpoints,80256
+ramus_fru_1g25,wire_length_um,647993
 ramus_fru_eco1,bench_pixels_per_cycle,2.96
 ramus_fru_eco1,bench_read_to_output_cycles,13
 ramus_fru_eco1,bench_strip_pixels_per_cycle,2.927
