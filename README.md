@@ -1,45 +1,47 @@
 # ramus-fru
 
-ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle, 3.26 Gpixel/s at 1.1 GHz. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
+ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle: 3.26 Gpixel/s at 1.1 GHz, and 3.70 Gpixel/s in the 1.25 GHz grade of release 1.2. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
 
-![layout](runs/layout.png)
+![layout](runs/layout_1g25.png)
 
-*The routed layout of release 1.1: cells coloured by unit, the ECO's cells in blue beside the AXI registers, the twelve SRAMs along the north edge, pins by group (tile input north, pixel output south, AXI, clocks, resets and scan west). Drawn by `make picture` from the ECO layout.*
+*The routed layout of the 1.25 GHz grade (release 1.2): cells coloured by unit, the twelve SRAMs along the north edge, pins by group (tile input north, pixel output south, AXI, clocks, resets and scan west). Drawn by `make grade-picture` from the grade's final layout. Release 1.1's picture is runs/layout.png.*
 
-**Release 1.1 is commit ecc057f.** It is release 1.0 with the read-only `POSITION` register at 0x01C, added as a functional ECO on release 1.0's routed layout. `make signoff` in a fresh clone of it, with build/ empty, rebuilt release 1.0 from synthesis to its hand-off views, signed it off, then built the ECO and its views and signed those off, and ran every own check on both layouts. The sign-off command ended `SIGNOFF PASS` on both configurations (`SIGNOFF PASS ramus_fru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and `SIGNOFF PASS ramus_fru_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`), and all 29 own checks passed. `signoff run signoff/ramus_fru_eco1.toml --release` then ended `SIGNOFF PASS ramus_fru_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with nothing open. The run is release-1.1 (runs/signoff_release_1_1.rst). Later commits change only documents, run records and the path report (eco/report_through.tcl) that the run record quotes, which no build or check runs.
+**Release 1.2 is commit ec30675.** It is a 1.25 GHz speed grade of release 1.1, built anew from synthesis on release 1.0's outline and pins. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1 and the grade in 103 minutes, with every own check passing on all three layouts (16, 17 and 23 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed` and `SIGNOFF PASS ramus_fru_1g25: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared and nothing open. The run is release-1.2, recorded in *Release 1.2: the 1.25 GHz grade and the sign-off of three releases*. Later commits change only documents, run records, the SS power configurations and the survey and GDS digest scripts that the run records quote, none of which a build or check runs.
 
 ## Targets and results
 
-Figures are from run release-1.1 on commit ecc057f, on the ECO layout of release 1.1, with release 1.0's beside them where they differ. Figures that involve the SRAMs rest on their typical-only Liberty and are estimates.
+Figures are from run release-1.2 on commit ec30675. Those that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
 
-| target | limit | release 1.1 | release 1.0 |
+| target | limit | release 1.2 (1.25 GHz) | release 1.1 (1.1 GHz) |
 |---|---|---|---|
-| setup, func, SS / TT / FF, 5% OCV | at least 0 | +18.2 / +176.3 / +230.6 ps | +28.3 / +176.5 / +229.8 ps |
-| setup, scan, SS | at least 0 | +407.1 ps | +407.1 ps |
-| hold, both modes, SS / TT / FF | at least 0 | +19.1 / +12.1 / +6.2 ps | +18.7 / +11.8 / +6.1 ps |
-| sustained rate at 3 lanes (whole rows from row 2 on) | at least 2.95 pixels a cycle | 2.960 (geometric limit 1024 / 342 = 2.994) | 2.960 |
+| clocks | 800 / 1,600 ps; 909 / 1,818 ps | 800 / 1,600 ps | 909 / 1,818 ps |
+| setup, func, SS / TT / FF, 5% OCV | at least 0 | +19.8 / +109.7 / +163.0 ps | +18.2 / +176.3 / +230.6 ps |
+| setup, scan, SS | at least 0 | +407.5 ps | +407.1 ps |
+| hold, both modes, SS / TT / FF | at least 0 | +23.3 / +12.6 / +5.5 ps | +19.1 / +12.1 / +6.2 ps |
+| sustained rate at 3 lanes (whole rows from row 2 on) | at least 2.95 pixels a cycle | 2.960 | 2.960 |
 | rate over the whole strip, start included | none | 2.927 pixels a cycle | 2.927 |
-| pixel rate | at least 2.1 Gpixel/s | 3.26 Gpixel/s | 3.26 Gpixel/s |
+| pixel rate | at least 2.1 Gpixel/s | 3.70 Gpixel/s | 3.26 Gpixel/s |
 | row-buffer read to output | exactly 13 cycles | 13 on every row | 13 on every row |
-| die area | at most 32,918 um2 | 32,918 um2 (359.64 x 91.53 um, frozen) | 32,918 um2 |
-| static IR drop | at most 3% per rail | 2.1% (14.8 mV) | 2.1% (14.8 mV) |
-| power on the workload, TT | none | 112.6 mW, of which 79.5 mW in the SRAMs | 112.6 mW |
-| cells | about 50,000 planned (100,000 in the limits, 1.5 times that allowed) | 65,404 instances after the ECO (reference synthesis 54,858) | 55,211 from synthesis, 65,258 instances |
-| ECO | within the bounds from its trial | 146 cells added (bound 146), 0 removed, 0 resized, 0 moved, 254 nets rerouted (bound 254) | none |
-| SLVT share | at most 28% of instances | 1.9% | 1.9% |
-| utilization | 53% at the start | 62.7% routed | 55.7% at the start, 62.6% routed |
-| hold buffers | none | 303 | 303 |
+| die area | at most 32,918 um2 | 32,918 um2 (359.64 x 91.53 um, release 1.0's) | 32,918 um2 |
+| pins and pin order | release 1.0's | equal (frozen check, abstract's pins) | equal |
+| static IR drop | at most 3% per rail | 2.29% (16.0 mV) | 2.11% (14.8 mV) |
+| power on the workload, TT / SS | none | 127.8 / 120.4 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
+| leakage, TT / SS | none | 1.59 / 1.92 mW | 1.58 / 1.85 mW |
+| cells | about 50,000 planned (100,000 in the limits) | 54,856 from synthesis, 64,885 instances | 54,858 reference synthesis, 65,404 instances |
+| SLVT share | at most 28% of instances | 3.2% (final layout) | 1.9% |
+| utilization | 53% at the start | 55.7% at the start, 62.5% routed | 62.7% routed |
+| hold buffers | none | 366 | 303 |
 | DRC, routing, LVS | clean | 0 violations, 0 router markers, LVS passes | the same |
-| coverage | 90% lines and branches | 99.8% and 99.5% | 99.6% and 99.3% |
+| coverage | 90% lines and branches | 99.8% and 99.5% | 99.8% and 99.5% |
 | mutants | 85% of all, 70% of control | 96.7% and 100% | 96.7% and 100% |
-| hand-off models against the block | within 5 ps or 2% | widest gap 3.0 ps, every arc of both modes at SS, TT and FF; `rst_n` bound within 4.9 ps | the same |
+| hand-off models against the block | within 5 ps or 2% | widest gap 3.4 ps, every arc of both modes at SS, TT and FF; `rst_n` bound within 4.9 ps | widest gap 3.0 ps |
 | write-back queue fill | at most 16 words | 8 words at most over every producible map (`doc/writeback_bound.py`) | the same design |
 
-The locked cell count of 100,000 is twice the specification's estimate of about 50,000, because synthesis settings alone move a count by half. Release 1.0 has 55,211 cells from synthesis, 10% over the estimate; the growth from 51,253 came with the second write-back queue and the per-step row context. The ECO's reference synthesis of the patched sources gives 54,858 cells, because synthesis of a changed source finds a different structure, but the layout keeps release 1.0's cells and adds 146.
+Power at SS comes from the sign-off command's power check with its corner set to SS (signoff/ramus_fru_1g25_power_ss.toml and signoff/ramus_fru_eco1_power_ss.toml, run power-ss-1), on layouts equal to release-1.2's. The workload takes the same cycles in both releases, so its energy is the same (2,182 nJ at SS) and the grade's power is higher by the clock ratio.
 
 ## What the hand-off rests on
 
-The testbench's workload run in release-1.1 reports, on a 64-row strip with `pix_ready` high and the tile stream offered as fast as `tile_ready` allows:
+The testbench's workload run in release-1.2 reports, on a 64-row strip with `pix_ready` high and the tile stream offered as fast as `tile_ready` allows, for the grade at 800 ps as for release 1.1 at 909 ps:
 
 ```
 FIGURE pixels_per_cycle 2.960
@@ -47,53 +49,69 @@ FIGURE strip_pixels_per_cycle 2.927
 FIGURE read_to_output_cycles 13
 ```
 
-Every row's first word came exactly 13 cycles after its `pix_sync`, and rows were exactly 346 cycles apart from row 2 on. Runs r6 and r8 hold the 13 cycles on rows that start in full, half and quarter tiles and on all-full, all-half and all-quarter strips, r4 holds them on every row whose `pix_ready` stays high from its `pix_sync` to its first word, with holds of 1, 8 and 9 cycles around the row boundary, and m1 holds them on rows that wait for the tile source in mid-strip (72 waits). Every run with strips reads `POSITION` back to back and checks each read exactly against the bench's own count of events at the ports.
+Every row's first word came exactly 13 cycles after its `pix_sync`, and rows were exactly 346 cycles apart from row 2 on. Runs r6 and r8 hold the 13 cycles on rows that start in full, half and quarter tiles and on all-full, all-half and all-quarter strips, r4 holds them on every row whose `pix_ready` stays high from its `pix_sync` to its first word, with holds of 1, 8 and 9 cycles around the row boundary, and m1 holds them on rows that wait for the tile source in mid-strip (72 waits). Every run with strips reads `POSITION` back to back and checks each read exactly against the bench's own count of events at the ports. The grade runs the same locked bench, unchanged, on the same RTL.
+
+## Release 1.2
+
+Release 1.2 is release 1.1's function, `POSITION` included, with `core_clk` at 800 ps and `axi_clk` at 1,600 ps, and is a drop-in for release 1.0 in the same channel. Its limits are signoff/ramus_fru_1g25.limits.toml, release 1.0's with the two periods and 3.98 mW for a read SRAM (*ramus-fru block specification*, "Release 1.2 grade").
+
+- `make grade-src` copies rtl/, tb/ and design.json into build/grade/src, applies release 1.1's two patches and any of the grade's own in grade/, and gives the copy's design.json the clocks of 0.800 and 1.600 ns, the grade's settings and its constraints.
+- No grade patch was written. Timed at 800 ps, release 1.1's layout missed on 329 endpoints, the worst by 95.4 ps (run survey-1), its worst paths on ripple adders and a chain of weak buffers that synthesis and repair had chosen for 909 ps. Synthesis for 800 ps and the flow's repair closed every class, with SLVT on 3.2% of the instances (*Release 1.2 grade: the survey at 800 ps and the first build*).
+- `make grade-TARGET` runs any target on the grade: its settings (flow/settings_1g25.tcl), constraints (constraints/ramus_fru_1g25.func.sdc and release 1.0's shift constraints), sign-off configuration (signoff/ramus_fru_1g25.toml) and build folder (build/grade). The scripts that the grade shares with release 1.0 take these from make variables whose defaults are release 1.0's.
+- The floorplan copies every pin from release 1.0's final DEF, through flow/pins_release_1_0.def, which `make check-release-pins` holds equal to that DEF. The macro row, power grid and chains are built by release 1.0's scripts and come out the same, so the grade's buffer table (doc/buffer_table_1g25.rst) equals release 1.0's. The grade's worst setup path at sign-off is a tile input at +19.8 ps.
+- signoff/ramus_fru_1g25.toml signs it off with the locked limits and a `[frozen]` table that keeps release 1.0's pins, pin order and outline. The grade's own checks add the SLVT share on the final DEF, the strict equivalence of the final netlist, the pin file and the abstract's pins against release 1.0's, and the grade's buffer table, each with a bad case.
+- `make grade-handoff` writes the grade's views into build/grade/handoff (*ramus-fru integration notes*, "1.25 GHz grade").
+
+Release 1.0 and the ECO of release 1.1 are rebuilt first by `make signoff`, with the same final files as before: release 1.0's DEF and netlist are equal byte for byte, and its GDS equal once the write times in its headers are zeroed (`flow/gds_digest.py`). `make signoff` now requires `SIGNOFF PASS` as the verdict of both, so that the locked pending row `*` cannot turn a miss of theirs into a pass.
+
+To rebuild the three releases and their views from a fresh clone:
+
+```
+git clone <this repository> ramus-fru && cd ramus-fru
+make signoff SIGNOFF_ARGS="-j 8"        # release 1.0, the ECO of release 1.1, then the grade: sign-off and own checks of each
+signoff run signoff/ramus_fru_1g25.toml --release
+ls build/grade/handoff                  # the grade's views (build/eco/handoff: release 1.1, build/flow/handoff: release 1.0)
+```
+
+The sign-off command compares the locked limits with a copy of the project's lock beside the clone. The whole run took 103 minutes on 8 threads and the grade's release run 24 (release-1.2).
 
 ## Release 1.1
 
-Release 1.1 adds one read-only register, `POSITION` at 0x01C: bits 12:0 count the strip's `pix_sync` pulses (rows started) and bits 28:16 its input rows whose last beat has been taken at `tile_ready` (doc/interface.rst, "Strip position"). Both fields come from state that the design already holds, so the change adds only combinational terms and no register (doc/plan.rst, "Release 1.1 change").
+Release 1.1 adds one read-only register, `POSITION` at 0x01C: bits 12:0 count the strip's `pix_sync` pulses (rows started) and bits 28:16 its input rows whose last beat has been taken at `tile_ready` (*ramus-fru interface*, "Strip position"). Both fields come from state that the design already holds, so the change adds only combinational terms and no register (*ramus-fru block specification*, "Release 1.1 change").
 
 - The RTL and testbench changes are the patches in eco/. `make eco-src` applies them to a copy of the sources in build/eco/src, whose synthesis is the reference netlist of the change.
 - `make eco-position` runs the ECO stage, eco/position.tcl, on release 1.0's final database: the added terms, synthesized as their own small netlist, go in front of the changed response flops, with a buffer beside each register they read, into sites that fill left free. No cell of release 1.0 is moved or removed, the 245 nets whose pins changed are routed again, and fill goes back.
 - signoff/ramus_fru_eco1.toml signs it off with the same locked limits, a `[frozen]` table whose start is release 1.0's final DEF, and bounds on the ECO from its trial. Setup at SS is 10.1 ps lower than release 1.0's, on the same path from ingest's row count to the sequencer's state, because that register now also drives its splice buffer.
 - `make eco-handoff` writes release 1.1's views from the ECO layout into build/eco/handoff, and `make eco-checks` runs the own checks on the ECO layout, with the strict equivalence of its final netlist against the patched RTL and a check that the buffer table is unchanged.
 
-Release 1.0 (commit b521e51) is still built exactly: its RTL, bench, scripts and `make handoff` are unchanged, and `make signoff` rebuilds it before the ECO, into build/flow. The release also closes the review findings of release 1.0 (doc/design_review.rst, F1 to F4): rows that wait for ingest in mid-strip are tested, the write-back queues are bounded over every producible map, the TT models are compared with the block, and `rst_n` reaches the parent as a maximum delay in a constraint file of each corner.
+Release 1.0 (commit b521e51) is still built exactly: its RTL and bench are unchanged, the scripts that it now shares with the grade give the same final files, and `make signoff` rebuilds it first, into build/flow. The release also closes the review findings of release 1.0 (*ramus-fru design review*, F1 to F4): rows that wait for ingest in mid-strip are tested, the write-back queues are bounded over every producible map, the TT models are compared with the block, and `rst_n` reaches the parent as a maximum delay in a constraint file of each corner.
 
-To rebuild both releases and the views from a fresh clone:
-
-```
-git clone <this repository> ramus-fru && cd ramus-fru
-make signoff SIGNOFF_ARGS="-j 8"        # release 1.0, then the ECO of release 1.1, sign-off and own checks of both
-signoff run signoff/ramus_fru_eco1.toml --release
-ls build/eco/handoff                    # the views of release 1.1 (build/flow/handoff: release 1.0)
-```
-
-The sign-off command compares the locked limits with a copy of the project's lock beside the clone. The whole run took 73 minutes on 8 threads and the release run 18 (release-1.1).
+Release 1.1 is commit ecc057f, signed off in run release-1.1, and `make signoff` still builds and signs it off with unchanged figures (release-1.2).
 
 ## Status
 
 Closed:
 
-- specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5);
+- specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5, G1 to G7);
 - the RTL at full size, frozen at commit 418b911 and changed since then only for review findings, a timing report and a failing test, each named in its commit; release 1.1's change as patches in eco/;
-- a self-checking testbench of twelve runs against a reference model, passing in both simulators and on the netlists;
-- constraints for `func` and `scan`, synthesis, the fixed floorplan, power grid, scan insertion, placement, clock trees, routing, an ECO stage, GDS and the hand-off views with their checks;
-- release 1.1 as a functional ECO on release 1.0's routed layout, with its own sign-off configuration;
-- sign-off: SIGNOFF PASS on both configurations and `--release` on release 1.1's with nothing open, and every own check passing on both layouts (release-1.1).
+- a self-checking testbench of twelve runs against a reference model, passing in both simulators and on the netlists of all three releases;
+- constraints for `func` and `scan` at both speeds, synthesis, the fixed floorplan, power grid, scan insertion, placement, clock trees, routing, an ECO stage, GDS and the hand-off views with their checks;
+- release 1.1 as a functional ECO on release 1.0's routed layout, and release 1.2 as a 1.25 GHz grade on release 1.0's outline and pins, each with its own sign-off configuration;
+- sign-off: SIGNOFF PASS on all three configurations, `--release` on the grade's with nothing open, and every own check passing on the three layouts (release-1.2).
 
-Open: nothing is pending. Known weaknesses, each written down where it belongs:
+Open: nothing is pending, and tb/pending lists nothing. Known weaknesses, each written down where it belongs:
 
-- setup at SS has 18.2 ps of margin in release 1.1 (28.3 ps in release 1.0); the worst path is the sequencer's choice at a row's last step between the next row and waiting, from ingest's row count, which also feeds `POSITION` (runs/signoff_release_1_1.rst);
-- the hold buffers left sit mostly on the SRAM inputs (150) and the input ports (90), because the SRAM clock pins lead the flops by only 15.6 to 27.2 ps at FF;
-- one mutant of ingest's fill logic survives in both releases, since no port can show it; the `POSITION` counts have been read only up to 80, so their upper bits have only been read as 0; the late decode of a strip's last input row, which the ports do not show, never happened in a run (tb/README.rst);
-- the write-back queue bound assumes rows back to back with `pix_ready` high, and stalls of the output are not part of it (doc/plan.rst);
+- setup at SS has 19.8 ps of margin in the grade, on a tile input to `u_ingest.port_beat`; the row start from ingest's row count to the sequencer's state, still a ripple of full adders, is the next path, and the flow's own extraction puts it first (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*);
+- hold at FF has 5.5 ps of margin in the grade; of its 366 hold buffers, 190 sit on the SRAM inputs and 102 behind the input ports, because the SRAM clock pins lead the flops by only 20.0 to 27.0 ps at FF;
+- one mutant of ingest's fill logic survives in all three releases, since no port can show it; the `POSITION` counts have been read only up to 80, so their upper bits have only been read as 0; the late decode of a strip's last input row, which the ports do not show, never happened in a run (*ramus-fru testbench*);
+- the write-back queue bound assumes rows back to back with `pix_ready` high, and stalls of the output are not part of it (*ramus-fru block specification*);
 - the SRAM figures are estimates, DRC covers the windows that the sign-off command samples, LVS takes the SRAMs as their LEF pins, and the scan check shifts without capture;
-- rows are 346 cycles apart, not 342, because overlapping the prologue would need two read steps a cycle (doc/plan.rst, "Read schedule").
+- rows are 346 cycles apart, not 342, because overlapping the prologue would need two read steps a cycle (*ramus-fru block specification*, "Read schedule");
+- the GDS stream writes the time of day into the GDS headers, so a rebuilt GDS equals an earlier one only after `flow/gds_digest.py` zeroes those times.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the sign-off command on the sources of both releases (lock, design, bench, coverage and mutants), the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan check with its bad case, and closes with a line of passed and failed steps.
+The test command is `bash .ci/run`. It runs the sign-off command on the sources of the three releases (lock, design, bench, coverage and mutants) side by side, and on the grade the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case, and closes with a line of passed and failed steps. It took CI_TIME in a fresh clone with HOME empty.
 
 | command | what it does |
 |---|---|
@@ -107,11 +125,15 @@ The test command is `bash .ci/run`. It runs the sign-off command on the sources 
 | `make handoff`, `make handoff-check` | the hand-off views, and their checks against the routed block |
 | `make buffer-table` | doc/buffer_table.rst from the final DEF |
 | `make hold-classes` | hold ends and hold buffers by class on the final layout |
+| `make check-slvt` | the SLVT share of the final DEF against 28% |
+| `make slack-classes` | setup endpoints under a margin by register family, and chosen worst paths |
 | `make eco-src`, `make eco-position`, `make eco-handoff` | release 1.1: the patched copy of the sources, the ECO on release 1.0's final layout into build/eco, and its views |
 | `make eco-checks`, `make eqcheck-final` | the own checks on the ECO layout, and the strict equivalence of a final netlist |
-| `make signoff` | every stage of both releases from a clean checkout, the whole sign-off command on each and the project's own checks |
+| `make grade-src`, `make grade-TARGET` | release 1.2: the grade's patched copy of the sources, and any target above on the grade in build/grade |
+| `make check-release-pins`, `make check-handoff-pins` | the grade's pin file against release 1.0's final DEF, and an abstract's pins against release 1.0's |
+| `make signoff` | every stage of the three releases from a clean checkout, the whole sign-off command on each and the project's own checks |
 | `make check-scan`, `make check-reset-x`, `make check-read-paths` | scan shift through every chain, no unknown control output after reset, the SRAM read paths; each has a `-bad` target that shows it rejecting a planted fault |
-| `make picture` | runs/layout.png from the final layout |
+| `make picture`, `make grade-picture` | runs/layout.png and runs/layout_1g25.png from the final layouts |
 
 Each layout stage saves a database and a DEF, and runs again only when the content of its inputs changes. Runs repeat exactly at the default of 8 threads. build/ may be a link to a folder outside the checkout, such as one under /var/cache.
 
@@ -131,5 +153,6 @@ The project needs the sign-off command `signoff`, which judges the design, and t
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review, write-back queue model and bound |
 | eco/ | release 1.1: the patches of the sources, the splice and the ECO stage |
+| grade/ | patches of the 1.25 GHz grade's own, applied after release 1.1's (none so far) |
 | runs/ | run table, run records and the recorded sign-off figures |
 | tests/cases/ | inputs the project writes for its own checks |
