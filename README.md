@@ -111,7 +111,7 @@ Open: nothing is pending, and tb/pending lists nothing. Known weaknesses, each w
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the sign-off command on the sources of the three releases (lock, design, bench, coverage and mutants) side by side, and on the grade the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case, and closes with a line of passed and failed steps. It took CI_TIME in a fresh clone with HOME empty.
+The test command is `bash .ci/run`. It runs the sign-off command on the sources of the three releases (lock, design, bench, coverage and mutants) side by side, and on the grade the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case, and closes with a line of passed and failed steps. It passed 8 of 8 steps in 15 min 39 s in a fresh clone of commit 3149ed6 with HOME empty (13 min 55 s on commit ba9af7d).
 
 | command | what it does |
 |---|---|
