@@ -12,7 +12,7 @@ $(ECO_SPLICE_DIR)/ramus_position_splice.v: $(ECO_SPLICE_DIR)/inputs.key
 	@grep -h FLOW-040 $(@D)/synth.log
 
 # EQUIVALENCE OF THE FINAL NETLIST
-.PHONY: eqcheck-final
-eqcheck-final: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).v
+.PHONY: equivalence-final
+equivalence-final: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).v
 	EQUIV_DIR=$(FLOW_DIR)/eqcheck_final NETLIST=$(FINAL_DIR)/$(TOP).v STAGES=$(SYNTH_DIR)/stages LANES=$(LANES) \
 	  THREADS=$(THREADS) BUDGET=1800 RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh

@@ -37,7 +37,7 @@ counts:
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL. Only exit 0 passes.
-eqcheck: $(FLOW_DIR)/6_place.odb
+equivalence: $(FLOW_DIR)/6_place.odb
 	EQUIV_DIR=$(FLOW_DIR)/eqcheck NETLIST=$(FLOW_DIR)/6_place.v STAGES=$(SYNTH_DIR)/stages LANES=$(LANES) \
 	  THREADS=$(THREADS) BUDGET=1200 RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh
 
