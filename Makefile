@@ -23,7 +23,7 @@ LAYOUT_TCL    := flow/load.tcl $(SETTINGS) flow/read_constraints.tcl
 
 export PLATFORM_DIR FLOW_DIR REPORT_DIR TOP FUNC_SDC SCAN_SDC SYNTH_NETLIST SETTINGS
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad counts clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-bad counts clean FORCE
 all: place
 
 # INPUT KEYS
@@ -607,7 +607,7 @@ eco-handoff: eco-position
 # are release 1.0's: the scan check shifts the ECO netlist through release 1.0's chain list, and
 # the floorplan check, which reads the placed database, is not repeated. The buffer table must
 # come out unchanged, and the final netlist must be proved equal to the patched RTL.
-ECO_CHECKS       := eqcheck-final check-scan check-scan-bad check-reset-x check-reset-x-bad check-read-paths \
+ECO_CHECKS       := equivalence-final check-scan check-scan-bad check-reset-x check-reset-x-bad check-read-paths \
                     check-read-paths-bad check-slvt check-slvt-bad report-clocks $(HANDOFF_CHECKS) hold-classes \
                     check-buffer-table check-buffer-table-bad
 ECO_CHECK_VARS    = $(ECO_VARS) SCAN_NETLIST=$(ECO_DIR)/final/$(TOP).v SCAN_CHAINS=$(RELEASE_DIR)/scan_chains.txt \
@@ -666,7 +666,7 @@ GRADE_VARS      = FLOW_DIR=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/c
 # The grade's own checks on its final layout: those of release 1.0, the strict equivalence of the
 # final netlist with the patched RTL, the pin file against release 1.0's DEF, the abstract's pins
 # against release 1.0's and the grade's buffer table.
-GRADE_CHECKS   := $(FINAL_CHECKS) eqcheck-final check-release-pins check-release-pins-bad check-handoff-pins \
+GRADE_CHECKS   := $(FINAL_CHECKS) equivalence-final check-release-pins check-release-pins-bad check-handoff-pins \
                   check-handoff-pins-bad check-buffer-table check-buffer-table-bad
 
 $(GRADE_SRC)/inputs.key: FORCE

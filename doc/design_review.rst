@@ -134,7 +134,7 @@ Findings
      - The packer's word assembly and the window's neighbour selects read past their arrays, so the equivalence proof let the RTL's x take any value.
      - minor
      - Explicit selects with a defined default. The proof is strict and refuses an RTL with open values before it starts.
-     - ``make eqcheck`` in CI, seen to refuse the RTL of commit 418b911
+     - ``make equivalence`` in CI, seen to refuse the RTL of commit 418b911
    * - T4
      - The pending row on the locked cell count listed a bar that fails nothing.
      - minor

@@ -117,7 +117,7 @@ The test command is `bash .ci/run`. It runs the sign-off command on the sources 
 |---|---|
 | `make sim` | the testbench runs of design.json in the simulator (`TEST=name` for one) |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages into build/flow |
-| `make eqcheck` | the placed netlist against the RTL, strict |
+| `make equivalence` | the placed netlist against the RTL, strict |
 | `make early` | sign-off of constraints and taps on the placed layout |
 | `make check-floorplan` | the frozen outline, starting utilization, macros, pins and scan targets |
 | `make counts` | cell counts at `LANES = 3` and 2 |
@@ -128,7 +128,7 @@ The test command is `bash .ci/run`. It runs the sign-off command on the sources 
 | `make check-slvt` | the SLVT share of the final DEF against 28% |
 | `make slack-classes` | setup endpoints under a margin by register family, and chosen worst paths |
 | `make eco-src`, `make eco-position`, `make eco-handoff` | release 1.1: the patched copy of the sources, the ECO on release 1.0's final layout into build/eco, and its views |
-| `make eco-checks`, `make eqcheck-final` | the own checks on the ECO layout, and the strict equivalence of a final netlist |
+| `make eco-checks`, `make equivalence-final` | the own checks on the ECO layout, and the strict equivalence of a final netlist |
 | `make grade-src`, `make grade-TARGET` | release 1.2: the grade's patched copy of the sources, and any target above on the grade in build/grade |
 | `make check-release-pins`, `make check-handoff-pins` | the grade's pin file against release 1.0's final DEF, and an abstract's pins against release 1.0's |
 | `make signoff` | every stage of the three releases from a clean checkout, the whole sign-off command on each and the project's own checks |
