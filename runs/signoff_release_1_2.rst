@@ -51,10 +51,12 @@ hold, func and scan, FF        +5.5 ps     +6.2 ps     +6.1 ps
 
 The grade's worst setup path at SS is a tile input, ``tile_data[126]`` to
 ``u_ingest.port_beat[126]``, at +19.8 ps: the G1 class that the plan kept physical. The flow's own
-estimate on the same layout put the tile inputs at +34.6 ps and the row start from
-``in_rows_done`` to the sequencer's state worst, at +13.1 ps, so the two extractions rank the two
-classes the other way round, 15 ps apart. The worst output is ``tile_ready`` at +69.0 ps, and the
-worst hold, at FF, is +5.5 ps.
+estimate on the same layout put the tile inputs at +34.6 ps and ``pass_need[9]`` to ``pass_map[65]``
+worst, at +13.1 ps, so the two extractions rank the classes differently. (This record first named
+the row start as the flow's +13.1 ps path. The route and ECO stages' endpoint reports name
+``pass_map[65]``, and the row start, ``in_rows_done`` to the sequencer's state, is at +25.1 ps in
+the flow's per-class table of *Release 1.2 grade: the survey at 800 ps and the first build*.) The
+worst output is ``tile_ready`` at +69.0 ps, and the worst hold, at FF, is +5.5 ps.
 
 Power, drop and cells:
 

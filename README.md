@@ -55,7 +55,7 @@ Every row's first word came exactly 13 cycles after its `pix_sync`, and rows wer
 
 Release 1.2 is release 1.1's function, `POSITION` included, with `core_clk` at 800 ps and `axi_clk` at 1,600 ps, and is a drop-in for release 1.0 in the same channel. Its limits are signoff/ramus_fru_1g25.limits.toml, release 1.0's with the two periods and 3.98 mW for a read SRAM (*ramus-fru block specification*, "Release 1.2 grade").
 
-- `make grade-src` copies rtl/, tb/ and design.json into build/grade/src, applies release 1.1's two patches and any of the grade's own in grade/, and gives the copy's design.json the clocks of 0.800 and 1.600 ns, the grade's settings and its constraints.
+- `make grade-src` copies rtl/, tb/ and design.json into build/grade/src, applies release 1.1's two patches (the grade needed no patch of its own, so there is no grade/ folder), and gives the copy's design.json the clocks of 0.800 and 1.600 ns, the grade's settings and its constraints.
 - No grade patch was written. Timed at 800 ps, release 1.1's layout missed on 329 endpoints, the worst by 95.4 ps (run survey-1), its worst paths on ripple adders and a chain of weak buffers that synthesis and repair had chosen for 909 ps. Synthesis for 800 ps and the flow's repair closed every class, with SLVT on 3.2% of the instances (*Release 1.2 grade: the survey at 800 ps and the first build*).
 - `make grade-TARGET` runs any target on the grade: its settings (flow/settings_1g25.tcl), constraints (constraints/ramus_fru_1g25.func.sdc and release 1.0's shift constraints), sign-off configuration (signoff/ramus_fru_1g25.toml) and build folder (build/grade). The scripts that the grade shares with release 1.0 take these from make variables whose defaults are release 1.0's.
 - The floorplan copies every pin from release 1.0's final DEF, through flow/pins_release_1_0.def, which `make check-release-pins` holds equal to that DEF. The macro row, power grid and chains are built by release 1.0's scripts and come out the same, so the grade's buffer table (doc/buffer_table_1g25.rst) equals release 1.0's. The grade's worst setup path at sign-off is a tile input at +19.8 ps.
@@ -101,7 +101,7 @@ Closed:
 
 Open: nothing is pending, and tb/pending lists nothing. Known weaknesses, each written down where it belongs:
 
-- setup at SS has 19.8 ps of margin in the grade, on a tile input to `u_ingest.port_beat`; the row start from ingest's row count to the sequencer's state, still a ripple of full adders, is the next path, and the flow's own extraction puts it first (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*);
+- setup at SS has 19.8 ps of margin in the grade, on a tile input to `u_ingest.port_beat`; the flow's own extraction puts `pass_need` to `pass_map` first instead (+13.1 ps), and the row start from ingest's row count to the sequencer's state, still a ripple of full adders, at +25.1 ps (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*);
 - hold at FF has 5.5 ps of margin in the grade; of its 366 hold buffers, 190 sit on the SRAM inputs and 102 behind the input ports, because the SRAM clock pins lead the flops by only 20.0 to 27.0 ps at FF;
 - one mutant of ingest's fill logic survives in all three releases, since no port can show it; the `POSITION` counts have been read only up to 80, so their upper bits have only been read as 0; the late decode of a strip's last input row, which the ports do not show, never happened in a run (*ramus-fru testbench*);
 - the write-back queue bound assumes rows back to back with `pix_ready` high, and stalls of the output are not part of it (*ramus-fru block specification*);
@@ -153,6 +153,5 @@ The project needs the sign-off command `signoff`, which judges the design, and t
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review, write-back queue model and bound |
 | eco/ | release 1.1: the patches of the sources, the splice and the ECO stage |
-| grade/ | patches of the 1.25 GHz grade's own, applied after release 1.1's (none so far) |
 | runs/ | run table, run records and the recorded sign-off figures |
 | tests/cases/ | inputs the project writes for its own checks |
