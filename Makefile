@@ -19,7 +19,7 @@ LOG_DIR       := $(FLOW_DIR)/logs
 FUNC_SDC      ?= constraints/$(TOP).func.sdc
 SCAN_SDC      ?= constraints/$(TOP).scan.sdc
 SDC_FILES     ?= $(FUNC_SDC) constraints/$(TOP).ports.sdc $(SCAN_SDC)
-LAYOUT_TCL    := flow/load.tcl $(SETTINGS) flow/read_constraints.tcl
+LAYOUT_TCL    := flow/load.tcl $(SETTINGS) flow/read_constraints.tcl flow/spares.tcl
 
 export PLATFORM_DIR FLOW_DIR REPORT_DIR TOP FUNC_SDC SCAN_SDC SYNTH_NETLIST SETTINGS
 
@@ -525,8 +525,8 @@ FINAL_CHECK_VARS = SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(T
 .PHONY: signoff signoff-build signoff-run signoff-checks
 signoff-build: handoff
 
-# A release is signed off only by SIGNOFF PASS. The grade's verdict may also be SIGNOFF OPEN while
-# its misses stand in tb/pending, which the release run then refuses.
+# A release is signed off only by SIGNOFF PASS. The spare base's verdict may also be SIGNOFF OPEN
+# while its misses stand in tb/pending, which the release run then refuses.
 SIGNOFF_VERDICT ?= PASS
 signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -661,7 +661,7 @@ GRADE_CLOCKS   := clk=0.800 axi_aclk=1.600
 GRADE_VARS      = FLOW_DIR=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/checks-grade SETTINGS=flow/settings_1g25.tcl \
                   FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_1g25.txt \
                   FUNC_SDC=constraints/$(TOP)_1g25.func.sdc SIGNOFF_CONFIG=signoff/$(TOP)_1g25.toml \
-                  SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25.rst PICTURE=runs/layout_1g25.png FINAL_CHECKS="$(GRADE_CHECKS)"
+                  BUFFER_TABLE=doc/buffer_table_1g25.rst PICTURE=runs/layout_1g25.png FINAL_CHECKS="$(GRADE_CHECKS)"
 
 # The grade's own checks on its final layout: those of release 1.0, the strict equivalence of the
 # final netlist with the patched RTL, the pin file against release 1.0's DEF, the abstract's pins
@@ -712,13 +712,63 @@ check-release-pins-bad: $(RELEASE_DIR)/final/$(TOP).def
 	@grep '^FAIL' $(CHECK_DIR)/pins/bad.log
 	@echo "check-release-pins rejects the bad case"
 
-# SIGN-OFF OF THE THREE RELEASES
-# Release 1.0, the ECO of release 1.1 and the grade of release 1.2, in that order, since the later
-# two start from release 1.0's final layout. Every part runs even where an earlier one failed,
-# except those that need a build that failed, and the summary counts them. Each part is also a
-# target of its own.
+# RELEASE 1.3: SPARE CELLS IN THE GRADE'S BASE
+# The spare base is the grade built again from synthesis with clusters of spare cells, for later
+# changes in metal layers only. Its sources are the grade's patched copy, unchanged, and its
+# settings add the spare grid, which the stages that create, fix and check the spares read. Every
+# target of this file runs on it as spares-TARGET. Its verdict may be SIGNOFF OPEN only while
+# its misses stand in tb/pending, which the release run then refuses.
+SPARES_DIR     ?= build/spares
+SPARES_VARS     = FLOW_DIR=$(SPARES_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/checks-spares \
+                  SETTINGS=flow/settings_1g25_spares.tcl FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_1g25.txt \
+                  FUNC_SDC=constraints/$(TOP)_1g25.func.sdc SIGNOFF_CONFIG=signoff/$(TOP)_1g25_spares.toml \
+                  SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25_spares.rst \
+                  PICTURE=runs/layout_1g25_spares.png SPARE_TABLE=doc/spare_table.rst FINAL_CHECKS="$(SPARES_CHECKS)"
+
+# The grade's checks, and the spare check on the final layout with its bad cases.
+SPARES_CHECKS  := $(GRADE_CHECKS) check-spares check-spares-bad
+
+spares-%: $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory $* $(SPARES_VARS)
+
+# SPARE CHECK
+# Every planned spare with its cell, ties and unloaded outputs on the gates, the flops tied, in
+# one chain and on an ungated leaf, and every cell of the design, and of the register port for the
+# AXI spare flops, within SPARE_DISTANCE um of a spare of each kind: the grid's 17.5 um and the
+# 3.2 um that legalization moved a spare from its cluster's point, rounded up (ramus-fru block
+# specification, "Spare cells"). The bad case plants one fault for each rule in copies of the DEF
+# and chain list.
+SPARE_DISTANCE ?= 21.0
+SPARE_TABLE    ?= doc/spare_table.rst
+SPARE_PLAN     := $(FLOW_DIR)/spare_plan.txt
+.PHONY: check-spares check-spares-bad spare-table
+check-spares: $(FINAL_DIR)/$(TOP).def
+	python3 checks/spares.py $< $(SPARE_PLAN) $(SCAN_CHAINS) $(SPARE_DISTANCE) $(SPARE_DISTANCE)
+
+check-spares-bad: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_DIR)/spares
+	python3 tests/cases/spares_bad/edit.py $< $(SPARE_PLAN) $(SCAN_CHAINS) $(CHECK_DIR)/spares
+	@! python3 checks/spares.py $(CHECK_DIR)/spares/bad.def $(SPARE_PLAN) $(CHECK_DIR)/spares/chains.txt $(SPARE_DISTANCE) \
+	  $(SPARE_DISTANCE) > $(CHECK_DIR)/spares/bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/spares/bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/spares_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/spares/bad.log
+	@echo "check-spares rejects the bad case"
+
+# The spare table of the final layout, for the integration notes.
+spare-table: $(FINAL_DIR)/$(TOP).def
+	python3 flow/spare_table.py $< $(SPARE_PLAN) "$(RUN)" > $(SPARE_TABLE).new
+	mv $(SPARE_TABLE).new $(SPARE_TABLE)
+
+# SIGN-OFF OF THE FOUR RELEASES
+# Release 1.0, the ECO of release 1.1, the grade of release 1.2 and the spare base of release 1.3,
+# in that order, since the later ones start from release 1.0's final layout or its pins. Every
+# part runs even where an earlier one failed, except those that need a build that failed, and the
+# summary counts them. Each part is also a target of its own. Releases 1.0 to 1.2 need SIGNOFF PASS.
 SIGNOFF_PARTS := signoff-build signoff-run signoff-checks eco-build eco-run eco-checks \
-                 grade-signoff-build grade-signoff-run grade-signoff-checks
+                 grade-signoff-build grade-signoff-run grade-signoff-checks \
+                 spares-signoff-build spares-signoff-run spares-signoff-checks
 
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
@@ -736,11 +786,12 @@ signoff:
 	      signoff-build) break;; \
 	      eco-build) skip="$$skip eco-run eco-checks ";; \
 	      grade-signoff-build) skip="$$skip grade-signoff-run grade-signoff-checks ";; \
+	      spares-signoff-build) skip="$$skip spares-signoff-run spares-signoff-checks ";; \
 	    esac; \
 	  fi; \
 	done; \
-	for run in signoff-run eco-run grade-signoff-run; do grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | tail -1; done; \
+	for run in signoff-run eco-run grade-signoff-run spares-signoff-run; do grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | tail -1; done; \
 	grep -h -e '^pass ' -e '^FAIL ' $(SIGNOFF_LOGS)/signoff-checks.log $(SIGNOFF_LOGS)/eco-checks.log \
-	  $(SIGNOFF_LOGS)/grade-signoff-checks.log 2>/dev/null; \
+	  $(SIGNOFF_LOGS)/grade-signoff-checks.log $(SIGNOFF_LOGS)/spares-signoff-checks.log 2>/dev/null; \
 	echo "signoff: $$passed passed, $$(( $(words $(SIGNOFF_PARTS)) - passed )) failed"; \
 	test $$passed -eq $(words $(SIGNOFF_PARTS))

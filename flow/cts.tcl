@@ -1,4 +1,5 @@
 source flow/load_corners.tcl
+source $::env(SETTINGS)
 source flow/report_corners.tcl
 source flow/clock_match.tcl
 set flow $::env(FLOW_DIR)
@@ -252,6 +253,11 @@ report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_clock_latency -digits 1 >> $reports/cts_skew.rpt
 report_cts -out_file $reports/cts_tree.txt
 report_design_area
+
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+  check_spares $flow "the clock tree stage"
+}
 
 write_db $flow/7_cts.odb
 write_def $flow/7_cts.def

@@ -101,6 +101,11 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 puts "eco: $markers DRC markers"
 
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+  check_spares $flow "the ECO stage"
+}
+
 # OUTPUTS
 write_db $flow/10_eco.odb
 write_def $flow/10_eco.def

@@ -85,6 +85,7 @@ unit_order = ["u_ingest", "u_sequencer", "u_window", "lane0", "lane1", "lane2", 
                "u_axi_regs", "u_rb", "u_reset_sync"]
 unit_pattern = re.compile(r"^(u_ingest|u_sequencer|u_window|u_packer|u_axi_regs|u_reset_sync|u_rb)\d?\.|^lane\\?\[(\d)\\?\]\.")
 classes = [
+    ("spare", re.compile(r"^spare_\d+_")),
     ("eco", re.compile(r"^eco_")),
     ("fill", re.compile(r"^FILLER_")),
     ("tap", re.compile(r"^(TAP_|PHY_EDGE_)")),
@@ -150,7 +151,7 @@ colours = {"u_ingest": 0x4e79a7, "u_sequencer": 0xf28e2b, "u_window": 0xe15759, 
            "lane1": 0x6cc24a, "lane2": 0xa8dc8c, "u_packer": 0xb07aa1, "u_axi_regs": 0xedc948,
            "u_rb": 0x9c755f, "u_reset_sync": 0xff5fa0,
            "logic": 0xc0c0c0, "clock": 0x000000, "hold": 0x5a5a5a, "repair": 0x8c8c8c,
-           "port": 0x00a5b5, "tap": 0xd2d2d2, "fill": 0xf2f2f2, "eco": 0x0000ff, "other": 0xff00ff}
+           "port": 0x00a5b5, "tap": 0xd2d2d2, "fill": 0xf2f2f2, "eco": 0x0000ff, "spare": 0xff0000, "other": 0xff00ff}
 neutral = [("eco", "ECO cells"), ("clock", "clock tree"), ("hold", "hold"), ("repair", "repair"), ("port", "ports, scan"),
            ("tap", "taps"), ("fill", "fill")]
 
@@ -173,6 +174,7 @@ def box(x1, y1, x2, y2):
 
 # STANDARD CELLS
 macros = []
+clusters = collections.defaultdict(pya.DBox)
 for name, (macro, x, y, orient) in components.items():
     cell_width, cell_height = sizes[macro]
     if orient in ("E", "W", "FE", "FW"):
@@ -185,6 +187,13 @@ for name, (macro, x, y, orient) in components.items():
     if key in ("unit", "logic") and name in unit:
         key = unit[name]
     top.shapes(layer(key)).insert(shape)
+    if key == "spare":
+        clusters[name.split("_")[1]] += shape
+
+# A spare cluster is drawn as one block a little larger than its cells, which are too small to
+# see at the picture's scale.
+for shape in clusters.values():
+    top.shapes(layer("spare")).insert(shape.enlarged(0.6, 0.6))
 
 # TEXT
 generator = pya.TextGenerator.default_generator()
@@ -251,6 +260,9 @@ for group, label, _ in pin_groups[2:]:
         text(label, -tick - 0.6 - label_size / 2, (heights[0] + heights[-1]) / 2, label_size, "centre", rotate=True)
 
 # LEGEND
+# Spare cells appear in the legend only on a layout that has them.
+if counts["spare"]:
+    neutral.insert(0, ("spare", "spare cells"))
 legend = [(key, names[key]) for key in unit_order] + neutral
 if orphans > 100:
     legend.append(("logic", "no unit"))

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source $::env(SETTINGS)
 set flow $::env(FLOW_DIR)
 set reports $::env(REPORT_DIR)
 read_db $flow/5_stitch.odb
@@ -47,6 +48,14 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SPARE CELLS
+# Legalized now, the spares of a spare base are set FIRM, so that no later legalization moves
+# them, and their places are recorded for the later stages.
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+  fix_spares $flow
+}
 
 # CHECKS
 source flow/check_macros.tcl

@@ -34,6 +34,17 @@ if {[info exists corner_libraries]} {
   read_sdc $::env(FUNC_SDC)
 }
 
+# CLASS MARGINS
+# A spare base's settings may give classes of registers a larger setup uncertainty in the
+# functional mode, where the flow's extraction was found optimistic against sign-off's, so that
+# repair keeps that much more margin on them. Each entry is a register name pattern and the
+# uncertainty of their clock pins in ps. Checks, which read no settings, time without them.
+if {[info exists ::setup_class_uncertainty]} {
+  foreach {pattern uncertainty} $::setup_class_uncertainty {
+    set_clock_uncertainty -setup $uncertainty [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"]
+  }
+}
+
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$query {}
   rename ::strict::$query ::$query

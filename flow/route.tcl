@@ -82,6 +82,11 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "route: $markers DRC markers, $antennas antenna violations"
 
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+  check_spares $flow "routing"
+}
+
 # OUTPUTS
 # Written before extraction, which drops the router's patches. The plain netlist leaves out
 # taps and fill, for simulation and equivalence; the other keeps every cell and the supplies.

@@ -6,6 +6,14 @@ read_db $flow/4_gpl.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# SPARE CELLS
+# A spare base's settings place clusters of spare cells here, after global placement, so that
+# their flops join the chains below.
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+  create_spares $flow
+}
+
 # CLOCK DOMAINS
 # A flop belongs to the clock port that its CLK pin traces back to, through buffers, inverters and
 # clock gates.
