@@ -722,11 +722,12 @@ SPARES_DIR     ?= build/spares
 SPARES_VARS     = FLOW_DIR=$(SPARES_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/checks-spares \
                   SETTINGS=flow/settings_1g25_spares.tcl FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_1g25.txt \
                   FUNC_SDC=constraints/$(TOP)_1g25.func.sdc SIGNOFF_CONFIG=signoff/$(TOP)_1g25_spares.toml \
-                  SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25_spares.rst \
+                  SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25.rst \
                   PICTURE=runs/layout_1g25_spares.png SPARE_TABLE=doc/spare_table.rst FINAL_CHECKS="$(SPARES_CHECKS)"
 
-# The grade's checks, and the spare check on the final layout with its bad cases.
-SPARES_CHECKS  := $(GRADE_CHECKS) check-spares check-spares-bad
+# The grade's checks, the spare check on the final layout with its bad cases, and the spares'
+# power. The buffer table must come out as the grade's.
+SPARES_CHECKS  := $(GRADE_CHECKS) check-spares check-spares-bad report-spare-power
 
 spares-%: $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory $* $(SPARES_VARS)
@@ -755,6 +756,20 @@ check-spares-bad: $(FINAL_DIR)/$(TOP).def
 	done < tests/cases/spares_bad/expected.txt
 	@grep '^FAIL' $(CHECK_DIR)/spares/bad.log
 	@echo "check-spares rejects the bad case"
+
+# SPARE POWER
+# The spares' leakage and the spare flops' clock power at TT and SS, each corner in a session of its
+# own on its hand-off SPEF, and the hold buffers on the spare flops' shift paths.
+SPARE_POWER_CORNERS ?= TT SS
+.PHONY: report-spare-power
+report-spare-power: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_DIR)/spares
+	for corner in $(SPARE_POWER_CORNERS); do \
+	  DEF=$< SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef CORNERS=$$corner \
+	    $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/spare_power.tcl > $(CHECK_DIR)/spares/power_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/spares/power_$$corner.log; exit 1; }; \
+	  grep '^spare' $(CHECK_DIR)/spares/power_$$corner.log; \
+	done
 
 # The spare table of the final layout, for the integration notes.
 spare-table: $(FINAL_DIR)/$(TOP).def
