@@ -1,7 +1,7 @@
 ramus-fru design review
 =======================
 
-The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
+The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. The plan of release 1.3, the grade rebuilt with spare cells in its base, was reviewed once in the same way, which added H1 to H5. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
 
 Findings
 --------
@@ -300,3 +300,28 @@ Findings
      - moderate
      - ``make signoff`` requires ``SIGNOFF PASS`` as the last line for releases 1.0 and 1.1, and the project lists no item of theirs.
      - ``make signoff``'s verdict lines
+   * - H1
+     - On a 20 x 15 um grid a cell at the centre of a grid rectangle is 17.5 um (Manhattan) from every cluster, so a check at 15 um fails on a correct layout. The band, the six pair channels and the west end need about 78 clusters, not 60 to 70, and a 35 um ECO wire on an x1 spare costs about 40 ps at SS against +19.8 ps of margin.
+     - serious
+     - Alternate cluster rows stand half a pitch apart, clusters are counted per region (80, 1,130 cells, 1.7% of the instances and 1.3% of the standard-cell area), and the check's distance is the grid's worst case plus the legalization drift measured on the build (17.5 + 3.2 um, so 21 um). NAND2, NOR2, the inverters and the buffer are x2, every cluster has a ``BUFx4``, and the cost of a spare connection at SS is stated in the specification.
+     - ``check-spares`` on the final layout (distance rules); *ramus-fru block specification*, "Release 1.3 spare base"
+   * - H2
+     - The spare check as first planned (each input on a tie net, each output unloaded, each flop on the ungated core tree) fails on every stitched spare flop (SI from the chain, SE on ``scan_en``, QN to the next SI) and on the ``axi_clk`` spares, so ``make signoff`` would fail on a correct base.
+     - serious
+     - Rules by kind: gates and ties with inputs on the cluster's tie net and outputs with no net, flops with D tied, SE on ``scan_en``, SI and QN in exactly one chain and CLK on an ungated leaf of their own domain. Distance is measured for the core functions over the design's cells, and for the AXI spare flops against the register port's cells.
+     - ``check-spares`` and ``check-spares-bad`` (one planted fault for each rule) in ``make signoff``
+   * - H3
+     - Spares legalized as PLACED move at every later legalization (the tree stage adds about 1,200 cells and legalizes twice, routing's hold repair again), so a check that none moved fails at the tree stage. The placement, scan and tree scripts do not read the settings file, so a settings switch is invisible there.
+     - serious
+     - The spares are set FIRM after placement's legalization, their positions are recorded at the placement stage and compared after the tree, routing and ECO stages, and the stages that act on spares read the settings file.
+     - the spare comparison that stops each later stage on a moved, changed or missing spare (``spares: all 1130 in place`` in each stage's log)
+   * - H4
+     - Sign-off's parasitics fed to the ECO stage do not exist on a clean ``make signoff`` and, once reused, change the stage's inputs at every run. Per-layer RC changes in the shared estimate script or the platform's RC set would alter releases 1.0 and 1.2, and release 1.2's record gives checksums only for release 1.0's files.
+     - serious
+     - Sign-off's parasitics never feed a build stage. A correction is derived once and committed in the spare base's own settings, applied only where those settings set it. The grade's final DEF, netlist and GDS digest were recorded before any script change and compared after it, beside release 1.0's.
+     - the checksums of releases 1.0 and 1.2 in the spare base's run record and in the release run
+   * - H5
+     - The flow's per-class table on the grade puts ``pass_need`` to ``pass_map`` at +13.7 ps (126 endpoints under 40 ps), ``distance_x`` at +17.4, the row start at +25.1 and the tile inputs at +34.6, while release 1.2's record and README called the +13.1 ps worst path the row start. A correction fitted to two classes would push the 126 ``pass_map`` endpoints negative in the flow and spend SLVT and hold buffers on paths that sign-off passes.
+     - moderate
+     - Correlation is measured on every class with endpoints under 40 ps, on one layout timed once with the flow's parasitics and once with sign-off's, and the gap by class is given before and after any correction. The +13.1 ps path was identified (``pass_need[9]`` to ``pass_map[65]``) and release 1.2's record and README were corrected.
+     - the correlation table in the spare base's run record

@@ -271,3 +271,36 @@ other releases. The models were compared with the block at SS, TT and FF in both
 within 5 ps or 2%. The drop and power take each SRAM at 3.98 mW, the specification's 3.5 mW scaled
 to 1.25 GHz, and rest on the typical-only SRAM model, so they are estimates. Power at SS comes from
 the sign-off command's power check with its corner set to SS (run power-ss-1).
+
+Spare base
+----------
+
+Release 1.3 is the grade with spare cells in its base, for later changes in metal layers only.
+``make spares-handoff`` writes its views into ``build/spares/handoff``, with the same files,
+pins, abstract pins and buffer table as the grade's, and the level above takes it exactly as the
+grade. The spares add no function, and the final netlist is proved equal to the grade's RTL.
+
+The base holds 80 clusters on a staggered grid over the band, the west end and the six pair
+channels (*ramus-fru block specification*, "Release 1.3 spare base"). Each holds two ``INVx2``, a
+``BUFx2``, two ``NAND2x2``, two ``NOR2x2``, an ``AOI22x1``, an ``OAI22x1``, an ``AND4x1``, an
+``XOR2x2`` and a ``BUFx4`` (all LVT), an ``SDFHx1`` on ``clk`` and a ``TIELOx1`` (RVT), and the ten
+clusters by the register port also an ``SDFHx1`` on ``axi_aclk``. Every standard cell of the block
+is within 21 um of a spare of each kind. ``doc/spare_table.rst`` lists every cluster with its
+place and cells, as built.
+
+A later metal-only change takes spares as follows:
+
+- The cells, their places and every base layer stay as they are, and so do M8 and M9 with the
+  supply mesh. Only signal wiring on M1 to M7 may change.
+- A spare gate is taken by moving its inputs off the cluster's tie net (``spare_NN_low``) onto
+  the nets of the change, and by routing its output, which has no net in the base. Inputs that the
+  change leaves unused stay on the tie net.
+- A spare flop already has SE on ``scan_en``, SI and QN in its chain and CLK on an ungated leaf of
+  its domain, so only D and the loads of QN change. Its QN also feeds the next flop's SI, which must
+  stay connected so that the chain keeps shifting, and a change that needs its own output adds a
+  spare inverter or buffer on QN.
+- The change is signed off with a configuration whose ``[frozen]`` table starts from the spare
+  base's final DEF and keeps ``base_layers``, which fails on any cell added, removed, resized or
+  moved, fill included.
+
+The cost of an ECO wire at SS and the spares' share of the block are given in the specification.

@@ -491,6 +491,125 @@ Clock tree and SRAM offset
 
 The grade's tree is built by release 1.0's script. The SRAM branch's rule is a fixed margin at FF and does not depend on the period: the branch is padded while it is more than 35 ps early at FF, which left the SRAM clock pins 18.5 ps ahead of the flops' mean at FF and 37.1 ps at SS (release 1.0: 17.3 and 40.3 ps). The SRAM write paths give that lead back at SS, and at 800 ps they keep positive slack, while the read paths into the window registers keep the four-gate column select that ``make check-read-paths`` holds.
 
+Release 1.3 spare base
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the grade built again from synthesis with spare cells in its base, so that a later
+change of a few gates can be made in metal layers alone. Its sources, limits, constraints, outline,
+pins and pin order are the grade's. It is signed off on its own at 800 and 1,600 ps under the
+grade's limits, and releases 1.0 to 1.2 are not changed by it. The spares are switched on only by
+the spare base's settings (``flow/settings_1g25_spares.tcl``), which every stage that creates,
+fixes or checks them reads.
+
+Spare cells
+^^^^^^^^^^^
+
+Each cluster holds the gates that small logic changes use most, a drive strong enough for a long
+ECO wire, a flop and a tie cell for the inputs:
+
+==========  ======================  =====  =========================================================
+kind        cell                    count  use
+==========  ======================  =====  =========================================================
+inverter    ``INVx2``               2      inversions, and a pair as a buffer
+buffer      ``BUFx2``               1      a short repeater or a delay
+NAND2       ``NAND2x2``             2      gating, and with the inverters any two-input function
+NOR2        ``NOR2x2``              2      as NAND2
+AOI22       ``AOI22x1``             1      a two-way select or an added term
+OAI22       ``OAI22x1``             1      as AOI22, with the other polarity
+AND4        ``AND4x1``              1      a small decode
+XOR2        ``XOR2x2``              1      a parity or compare bit, an inverted control
+BUFx4       ``BUFx4``               1      drives the longest ECO wire of the grid
+flop        ``SDFHx1``              1      a new register bit on ``clk``
+tie-low     ``TIELOx1``             1      holds every input of the cluster
+==========  ======================  =====  =========================================================
+
+NAND2, NOR2, inverter and buffer are taken at x2, the library's strong drive of each. The library
+has AOI22, OAI22 and AND4 only at x1 among the cells that the flow may use, and the xp cells are the
+flow's don't-use cells, so they are never spares. The gates and the buffers are LVT, because a later
+change lands on paths that already hold their timing at 800 ps, and a metal change cannot swap a
+spare's threshold afterwards. LVT is the flavour of most of the grade's logic, and SLVT would count
+against the 28% share and leak several times more for cells that mostly stay idle. The flop and the
+tie cell are RVT. The flop is of the design's own kind (``SDFHx1_ASAP7_75t_R``, 96% of the grade's
+flops), so that a register made from it times and shifts like the registers around it, and it is
+clocked in every cycle, so its lower leakage and clock pin count. The tie cell has no timing.
+
+Clusters whose centre lies west of the first macro's halo, by the register port, also hold an
+``SDFHx1`` on ``axi_aclk`` for changes to the register file. There are 10 of them.
+
+Grid
+^^^^
+
+The clusters stand on a staggered grid over every region of standard cells. Each region is cut
+into equal columns and rows. Even rows hold one cluster at the middle of each column and odd rows
+one more, at the column edges, so that alternate rows stand half a pitch apart. A region of one
+column keeps its clusters on its centre line.
+
+=======================  ===============  =================  ==============  ========
+region                   size             columns x rows     pitch           clusters
+=======================  ===============  =================  ==============  ========
+band under the macros    357.5 x 45.3 um  18 x 3             19.9 x 15.1 um  55
+west end, register port  24.5 x 44.1 um   2 x 3              12.2 x 14.7 um  7
+six pair channels        14.4 x 44.1 um   1 x 3 each         14.4 x 14.7 um  18
+=======================  ===============  =================  ==============  ========
+
+That gives 80 clusters of 1,130 cells (14 in each, and 10 AXI flops), 150.6 um2 in all. On the
+grade's figures this is 1.7% of its 64,885 instances and 1.3% of its 11,432 um2 of standard cells.
+
+Inside the band a cell is at most a quarter of the column pitch plus half the row pitch from a
+cluster (5.0 + 7.5 = 12.5 um Manhattan). Along the band's north and south edges the nearest row is
+half a row pitch away and the cluster up to half a column pitch along it, 9.9 + 7.5 = 17.5 um,
+which is the grid's worst case. The west end and the channels are within 13.5 and 14.5 um. The
+cluster cells are created side by side in two rows at the cluster's point, and placement's
+legalization moved the farthest 3.2 um from it (run spares-1). The spare check therefore holds every
+standard cell within 21 um (17.5 + 3.2, rounded up) of a spare of each kind, and every cell of the
+register port within 21 um of an AXI spare flop.
+
+Cost of a spare connection
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare wired into a path adds its own delay and that of the ECO wire to it. The worst ECO wire on
+the grid is the check's 21 um. At SS, with a 30 ps input slew and one ``INVx1`` input at the end
+(``flow/spare_cost.tcl``, average signal layer, Elmore wire term):
+
+=========  ================  ==================  ======================
+kind       delay, no wire    delay, 21 um wire   added by the wire
+=========  ================  ==================  ======================
+INVx2      9.8 ps            23.5 ps             13.7 ps
+BUFx2      26.0 ps           36.6 ps             10.6 ps
+NAND2x2    16.5 ps           28.6 ps             12.1 ps
+NOR2x2     13.5 ps           24.1 ps             10.6 ps
+AOI22x1    18.9 ps           39.0 ps             20.1 ps
+OAI22x1    19.1 ps           39.3 ps             20.1 ps
+AND4x1     33.5 ps           57.2 ps             23.7 ps
+XOR2x2     40.6 ps           53.6 ps             12.9 ps
+BUFx4      34.1 ps           41.2 ps             7.1 ps
+SDFHx1     68.3 ps           101.8 ps            33.4 ps (clock to QN)
+=========  ================  ==================  ======================
+
+The wire into the spare's input adds about 3.6 fF to the net that it taps, too. So a single spare
+gate at the grid's worst distance costs 24 to 57 ps, against the grade's +19.8 ps of setup margin
+at SS. A change on one of the grade's tight classes must use a spare within a few microns, split
+the wire with the cluster's ``BUFx4``, or land on a path with that much slack.
+
+Spare flops
+^^^^^^^^^^^
+
+Every spare flop has D on its cluster's tie net and SE on ``scan_en``, and is stitched into the
+existing chains: the core spares join the 15 core chains, which stay balanced to one flop, and the
+AXI spares join chain 15. Each CLK hangs on an ungated leaf of its own domain's tree. A later change
+can therefore use one without a new clock gate, and the chains keep full scan when it becomes
+functional.
+
+Placement of the spares
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The spares are created after global placement at their grid points, with every input on the
+cluster's tie net. Gates and ties are dont_touch, so repair neither sizes, removes nor uses them,
+and the tie nets are never buffered. The flops are left free, because the tree builder stops on a
+dont_touch flop. After placement's legalization every spare is set FIRM and its position is
+recorded. The clock-tree, routing and ECO stages legalize again, and each of them compares every
+spare with the record and stops if one moved, changed its cell or went.
+
 Verification
 ------------
 
