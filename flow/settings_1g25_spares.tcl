@@ -40,7 +40,7 @@ set spare_tie TIELOx1_ASAP7_75t_R
 
 # CLASS MARGINS
 # One layout of the spare base timed with the flow's parasitics and with sign-off's (run corr-1)
-# put the tile inputs 21.0 ps better in the flow's, and every other class under 40 ps 3 to 7 ps
+# put the tile inputs 21.0 ps better in the flow's, and every other class under 40 ps 3 to 9 ps
 # worse. Repair keeps 25 ps more setup margin on the tile input registers: the gap rounded up, as
 # it was 13.0 ps on the grade. The figure is the clock pins' setup uncertainty, 27 + 25 ps.
 set setup_class_uncertainty {u_ingest.port_beat* 52}
