@@ -304,3 +304,22 @@ A later metal-only change takes spares as follows:
   moved, fill included.
 
 The cost of an ECO wire at SS and the spares' share of the block are given in the specification.
+Figures below are from release-1.3, the sign-off run of the four releases (*Runs*).
+
+=======================================  =============================  ============================
+item                                     spare base                     grade
+=======================================  =============================  ============================
+``core_clk`` mean insertion, SS TT FF    319.4, 244.5, 201.4 ps         336.1, 254.7, 208.4 ps
+``axi_clk`` mean insertion, SS TT FF     318.5, 235.6, 186.4 ps         342.9, 253.3, 200.1 ps
+``core_clk`` range at the flops, SS      309.1 to 330.6 ps              323.4 to 348.3 ps
+SRAM clock lead on the flops' mean, FF   26.5 to 36.8 ps                20.0 to 27.0 ps
+``rst_n`` bound, SS TT FF                422.2, 431.7, 434.1 ps         407.1, 423.2, 429.0 ps
+widest gap, models against the block     1.1 ps                         3.4 ps
+hold buffers                             261                            366
+static IR drop, worse rail               2.07% (14.5 mV)                2.29% (16.0 mV)
+power on the workload, TT                128.0 mW, 90.2 mW in SRAMs     127.8 mW, 90.2 mW in SRAMs
+power on the workload, SS                120.5 mW                       120.4 mW
+=======================================  =============================  ============================
+
+The chains hold 1,301 or 1,302 flops each in chains 0 to 14 and 180 in chain 15, the spare flops
+included, so the shift of a full scan load takes 1,302 cycles.

@@ -2,12 +2,14 @@ Runs
 ====
 
 One row for each run that decided something. Timing is setup at SS (0.63 V, 100 C) with scan
-flops, clock gates, 5 % OCV (10 % on the SRAMs) and uncertainty in, on placement parasitics
-with ideal clocks. Area is cells and SRAMs. Figures that involve the SRAMs rest on their
-typical-only Liberty and are estimates. From the clock tree on, setup is read at SS and hold at
-FF (0.77 V, 0 C) on propagated clocks, and on extracted wires once the design is routed. From
-modes-1 on, hold is the worse of the functional and shift modes. From survey-1 on, the rows are
-those of the 1.25 GHz grade at 800 ps, survey-1 being release 1.1's layout timed at that period.
+flops, clock gates, 5 % OCV (10 % on the SRAMs) and uncertainty in, on placement parasitics with
+ideal clocks. Area is cells and SRAMs. Figures that involve the SRAMs rest on their typical-only
+Liberty and are estimates. From the clock tree on, setup is read at SS and hold at FF (0.77 V, 0
+C) on propagated clocks, and on extracted wires once the design is routed. From modes-1 on, hold
+is the worse of the functional and shift modes. From survey-1 on, the rows are those of the 1.25
+GHz grade at 800 ps, survey-1 being release 1.1's layout timed at that period. From spares-0 on,
+they are the spare base's (rt: area at routing), whose ECO-stage WNS counts the 25 ps margin on
+the tile inputs from spares-2 on.
 
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 Run                       Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)   Record
@@ -37,6 +39,16 @@ route-g1                  GDS (ECO)    +13.1       0.0        +5.7      0       
 timing-g1                 sign-off     +19.8       0.0        +5.5      0         0      19,970       `grade_1g25_first.rst`_
 power-ss-1                power at SS  n/a         n/a        n/a       n/a       n/a    19,970       `signoff_release_1_2.rst`_
 release-1.2               sign-off     +19.8       0.0        +5.5      0         0      19,970       `signoff_release_1_2.rst`_
+baseline-13               rebuild      n/a         n/a        n/a       n/a       n/a    n/a          `spares_1g25_first.rst`_
+spares-0                  GDS (ECO)    +15.0       0.0        +6.3      0         0      20,140 (rt)  `spares_1g25_first.rst`_
+spares-1                  GDS (ECO)    +20.2       0.0        +6.0      0         0      20,133       `spares_1g25_first.rst`_
+spares-1                  sign-off     -0.6        -0.0       +5.8      0         0      20,133       `spares_1g25_first.rst`_
+corr-1                    correlation  n/a         n/a        n/a       n/a       n/a    20,133       `spares_1g25_first.rst`_
+spares-2                  GDS (ECO)    +15.0       0.0        +5.2      0         0      20,116       `spares_1g25_first.rst`_
+spares-2                  sign-off     +19.2       0.0        +4.5      0         0      20,116       `spares_1g25_first.rst`_
+corr-2                    correlation  n/a         n/a        n/a       n/a       n/a    20,116       `spares_1g25_first.rst`_
+power-ss-13               power at SS  n/a         n/a        n/a       n/a       n/a    20,116       `signoff_release_1_3.rst`_
+release-1.3               sign-off     +19.2       0.0        +4.5      0         0      20,116       `signoff_release_1_3.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -51,3 +63,5 @@ release-1.2               sign-off     +19.8       0.0        +5.5      0       
 .. _signoff_release_1_1.rst: signoff_release_1_1.rst
 .. _grade_1g25_first.rst: grade_1g25_first.rst
 .. _signoff_release_1_2.rst: signoff_release_1_2.rst
+.. _spares_1g25_first.rst: spares_1g25_first.rst
+.. _signoff_release_1_3.rst: signoff_release_1_3.rst

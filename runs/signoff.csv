@@ -33,6 +33,23 @@ ramus_fru_1g25,setup_slack_ns,0.019807
 ramus_fru_1g25,synth_cells,54856
 ramus_fru_1g25,timed_endpoints,80256
 ramus_fru_1g25,wire_length_um,647993
+ramus_fru_1g25_spares,bench_pixels_per_cycle,2.96
+ramus_fru_1g25_spares,bench_read_to_output_cycles,13
+ramus_fru_1g25_spares,bench_strip_pixels_per_cycle,2.927
+ramus_fru_1g25_spares,cell_area_um2,11578.2
+ramus_fru_1g25_spares,core_area_um2,31948
+ramus_fru_1g25_spares,die_area_um2,32917.8
+ramus_fru_1g25_spares,excepted_endpoints,8
+ramus_fru_1g25_spares,exceptions,8
+ramus_fru_1g25_spares,hold_slack_ns,0.004484
+ramus_fru_1g25_spares,max_delays_ns,0.45
+ramus_fru_1g25_spares,period_ns,0.8
+ramus_fru_1g25_spares,pixel_rate_gpix_s,3.7
+ramus_fru_1g25_spares,power_mw,127.96
+ramus_fru_1g25_spares,setup_slack_ns,0.019218
+ramus_fru_1g25_spares,synth_cells,54856
+ramus_fru_1g25_spares,timed_endpoints,80436
+ramus_fru_1g25_spares,wire_length_um,642076
 ramus_fru_eco1,bench_pixels_per_cycle,2.96
 ramus_fru_eco1,bench_read_to_output_cycles,13
 ramus_fru_eco1,bench_strip_pixels_per_cycle,2.927

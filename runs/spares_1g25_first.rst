@@ -100,8 +100,8 @@ corr-2's sign-off figures, in the order of the table: +43.4, +30.1, +30.3, +36.9
 Only the tile inputs come out optimistic in the flow, by 21.0 ps on corr-1 and 13.0 ps on the
 grade. Their paths are long wires from the north pins past the macro row to ingest, with 12 to
 26 fF on each net, and the two extractions part most on such wires. Every other class is 2 to
-10 ps pessimistic in the flow, so none gets a correction, and the ``pass_map`` family (127
-endpoints under 40 ps) is left as it is. The spare base's settings give the tile input registers
+12 ps pessimistic in the flow on the three layouts (3 to 9 ps on corr-1), so none gets a
+correction, and the ``pass_map`` family (127 endpoints under 40 ps) is left as it is. The spare base's settings give the tile input registers
 a setup uncertainty of 52 ps in place of the clock's 27 ps, the corr-1 gap rounded up to 25 ps
 because it differed by 8 ps between two layouts, and every stage that repairs timing reads it.
 Sign-off's parasitics feed no stage. On spares-2 the raw gap on the tile inputs fell to 8.0 ps,
