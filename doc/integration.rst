@@ -297,8 +297,8 @@ A later metal-only change takes spares as follows:
   change leaves unused stay on the tie net.
 - A spare flop already has SE on ``scan_en``, SI and QN in its chain and CLK on an ungated leaf of
   its domain, so only D and the loads of QN change. Its QN also feeds the next flop's SI, which must
-  stay connected so that the chain keeps shifting, and a change that needs its own output adds a
-  spare inverter or buffer on QN.
+  stay connected so that the chain keeps shifting. The flop has no true output, so a change that
+  needs the stored value uncomplemented takes one of the cluster's inverters.
 - The change is signed off with a configuration whose ``[frozen]`` table starts from the spare
   base's final DEF and keeps ``base_layers``, which fails on any cell added, removed, resized or
   moved, fill included.
