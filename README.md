@@ -129,7 +129,7 @@ Open: nothing is pending, and tb/pending lists nothing. Known weaknesses, each w
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the sign-off command on the sources of releases 1.0 to 1.2 (lock, design, bench, coverage and mutants) and on the spare base's lock and design side by side, since the spare base has the grade's sources, and on the spare base the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case, and closes with a line of passed and failed steps. It passed 9 of 9 steps in 16 min 36 s in a fresh clone of commit 4aaaf99 with HOME empty.
+The test command is `bash .ci/run`. It runs the sign-off command on the sources of releases 1.0 to 1.2 (lock, design, bench, coverage and mutants) and on the spare base's lock and design side by side, since the spare base has the grade's sources, and on the spare base the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case, and closes with a line of passed and failed steps. It passed 9 of 9 steps in 16 min 50 s in a fresh clone of commit d0faa5b with HOME empty (16 min 36 s on commit 4aaaf99).
 
 | command | what it does |
 |---|---|
