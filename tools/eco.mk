@@ -15,4 +15,4 @@ $(ECO_SPLICE_DIR)/ramus_position_splice.v: $(ECO_SPLICE_DIR)/inputs.key
 .PHONY: equivalence-final
 equivalence-final: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).v
 	EQUIV_DIR=$(FLOW_DIR)/eqcheck_final NETLIST=$(FINAL_DIR)/$(TOP).v STAGES=$(SYNTH_DIR)/stages LANES=$(LANES) \
-	  THREADS=$(THREADS) BUDGET=1800 RTL_FILES="$(RTL_FILES)" tools/eqcheck.sh
+	  THREADS=$(THREADS) BUDGET=1800 RTL_FILES="$(RTL_FILES)" REGISTER_PAIRS=$(REGISTER_PAIRS) tools/eqcheck.sh

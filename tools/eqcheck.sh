@@ -18,9 +18,25 @@ gatesyn ref --top "$TOP" $(for lib in $libs $PLATFORM_DIR/lib/NLDM/fakeram_256x6
   -G LANES="$LANES" --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-python3 - "$NETLIST" "$work/in/net.v" <<'PY'
+# A register that a metal-only change built from a spare flop keeps the spare's name in the
+# layout. REGISTER_PAIRS names a file of "spare register" lines, and the copy given to the proof
+# takes the register's name.
+python3 - "$NETLIST" "$work/in/net.v" "${REGISTER_PAIRS:-}" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            sys.exit(f"eqcheck: cannot read pair line: {line.strip()}")
+        spare, register = words
+        pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(spare) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda m: m.group(1) + "\\" + register + " " + m.group(2), text)
+        if count != 1:
+            sys.exit(f"eqcheck: {spare} is not one instance of the netlist")
+        print(f"eqcheck: {spare} is compared as {register}")
 head, body = text.split(");", 1)
 ports = [p.strip() for p in head.split("(", 1)[1].split(",") if p.strip() != "scan_out"]
 head = head.split("(", 1)[0] + "(" + ",\n    ".join(ports)
