@@ -194,6 +194,39 @@ check-reset-x-bad: $(RTL_FILES) $(SIM_MODELS) tb/reset_x_tb.sv
 	@grep '^FAIL' $(CHECK_DIR)/reset_bad/rtl.log
 	@echo "check-reset-x rejects the bad case"
 
+# ERR_COUNT SATURATION
+# From release 1.4 the count holds at 0xFFFF. The check drives it past the limit with stray tiles at
+# one a cycle, which is far too long for a bench run, on the RTL and a netlist. The bad case is
+# release 1.3's RTL, whose count wraps and ignores writes.
+ERR_COUNT_NETLIST ?= $(SYNTH_NETLIST)
+ERR_COUNT_BAD_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+
+.PHONY: check-err-count check-err-count-rtl check-err-count-gates check-err-count-bad
+check-err-count: check-err-count-rtl check-err-count-gates
+
+check-err-count-rtl: $(RTL_FILES) $(SIM_MODELS) tb/err_count_saturation_tb.sv
+	@mkdir -p $(CHECK_DIR)/err_count
+	printf '%s\n' tb/err_count_saturation_tb.sv $(RTL_FILES) $(SIM_MODELS) > $(CHECK_DIR)/err_count/rtl.f
+	$(call simulate,err_count_saturation_tb,$(CHECK_DIR)/err_count/rtl.f,,$(CHECK_DIR)/err_count/rtl.log) \
+	  || { grep '^FAIL' $(CHECK_DIR)/err_count/rtl.log; tail -3 $(CHECK_DIR)/err_count/rtl.log; exit 1; }
+	@grep -E '^(BENCH|[0-9]+ stray)' $(CHECK_DIR)/err_count/rtl.log
+
+check-err-count-gates: $(ERR_COUNT_NETLIST) $(CELL_MODELS) tb/err_count_saturation_tb.sv
+	@mkdir -p $(CHECK_DIR)/err_count
+	printf '%s\n' tb/err_count_saturation_tb.sv $(ERR_COUNT_NETLIST) $(SRAM_MODEL) $(addprefix -v ,$(CELL_MODELS)) > $(CHECK_DIR)/err_count/gates.f
+	$(call simulate_gates,err_count_saturation_tb,$(CHECK_DIR)/err_count/gates.f,,$(CHECK_DIR)/err_count/gates.log) \
+	  || { grep '^FAIL' $(CHECK_DIR)/err_count/gates.log; tail -3 $(CHECK_DIR)/err_count/gates.log; exit 1; }
+	@grep -E '^(BENCH|[0-9]+ stray)' $(CHECK_DIR)/err_count/gates.log
+
+check-err-count-bad: $(SIM_MODELS) tb/err_count_saturation_tb.sv
+	@mkdir -p $(CHECK_DIR)/err_count_bad
+	printf '%s\n' tb/err_count_saturation_tb.sv $(ERR_COUNT_BAD_RTL) $(SIM_MODELS) > $(CHECK_DIR)/err_count_bad/rtl.f
+	! $(call simulate,err_count_saturation_tb,$(CHECK_DIR)/err_count_bad/rtl.f,,$(CHECK_DIR)/err_count_bad/rtl.log)
+	@grep -qF 'ERR_COUNT after error 65536 reads 00000000' $(CHECK_DIR)/err_count_bad/rtl.log
+	@grep -qF 'ERR_COUNT after a write with no strobes reads 00001000' $(CHECK_DIR)/err_count_bad/rtl.log
+	@grep '^FAIL' $(CHECK_DIR)/err_count_bad/rtl.log
+	@echo "check-err-count rejects the bad case"
+
 # SRAM READ PATHS
 read_paths = DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS="$(READ_CORNERS)" READ_GATES=$(READ_GATES) \
   CAPTURE='$(READ_CAPTURE)' EDITS=$(1) $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/read_paths.tcl
@@ -505,10 +538,11 @@ hold-classes: $(HOLD_LAYOUT)
 PICTURE ?= runs/layout.png
 picture: $(PICTURE)
 
-$(PICTURE): $(FINAL_DIR)/$(TOP).def flow/picture.py
+$(PICTURE): $(FINAL_DIR)/$(TOP).def flow/picture.py $(PICTURE_USED)
 	@mkdir -p $(LOG_DIR)
 	$(KLAYOUT) -zz -r flow/picture.py -rd def_file=$(FINAL_DIR)/$(TOP).def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd width=1600 -rd height=460 > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	  -rd width=1600 -rd height=460 $(if $(PICTURE_USED),-rd used=$(PICTURE_USED)) > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # SIGN-OFF
 # The whole flow to the final set and its views, the sign-off command on them, then the own checks
@@ -525,8 +559,8 @@ FINAL_CHECK_VARS = SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(T
 .PHONY: signoff signoff-build signoff-run signoff-checks
 signoff-build: handoff
 
-# A release is signed off only by SIGNOFF PASS. The spare base's verdict may also be SIGNOFF OPEN
-# while its misses stand in tb/pending, which the release run then refuses.
+# A release is signed off only by SIGNOFF PASS. The verdict of release 1.4's ECO may also be
+# SIGNOFF OPEN while its misses stand in tb/pending, which the release run then refuses.
 SIGNOFF_VERDICT ?= PASS
 signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -553,7 +587,7 @@ signoff-checks:
 ECO_DIR        ?= build/eco
 ECO_SRC        := $(ECO_DIR)/src
 ECO_DESIGN     := $(ECO_SRC)/design.json
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES    := eco/position_1_rtl.patch eco/position_2_bench.patch
 ECO_CONFIG     ?= signoff/$(TOP)_eco1.toml
 ECO_CHECK_DIR  ?= build/checks-eco
 ECO_VARS        = FLOW_DIR=$(ECO_DIR) DESIGN=$(ECO_DESIGN) CHECK_DIR=$(ECO_CHECK_DIR) FINAL_STAGE=11_position \
@@ -561,7 +595,10 @@ ECO_VARS        = FLOW_DIR=$(ECO_DIR) DESIGN=$(ECO_DESIGN) CHECK_DIR=$(ECO_CHECK
 ECO_SPLICE_DIR := $(FLOW_DIR)/splice
 ECO_SPLICE_RTL  = $(ECO_SRC)/rtl/ramus_position.sv eco/position_splice.sv
 
-# The copy holds rtl/, tb/ and design.json, patched, with design.json's paths moved into it.
+# The copy holds rtl/, tb/ and design.json, patched, with design.json's paths moved into it. The
+# copies are made only by the top-level make: a second make that runs on a copy would key it with
+# the copy's own files and make it again from the wrong sources.
+ifeq ($(DESIGN),design.json)
 $(ECO_SRC)/inputs.key: FORCE
 	$(call key,$(DESIGN) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES),)
 
@@ -573,6 +610,7 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.key
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
 	  d["model"] = p + d["model"]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC)
+endif
 
 include tools/eco.mk
 
@@ -669,6 +707,7 @@ GRADE_VARS      = FLOW_DIR=$(GRADE_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/c
 GRADE_CHECKS   := $(FINAL_CHECKS) equivalence-final check-release-pins check-release-pins-bad check-handoff-pins \
                   check-handoff-pins-bad check-buffer-table check-buffer-table-bad
 
+ifeq ($(DESIGN),design.json)
 $(GRADE_SRC)/inputs.key: FORCE
 	$(call key,$(DESIGN) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(wildcard tb/*.sv) $(GRADE_PATCHES),$(GRADE_CLOCKS))
 
@@ -678,6 +717,7 @@ $(GRADE_DESIGN): $(GRADE_SRC)/inputs.key
 	cp $(DESIGN) $(GRADE_DESIGN)
 	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
 	python3 flow/grade_design.py $(GRADE_DESIGN) $(GRADE_SRC) flow/settings_1g25.tcl constraints/$(TOP)_1g25.func.sdc $(GRADE_CLOCKS)
+endif
 
 .PHONY: grade-src
 grade-src: $(GRADE_DESIGN)
@@ -716,13 +756,12 @@ check-release-pins-bad: $(RELEASE_DIR)/final/$(TOP).def
 # The spare base is the grade built again from synthesis with clusters of spare cells, for later
 # changes in metal layers only. Its sources are the grade's patched copy, unchanged, and its
 # settings add the spare grid, which the stages that create, fix and check the spares read. Every
-# target of this file runs on it as spares-TARGET. Its verdict may be SIGNOFF OPEN only while
-# its misses stand in tb/pending, which the release run then refuses.
+# target of this file runs on it as spares-TARGET.
 SPARES_DIR     ?= build/spares
 SPARES_VARS     = FLOW_DIR=$(SPARES_DIR) DESIGN=$(GRADE_DESIGN) CHECK_DIR=build/checks-spares \
                   SETTINGS=flow/settings_1g25_spares.tcl FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_1g25.txt \
                   FUNC_SDC=constraints/$(TOP)_1g25.func.sdc SIGNOFF_CONFIG=signoff/$(TOP)_1g25_spares.toml \
-                  SIGNOFF_VERDICT='PASS|OPEN' BUFFER_TABLE=doc/buffer_table_1g25.rst \
+                  BUFFER_TABLE=doc/buffer_table_1g25.rst \
                   PICTURE=runs/layout_1g25_spares.png SPARE_TABLE=doc/spare_table.rst FINAL_CHECKS="$(SPARES_CHECKS)"
 
 # The grade's checks, the spare check on the final layout with its bad cases, and the spares'
@@ -744,7 +783,8 @@ SPARE_TABLE    ?= doc/spare_table.rst
 SPARE_PLAN     := $(FLOW_DIR)/spare_plan.txt
 .PHONY: check-spares check-spares-bad spare-table
 check-spares: $(FINAL_DIR)/$(TOP).def
-	python3 checks/spares.py $< $(SPARE_PLAN) $(SCAN_CHAINS) $(SPARE_DISTANCE) $(SPARE_DISTANCE)
+	python3 checks/spares.py $< $(SPARE_PLAN) $(SCAN_CHAINS) $(SPARE_DISTANCE) $(SPARE_DISTANCE) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED))
 
 check-spares-bad: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)/spares
@@ -756,6 +796,22 @@ check-spares-bad: $(FINAL_DIR)/$(TOP).def
 	done < tests/cases/spares_bad/expected.txt
 	@grep '^FAIL' $(CHECK_DIR)/spares/bad.log
 	@echo "check-spares rejects the bad case"
+
+# NEW PATHS
+# The worst setup and hold path through each net of a change at SS, TT and FF, each corner in a
+# session of its own, on the hand-off SPEF (the flow's extraction) or on the SPEF files named by
+# NEW_PATH_SPEF, with % for the corner.
+NEW_PATH_NETS ?= eco2_*
+NEW_PATH_SPEF ?= $(HANDOFF_DIR)/$(TOP)_%.spef
+.PHONY: report-new-paths
+report-new-paths: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_DIR)/new_paths
+	for corner in SS TT FF; do \
+	  DEF=$< SPEF=$(subst %,$$corner,$(NEW_PATH_SPEF)) CORNERS=$$corner NETS='$(NEW_PATH_NETS)' \
+	    $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/new_paths.tcl > $(CHECK_DIR)/new_paths/$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/new_paths/$$corner.log; exit 1; }; \
+	  sed -n '/^new paths/,$$p' $(CHECK_DIR)/new_paths/$$corner.log; \
+	done
 
 # SPARE POWER
 # The spares' leakage and the spare flops' clock power at TT and SS, each corner in a session of its
@@ -771,42 +827,134 @@ report-spare-power: $(FINAL_DIR)/$(TOP).def
 	  grep '^spare' $(CHECK_DIR)/spares/power_$$corner.log; \
 	done
 
+# After a metal-only change the spares that it took are held to its committed list, the others
+# to the base's rules, and the distance rule counts the free spares alone. The bad case plants a
+# fault for each rule of the list in a copy of the change's DEF.
+.PHONY: check-spares-used-bad
+check-spares-used-bad: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_DIR)/spares_used
+	python3 tests/cases/eco2_spares_bad/edit.py $< $(CHECK_DIR)/spares_used
+	@! python3 checks/spares.py $(CHECK_DIR)/spares_used/bad.def $(SPARE_PLAN) $(SCAN_CHAINS) $(SPARE_DISTANCE) \
+	  $(SPARE_DISTANCE) --used $(SPARE_USED) > $(CHECK_DIR)/spares_used/bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/spares_used/bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/eco2_spares_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/spares_used/bad.log
+	@echo "check-spares rejects the bad case of the change"
+
 # The spare table of the final layout, for the integration notes.
 spare-table: $(FINAL_DIR)/$(TOP).def
 	python3 flow/spare_table.py $< $(SPARE_PLAN) "$(RUN)" > $(SPARE_TABLE).new
 	mv $(SPARE_TABLE).new $(SPARE_TABLE)
 
-# SIGN-OFF OF THE FOUR RELEASES
-# Release 1.0, the ECO of release 1.1, the grade of release 1.2 and the spare base of release 1.3,
-# in that order, since the later ones start from release 1.0's final layout or its pins. Every
-# part runs even where an earlier one failed, except those that need a build that failed, and the
-# summary counts them. Each part is also a target of its own. Releases 1.0 to 1.2 need SIGNOFF PASS.
-SIGNOFF_PARTS := signoff-build signoff-run signoff-checks eco-build eco-run eco-checks \
-                 grade-signoff-build grade-signoff-run grade-signoff-checks \
-                 spares-signoff-build spares-signoff-run spares-signoff-checks
+# RELEASE 1.4: ERR_COUNT AS A METAL-ONLY ECO ON THE SPARE BASE
+# ERR_COUNT saturates at 0xFFFF and any write to it clears it. The change takes spare gates and
+# spare flops of release 1.3's final layout and changes only signal wiring on M1 to M7. Its sources
+# are a copy of the grade's patched sources with the two patches of the change, and their synthesis
+# is the reference of the change. The ECO's targets run in a second make on the copy as
+# eco2-TARGET, with the layout folder at ECO2_DIR.
+ECO2_DIR       ?= build/eco2
+ECO2_SRC       := $(ECO2_DIR)/src
+ECO2_DESIGN    := $(ECO2_SRC)/design.json
+ECO2_PATCHES   := eco/errcount_1_rtl.patch eco/errcount_2_bench.patch
+ECO2_SPARES    := eco/errcount_spares.txt
+
+# The change takes four inverters and an AOI22 and OAI22 by the register port and the counter, so
+# the free spares reach every cell within 22.7 um rather than the base's 21 um (ramus-fru block
+# specification, "Release 1.4 change"). The check holds the free spares to that, rounded up.
+ECO2_SPARE_DISTANCE := 23.0
+ECO2_VARS       = FLOW_DIR=$(ECO2_DIR) DESIGN=$(ECO2_DESIGN) CHECK_DIR=build/checks-eco2 \
+                  SETTINGS=flow/settings_1g25_spares.tcl FUNC_SDC=constraints/$(TOP)_1g25.func.sdc \
+                  SIGNOFF_CONFIG=signoff/$(TOP)_1g25_eco2.toml SIGNOFF_VERDICT='PASS|OPEN' FINAL_STAGE=11_errcount \
+                  FINAL_GDS=11_errcount RELEASE_DIR=$(RELEASE_DIR) BUFFER_TABLE=doc/buffer_table_1g25.rst \
+                  PICTURE=runs/layout_1g25_eco2.png SPARE_PLAN=$(SPARES_DIR)/spare_plan.txt \
+                  SCAN_CHAINS=$(SPARES_DIR)/scan_chains.txt REGISTER_PAIRS=eco/errcount_registers.txt \
+                  SPARE_USED=$(ECO2_SPARES) SPARE_DISTANCE=$(ECO2_SPARE_DISTANCE) \
+                  ERR_COUNT_NETLIST=$(ECO2_DIR)/final/$(TOP).v PICTURE_USED=$(ECO2_SPARES) \
+                  FINAL_CHECKS="$(ECO2_CHECKS)"
+
+# The copy holds rtl/, tb/ and design.json of the grade's patched sources, patched again, with
+# design.json's paths moved into it.
+ifeq ($(DESIGN),design.json)
+$(ECO2_SRC)/inputs.key: $(GRADE_DESIGN) FORCE
+	$(call key,$(GRADE_DESIGN) $(shell find $(GRADE_SRC)/rtl $(GRADE_SRC)/tb -type f 2>/dev/null | sort) $(ECO2_PATCHES),)
+
+$(ECO2_DESIGN): $(ECO2_SRC)/inputs.key
+	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_DESIGN)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(ECO2_SRC)/
+	cp $(GRADE_DESIGN) $(ECO2_DESIGN)
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
+	sed -i 's#"$(GRADE_SRC)/#"$(ECO2_SRC)/#' $(ECO2_DESIGN)
+endif
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_DESIGN)
+
+eco2-%: $(ECO2_DESIGN)
+	@$(MAKE) --no-print-directory $* $(ECO2_VARS)
+
+# ECO STAGE
+# The edit on the spare base's final database, the route of the change's nets alone in a scratch
+# session with every other net held as fixed metal, the splice of those routes into the edited
+# DEF, and the final database, netlist and timing of the result.
+ECO2_START    := $(SPARES_DIR)/final/$(TOP).odb
+ECO2_STAGE    := eco/errcount.tcl eco/errcount_route.tcl eco/errcount_finish.tcl eco/splice_routes.py
+
+$(FLOW_DIR)/11_errcount.key: FORCE
+	$(call key,$(ECO2_START) $(ECO2_SPARES) $(ECO2_STAGE) $(CORNER_TCL) flow/check_macros.tcl $(LAYOUT_TCL) \
+	  $(SDC_FILES),THREADS=$(THREADS) $(PLATFORM_DIR))
+
+$(FLOW_DIR)/11_errcount.odb $(FLOW_DIR)/11_errcount.def &: $(FLOW_DIR)/11_errcount.key
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	START_ODB=$(ECO2_START) ECO_SPARES=$(ECO2_SPARES) ECO_DIR=$(FLOW_DIR) \
+	  $(PNR) eco/errcount.tcl > $(LOG_DIR)/11_errcount_edit.log 2>&1 || { tail -20 $(LOG_DIR)/11_errcount_edit.log; exit 1; }
+	EDIT_DEF=$(FLOW_DIR)/11_errcount_edit.def CHANGE_NETS=$(FLOW_DIR)/errcount_nets.txt ROUTES_DEF=$(FLOW_DIR)/11_errcount_routes.def \
+	  $(PNR) eco/errcount_route.tcl > $(LOG_DIR)/11_errcount_route.log 2>&1 || { tail -20 $(LOG_DIR)/11_errcount_route.log; exit 1; }
+	python3 eco/splice_routes.py $(FLOW_DIR)/11_errcount_edit.def $(FLOW_DIR)/11_errcount_routes.def \
+	  $(FLOW_DIR)/errcount_nets.txt $(FLOW_DIR)/11_errcount.def
+	ECO_DIR=$(FLOW_DIR) $(PNR) eco/errcount_finish.tcl > $(LOG_DIR)/11_errcount.log 2>&1 || { tail -20 $(LOG_DIR)/11_errcount.log; exit 1; }
+
+$(FLOW_DIR)/11_errcount.v $(FLOW_DIR)/11_errcount_pg.v: $(FLOW_DIR)/11_errcount.def ;
+$(eval $(call stream,11_errcount,11_errcount))
+
+.PHONY: eco2-errcount errcount-files eco2-signoff-build
+eco2-errcount: $(ECO2_DESIGN)
+	@$(MAKE) --no-print-directory spares-final
+	@$(MAKE) --no-print-directory errcount-files $(ECO2_VARS)
+errcount-files: $(SYNTH_NETLIST) $(FINAL_FILES)
+	@grep -h '^errcount ' $(REPORT_DIR)/errcount.rpt
+
+# The spares of the change with their distances and cost at SS, from the committed list and the
+# spare base's final DEF, for the integration notes. RUN names the run that built that DEF.
+ERRCOUNT_TABLE ?= doc/errcount_spares.rst
+.PHONY: errcount-table
+errcount-table: $(SPARES_DIR)/final/$(TOP).def
+	python3 eco/errcount_table.py $(ECO2_SPARES) $< "$(RUN)" $(PLATFORM_DIR) > $(ERRCOUNT_TABLE).new
+	mv $(ERRCOUNT_TABLE).new $(ERRCOUNT_TABLE)
+
+eco2-signoff-build: eco2-errcount
+	@$(MAKE) --no-print-directory handoff-files $(ECO2_VARS)
+
+# Checks of the ECO layout. Cells and places are the spare base's, so the scan check shifts the
+# final netlist through the base's chain list, the floorplan check is not repeated, and the buffer
+# table must come out as the grade's. The spare check holds the layout to the committed list.
+ECO2_CHECKS    := equivalence-final check-scan check-scan-bad check-reset-x check-reset-x-bad check-read-paths \
+                  check-read-paths-bad check-slvt check-slvt-bad report-clocks $(HANDOFF_CHECKS) hold-classes \
+                  check-release-pins check-release-pins-bad check-handoff-pins check-handoff-pins-bad \
+                  check-buffer-table check-buffer-table-bad check-spares check-spares-used-bad check-err-count \
+                  check-err-count-bad report-new-paths
+
+# SIGN-OFF OF THE FIVE RELEASES
+# Release 1.0, the ECO of release 1.1, the grade of release 1.2, the spare base of release 1.3 and
+# the ECO of release 1.4 are built in that order, since the later ones start from an earlier final
+# layout or its pins. Each is signed off as soon as it is built, one sign-off at a time beside the
+# next builds, and its own checks run once every build is done. Every part runs even where an
+# earlier one failed, except those that need a build that failed, and the summary counts them.
+# Each part is also a target of its own. Releases 1.0 to 1.3 need SIGNOFF PASS.
+SIGNOFF_RELEASES := signoff eco grade-signoff spares-signoff eco2-signoff
 
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@passed=0; skip=" "; \
-	for part in $(SIGNOFF_PARTS); do \
-	  case "$$skip" in *" $$part "*) echo "skip $$part"; continue;; esac; \
-	  if $(MAKE) --no-print-directory $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1; then \
-	    echo "pass $$part"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$part (see $(SIGNOFF_LOGS)/$$part.log)"; \
-	    case $$part in \
-	      signoff-build) break;; \
-	      eco-build) skip="$$skip eco-run eco-checks ";; \
-	      grade-signoff-build) skip="$$skip grade-signoff-run grade-signoff-checks ";; \
-	      spares-signoff-build) skip="$$skip spares-signoff-run spares-signoff-checks ";; \
-	    esac; \
-	  fi; \
-	done; \
-	for run in signoff-run eco-run grade-signoff-run spares-signoff-run; do grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | tail -1; done; \
-	grep -h -e '^pass ' -e '^FAIL ' $(SIGNOFF_LOGS)/signoff-checks.log $(SIGNOFF_LOGS)/eco-checks.log \
-	  $(SIGNOFF_LOGS)/grade-signoff-checks.log $(SIGNOFF_LOGS)/spares-signoff-checks.log 2>/dev/null; \
-	echo "signoff: $$passed passed, $$(( $(words $(SIGNOFF_PARTS)) - passed )) failed"; \
-	test $$passed -eq $(words $(SIGNOFF_PARTS))
+	@bash flow/signoff_parts.sh "$(MAKE)" $(SIGNOFF_LOGS) $(SIGNOFF_RELEASES)

@@ -5,6 +5,7 @@ import sys
 from collections import defaultdict
 
 RULES = ("present", "ties", "flops", "distance", "port distance")
+CHANGE_RULES = ("used", "moves", "new nets")
 KINDS = ("inv", "buf", "nand2", "nor2", "aoi22", "oai22", "and4", "xor2", "bufx4", "flop")
 LIBRARIES = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef")
@@ -174,6 +175,43 @@ def read_chains(path):
     return chains, problems
 
 
+# A change's list of the spares it takes and the design pins it moves, written before the layout.
+def read_used(path):
+    text, error = read_text(path)
+    if error:
+        return None, None, [error]
+    uses = {}
+    moves = {}
+    problems = []
+    for number, line in enumerate(text.splitlines(), 1):
+        words = [unescape(word) for word in line.split("#", 1)[0].split()]
+        if not words:
+            continue
+        if words[0] == "use" and len(words) >= 4:
+            pins = {}
+            for word in words[3:]:
+                pin, _, net = word.partition("=")
+                if not pin or not net or "=" in net or pin in pins:
+                    break
+                pins[pin] = net
+            else:
+                if words[1] in uses:
+                    problems.append(f"line {number} of {path} uses {words[1]} a second time")
+                else:
+                    uses[words[1]] = pins
+                continue
+        elif words[0] == "move" and len(words) == 5 and words[3] != words[4]:
+            if (words[1], words[2]) in moves:
+                problems.append(f"line {number} of {path} moves {words[1]} {words[2]} a second time")
+            else:
+                moves[(words[1], words[2])] = (words[3], words[4])
+            continue
+        problems.append(f"line {number} of {path} is not understood")
+    if not uses and not problems:
+        problems.append(f"{path} uses no spare")
+    return uses, moves, problems
+
+
 # NETLIST TRACES
 
 class Netlist:
@@ -259,7 +297,7 @@ def check_present(clusters, design):
     notes["present"].append(f"{good} of {count} planned spares placed with their planned master")
 
 
-def check_ties(clusters, design, library, netlist):
+def check_ties(clusters, design, library, netlist, used):
     good = 0
     tied = 0
     for cluster, plan in clusters.items():
@@ -275,6 +313,11 @@ def check_ties(clusters, design, library, netlist):
             if master is None:
                 continue
             pins = library.get(master, {"pins": {}})["pins"]
+            # A used spare is held to the list instead, and inputs that the list leaves out
+            # stay on the tie net.
+            if cell in used:
+                allowed.update((cell, pin) for pin, direction in pins.items() if direction == "INPUT")
+                continue
             if not pins:
                 faults["ties"].append(f"{cell}: no pins of {master} in the cell library")
             for pin, direction in sorted(pins.items()):
@@ -307,7 +350,8 @@ def check_ties(clusters, design, library, netlist):
             if net != tie_net:
                 faults["ties"].append(f"{tie_cell} {pin} is on net {net}")
         good += len(faults["ties"]) == before
-    notes["ties"].append(f"{good} of {len(clusters)} clusters clean, {tied} gate inputs on their tie nets")
+    free = "free " if used else ""
+    notes["ties"].append(f"{good} of {len(clusters)} clusters clean, {tied} {free}gate inputs on their tie nets")
 
 
 # The chain's neighbours of a flop must be its neighbours in the netlist, through buffers and
@@ -339,68 +383,174 @@ def chain_fault(cell, flops, index, position, netlist):
     return None
 
 
-def check_flops(clusters, design, chains, netlist):
+def chain_places(chains):
     places = defaultdict(list)
     for index, flops in chains.items():
         for position, flop in enumerate(flops):
             places[flop].append((index, position))
+    return places
 
+
+def flop_faults(cell, cluster, flavour, chains, places, netlist, named=()):
+    found = []
+    pin_net = netlist.design["pin_net"]
+
+    # data input
+    net = pin_net.get((cell, "D"))
+    if "D" not in named and net != cluster + "_low":
+        found.append(f"{cell} D is off {cluster}_low, on {'net ' + net if net else 'no net'}")
+
+    # scan enable
+    # Repair buffers the scan_en tree with inverter pairs as well as buffers, so inverters
+    # are accepted in even count.
+    net = pin_net.get((cell, "SE"))
+    if "SE" not in named and net is None:
+        found.append(f"{cell} SE is off scan_en, on no net")
+    elif "SE" not in named:
+        origin, inverted, problem = netlist.source(net)
+        if problem or origin != ("PIN", "scan_en") or inverted % 2:
+            reason = problem or ("through an odd number of inverters" if origin == ("PIN", "scan_en")
+                                 else f"driven from {' '.join(origin)}")
+            found.append(f"{cell} SE is off scan_en, on net {net} {reason}")
+
+    # chain
+    if "SI" not in named and "QN" not in named:
+        if not places[cell]:
+            found.append(f"{cell} is in no scan chain")
+        elif len(places[cell]) > 1:
+            found.append(f"{cell} is in {len(places[cell])} places of the chain report")
+        else:
+            index, position = places[cell][0]
+            problem = chain_fault(cell, chains[index], index, position, netlist)
+            if problem:
+                found.append(f"{cell} in chain {index}: {problem}")
+
+    # clock
+    net = pin_net.get((cell, "CLK"))
+    if "CLK" not in named and net is None:
+        found.append(f"{cell} CLK is off {CLOCKS[flavour]}, on no net")
+    elif "CLK" not in named:
+        origin, _, problem = netlist.source(net)
+        if problem:
+            found.append(f"{cell} CLK is off {CLOCKS[flavour]}, on net {net}: {problem}")
+        elif origin[0] != "PIN" and netlist.master(origin[0]).startswith("ICG"):
+            found.append(f"{cell} CLK is gated by {origin[0]}, on net {net}")
+        elif origin != ("PIN", CLOCKS[flavour]):
+            found.append(f"{cell} CLK is off {CLOCKS[flavour]}, on net {net} driven from {' '.join(origin)}")
+    return found
+
+
+def check_flops(clusters, design, chains, netlist, used):
+    places = chain_places(chains)
     count = good = 0
     for cluster, plan in clusters.items():
         for cell in plan["cells"]:
             flavour = kind(cell, cluster)
-            if flavour not in CLOCKS or cell not in design["components"]:
+            if flavour not in CLOCKS or cell not in design["components"] or cell in used:
                 continue
             count += 1
-            before = len(faults["flops"])
-            pin_net = design["pin_net"]
-
-            # data input
-            net = pin_net.get((cell, "D"))
-            if net != cluster + "_low":
-                faults["flops"].append(f"{cell} D is off {cluster}_low, on {'net ' + net if net else 'no net'}")
-
-            # scan enable
-            # Repair buffers the scan_en tree with inverter pairs as well as buffers, so inverters
-            # are accepted in even count.
-            net = pin_net.get((cell, "SE"))
-            if net is None:
-                faults["flops"].append(f"{cell} SE is off scan_en, on no net")
-            else:
-                origin, inverted, problem = netlist.source(net)
-                if problem or origin != ("PIN", "scan_en") or inverted % 2:
-                    reason = problem or ("through an odd number of inverters" if origin == ("PIN", "scan_en")
-                                         else f"driven from {' '.join(origin)}")
-                    faults["flops"].append(f"{cell} SE is off scan_en, on net {net} {reason}")
-
-            # chain
-            if not places[cell]:
-                faults["flops"].append(f"{cell} is in no scan chain")
-            elif len(places[cell]) > 1:
-                faults["flops"].append(f"{cell} is in {len(places[cell])} places of the chain report")
-            else:
-                index, position = places[cell][0]
-                problem = chain_fault(cell, chains[index], index, position, netlist)
-                if problem:
-                    faults["flops"].append(f"{cell} in chain {index}: {problem}")
-
-            # clock
-            net = pin_net.get((cell, "CLK"))
-            if net is None:
-                faults["flops"].append(f"{cell} CLK is off {CLOCKS[flavour]}, on no net")
-            else:
-                origin, _, problem = netlist.source(net)
-                if problem:
-                    faults["flops"].append(f"{cell} CLK is off {CLOCKS[flavour]}, on net {net}: {problem}")
-                elif origin[0] != "PIN" and netlist.master(origin[0]).startswith("ICG"):
-                    faults["flops"].append(f"{cell} CLK is gated by {origin[0]}, on net {net}")
-                elif origin != ("PIN", CLOCKS[flavour]):
-                    faults["flops"].append(f"{cell} CLK is off {CLOCKS[flavour]}, on net {net} driven from "
-                                           f"{' '.join(origin)}")
-
-            good += len(faults["flops"]) == before
-    notes["flops"].append(f"{good} of {count} spare flops with D tied, SE on scan_en, once in the chains "
+            found = flop_faults(cell, cluster, flavour, chains, places, netlist)
+            faults["flops"] += found
+            good += not found
+    free = "free " if used else ""
+    notes["flops"].append(f"{good} of {count} {free}spare flops with D tied, SE on scan_en, once in the chains "
                           f"and CLK on an ungated leaf")
+
+
+# A used spare has every named pin on its listed net and drives a load from a listed output. A gate's
+# pins that the list leaves out stay as in the base, and so do a flop's clock, scan and QN pins.
+def check_used(clusters, design, library, chains, netlist, uses):
+    spare_names = {cell: cluster for cluster, plan in clusters.items() for cell in plan["cells"]}
+    places = chain_places(chains)
+    pin_net = design["pin_net"]
+    good = 0
+    for spare, listed in uses.items():
+        before = len(faults["used"])
+        cluster = spare_names.get(spare)
+        placed = design["components"].get(spare)
+        pins = library.get(placed[0], {"pins": {}})["pins"] if placed else {}
+        flavour = kind(spare, cluster) if cluster else None
+        if cluster is None:
+            faults["used"].append(f"{spare} is not a planned spare")
+        elif flavour == "tie":
+            faults["used"].append(f"{spare} is a tie cell, not a spare gate or flop")
+        elif placed is None:
+            faults["used"].append(f"{spare} is missing")
+        elif not pins:
+            faults["used"].append(f"{spare}: no pins of {placed[0]} in the cell library")
+        if len(faults["used"]) > before:
+            continue
+
+        for pin in sorted(set(listed) - set(pins)):
+            faults["used"].append(f"{spare} has no pin {pin}")
+        for pin, direction in sorted(pins.items()):
+            net = pin_net.get((spare, pin))
+            where = f"net {net}" if net else "no net"
+            if pin in listed:
+                if net != listed[pin]:
+                    faults["used"].append(f"{spare} {pin} is on {where}, not {listed[pin]}")
+                elif direction == "OUTPUT":
+                    loads = [(inst, name) for inst, name in design["nets"][net]
+                             if netlist.direction(inst, name) == "INPUT"]
+                    drivers = netlist.drivers(net)
+                    if not loads:
+                        faults["used"].append(f"{spare} output {pin} drives nothing on {net}")
+                    if drivers != [(spare, pin)]:
+                        named = ", ".join(f"{inst} {name}" for inst, name in drivers)
+                        faults["used"].append(f"{net} is driven by {named}, not only {spare} {pin}")
+            elif flavour in CLOCKS:
+                continue
+            elif direction == "INPUT" and net != cluster + "_low":
+                faults["used"].append(f"{spare} input {pin} is not listed and off {cluster}_low, on {where}")
+            elif direction == "OUTPUT" and net is not None:
+                faults["used"].append(f"{spare} output {pin} is not listed and on net {net}")
+        if flavour in CLOCKS:
+            faults["used"] += flop_faults(spare, cluster, flavour, chains, places, netlist, listed)
+        good += len(faults["used"]) == before
+    notes["used"].append(f"{good} of {len(uses)} listed spares wired as listed")
+
+
+def check_moves(design, moves):
+    before = len(faults["moves"])
+    for (inst, pin), (old, new) in moves.items():
+        net = design["pin_net"].get((inst, pin))
+        if inst not in design["components"]:
+            faults["moves"].append(f"{inst} is missing")
+        elif (inst, pin) in design["nets"].get(old, []):
+            faults["moves"].append(f"{inst} {pin} is still on {old}")
+        elif (inst, pin) not in design["nets"].get(new, []):
+            faults["moves"].append(f"{inst} {pin} is on {'net ' + net if net else 'no net'}, not {new}")
+    good = len(moves) - (len(faults["moves"]) - before)
+    notes["moves"].append(f"{good} of {len(moves)} listed pins moved")
+
+
+# Nets named like the list's new nets (eco2_ for the second change) must hold exactly the pins
+# that the list puts on them, because the change adds no cell that could explain another pin.
+def check_new_nets(design, uses, moves):
+    expected = defaultdict(set)
+    for spare, listed in uses.items():
+        for pin, net in listed.items():
+            expected[net].add((spare, pin))
+    for (inst, pin), (_, new) in moves.items():
+        expected[new].add((inst, pin))
+    new_net = re.compile(r"eco\d*_")
+    prefixes = tuple(sorted({new_net.match(net).group(0) for net in expected if new_net.match(net)}))
+    if not prefixes:
+        notes["new nets"].append("the list names no new net")
+        return
+
+    found = sorted(net for net in design["nets"] if net.startswith(prefixes))
+    good = 0
+    for net in found:
+        before = len(faults["new nets"])
+        if net not in expected:
+            faults["new nets"].append(f"net {net} is not in the list")
+        for inst, pin in design["nets"][net]:
+            if net in expected and (inst, pin) not in expected[net]:
+                faults["new nets"].append(f"{net} also holds {inst} {pin}")
+        good += len(faults["new nets"]) == before
+    notes["new nets"].append(f"{good} of {len(found)} nets named {' or '.join(p + '*' for p in prefixes)} "
+                             f"hold exactly their listed pins")
 
 
 # Nearest spare to every cell, in database units. Cells are taken a grid tile at a time, against
@@ -439,7 +589,7 @@ def farthest(cells, spares, limit):
     return found[worst][0], cells[worst][0], found[worst][1], beyond
 
 
-def check_distances(clusters, design, library, limit, port_limit):
+def check_distances(clusters, design, library, limit, port_limit, used):
     dbu = design["dbu"]
     spare_names = {cell: cluster for cluster, plan in clusters.items() for cell in plan["cells"]}
     spares = defaultdict(list)
@@ -448,7 +598,7 @@ def check_distances(clusters, design, library, limit, port_limit):
     for name, entry in design["components"].items():
         point = centre(entry, library, dbu)
         if name in spare_names:
-            if point:
+            if point and name not in used:
                 spares[kind(name, spare_names[name])].append((name, *point))
         elif entry[0].startswith(FILL) or library.get(entry[0], {}).get("class") == "BLOCK":
             continue
@@ -461,6 +611,8 @@ def check_distances(clusters, design, library, limit, port_limit):
             faults[rule].append(f"{number} cells of {master} without a size or a place")
 
     # core functions
+    if used:
+        notes["distance"].append(f"{len(used)} used spares left out as no longer available")
     if not cells:
         faults["distance"].append("no standard cell found")
     for flavour in KINDS:
@@ -508,34 +660,55 @@ def check_distances(clusters, design, library, limit, port_limit):
 # MAIN
 
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: spares.py DEF PLAN CHAINS DISTANCE_UM AXI_DISTANCE_UM")
-    def_path, plan_path, chains_path = sys.argv[1:4]
-    limit, port_limit = float(sys.argv[4]), float(sys.argv[5])
+    arguments = sys.argv[1:]
+    used_path = None
+    if "--used" in arguments[:-1]:
+        at = arguments.index("--used")
+        used_path = arguments[at + 1]
+        del arguments[at:at + 2]
+    if len(arguments) != 5 or any(word.startswith("--") for word in arguments):
+        sys.exit("usage: spares.py DEF PLAN CHAINS DISTANCE_UM AXI_DISTANCE_UM [--used SPARE_LIST]")
+    def_path, plan_path, chains_path = arguments[:3]
+    limit, port_limit = float(arguments[3]), float(arguments[4])
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+    rules = RULES + (CHANGE_RULES if used_path else ())
 
     blocked = {}
     clusters, problems = read_plan(plan_path)
     for problem in problems:
         faults["present"].append(problem)
     if clusters is None or problems:
-        for rule in RULES[1:]:
+        for rule in rules[1:]:
             blocked[rule] = f"the plan {plan_path} is not read in full"
     chains, problems = read_chains(chains_path)
     for problem in problems:
         faults["flops"].append(problem)
     if chains is None:
         blocked["flops"] = "no chain report"
+        if used_path:
+            blocked["used"] = "no chain report"
+
+    # The spares that a change takes are known only from its list, so every rule but present waits
+    # for the whole list rather than judge a used spare as a free one.
+    uses, moves = {}, {}
+    if used_path:
+        uses, moves, problems = read_used(used_path)
+        for problem in problems:
+            faults["used"].append(problem)
+        if problems:
+            for rule in rules[1:]:
+                if rule != "used":
+                    blocked.setdefault(rule, f"the list {used_path} is not read in full")
     library, error = read_library([os.path.join(platform, "lef", name) for name in LIBRARIES])
     if error:
-        for rule in RULES[1:]:
+        for rule in rules[1:]:
             blocked.setdefault(rule, error)
     design, error = read_def(def_path)
     if error:
-        for rule in RULES:
+        for rule in rules:
             blocked.setdefault(rule, error)
     elif design["unparsed"]:
-        for rule in RULES:
+        for rule in rules:
             blocked.setdefault(rule, f"{len(design['unparsed'])} statements of {def_path} not understood, "
                                      f"such as {design['unparsed'][0]}")
 
@@ -543,24 +716,30 @@ def main():
         check_present(clusters, design)
     netlist = Netlist(design, library)
     if "ties" not in blocked:
-        check_ties(clusters, design, library, netlist)
+        check_ties(clusters, design, library, netlist, uses)
     if "flops" not in blocked:
-        check_flops(clusters, design, chains, netlist)
+        check_flops(clusters, design, chains, netlist, uses)
     if "distance" not in blocked:
-        check_distances(clusters, design, library, limit, port_limit)
+        check_distances(clusters, design, library, limit, port_limit, uses)
+    if used_path and "used" not in blocked:
+        check_used(clusters, design, library, chains, netlist, uses)
+    if used_path and "moves" not in blocked:
+        check_moves(design, moves)
+    if used_path and "new nets" not in blocked:
+        check_new_nets(design, uses, moves)
     for rule, reason in blocked.items():
         faults[rule].append(f"not evaluated, {reason}")
 
     # REPORT
-    for rule in RULES + ("drift",):
+    for rule in rules + ("drift",):
         for text in faults[rule][:LISTED]:
             print(f"FAIL {rule}: {text}")
         if len(faults[rule]) > LISTED:
             print(f"FAIL {rule}: {len(faults[rule]) - LISTED} more faults not listed")
         for text in notes[rule]:
             print(f"{rule}: {text}")
-    total = sum(len(faults[rule]) for rule in RULES)
-    failed = [rule for rule in RULES if faults[rule]]
+    total = sum(len(faults[rule]) for rule in rules)
+    failed = [rule for rule in rules if faults[rule]]
     print(f"spares: {total} faults in {', '.join(failed)}" if total else "spares: every rule passes")
     sys.exit(1 if total else 0)
 

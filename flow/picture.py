@@ -1,4 +1,5 @@
 # Run as: klayout -zz -r flow/picture.py -rd def_file=IN.def -rd out=OUT.png -rd platform=DIR [-rd width=1600]
+#         [-rd used=LIST], LIST being a metal-only change's list of the spares that it takes
 import collections
 import os
 import re
@@ -95,6 +96,13 @@ classes = [
     ("port", re.compile(r"^(input\d+|output\d+|port_buf\d+|scan_in_gate_|scan_out_gate_|axi_delay_)")),
     ("logic", re.compile(r"^_\d+_$")),
 ]
+used_list = globals().get("used")
+used = set()
+if used_list:
+    for line in open(used_list):
+        words = line.split("#")[0].split()
+        if words and words[0] == "use":
+            used.add(words[1])
 kind = {}
 unit = {}
 for name in components:
@@ -108,6 +116,9 @@ for name in components:
         unit[name] = "u_reset_sync"
         continue
     kind[name] = "other"
+    if name in used:
+        kind[name] = "used"
+        continue
     for label, pattern in classes:
         if pattern.match(name):
             kind[name] = label
@@ -151,7 +162,8 @@ colours = {"u_ingest": 0x4e79a7, "u_sequencer": 0xf28e2b, "u_window": 0xe15759, 
            "lane1": 0x6cc24a, "lane2": 0xa8dc8c, "u_packer": 0xb07aa1, "u_axi_regs": 0xedc948,
            "u_rb": 0x9c755f, "u_reset_sync": 0xff5fa0,
            "logic": 0xc0c0c0, "clock": 0x000000, "hold": 0x5a5a5a, "repair": 0x8c8c8c,
-           "port": 0x00a5b5, "tap": 0xd2d2d2, "fill": 0xf2f2f2, "eco": 0x0000ff, "spare": 0xff0000, "other": 0xff00ff}
+           "port": 0x00a5b5, "tap": 0xd2d2d2, "fill": 0xf2f2f2, "eco": 0x0000ff, "spare": 0xff0000, "used": 0x00c8ff,
+           "other": 0xff00ff}
 neutral = [("eco", "ECO cells"), ("clock", "clock tree"), ("hold", "hold"), ("repair", "repair"), ("port", "ports, scan"),
            ("tap", "taps"), ("fill", "fill")]
 
@@ -186,6 +198,10 @@ for name, (macro, x, y, orient) in components.items():
     key = kind[name]
     if key in ("unit", "logic") and name in unit:
         key = unit[name]
+    if key == "used":
+        top.shapes(layer(key)).insert(shape.enlarged(2.0, 2.0))
+        clusters[name.split("_")[1]] += shape
+        continue
     top.shapes(layer(key)).insert(shape)
     if key == "spare":
         clusters[name.split("_")[1]] += shape
@@ -263,6 +279,10 @@ for group, label, _ in pin_groups[2:]:
 # Spare cells appear in the legend only on a layout that has them.
 if counts["spare"]:
     neutral.insert(0, ("spare", "spare cells"))
+if counts["used"]:
+    neutral.insert(1, ("used", "spares taken by the change"))
+if not counts["eco"]:
+    neutral.remove(("eco", "ECO cells"))
 legend = [(key, names[key]) for key in unit_order] + neutral
 if orphans > 100:
     legend.append(("logic", "no unit"))
@@ -294,13 +314,16 @@ def style(key, fill, frame=None, width=0, dither=0):
 
 
 for key in layers:
-    if key in colours:
+    if key in colours and key != "used":
         style(key, colours[key])
 for key in layers:
     if key.startswith("swatch_"):
         style(key, colours[key[7:]], 0x606060, 1)
     elif key.startswith("pin_"):
         style(key, pin_colours[key[4:]])
+# Spares that a change took are drawn above every cell.
+if "used" in layers:
+    style("used", colours["used"], 0x000000, 1)
 style("macro", 0xf7f7f2, 0x202020, 2)
 style("text", 0x101010)
 
