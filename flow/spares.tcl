@@ -1,12 +1,3 @@
-# SPARE CELLS
-# Procedures of the spare base (release 1.3). A build uses them only when its settings file sets
-# spare_grid; releases 1.0 to 1.2 never call them.
-#
-# create_spares  after global placement: clusters of spare gates, a tie-low cell and spare scan
-#                flops at the plan's grid points, and the plan written to the build folder
-# fix_spares     after placement's legalization: every spare FIRM, positions recorded
-# check_spares   after each later stage: every spare present, with its cell, where it was fixed
-
 # The standard-cell regions of the floorplan: the band under the macro row, the west end and the
 # channel inside each pair. Each is {name llx lly urx ury} in um. Gaps between macros narrower
 # than a micron are the back-to-back halos of two pairs and hold no cells.

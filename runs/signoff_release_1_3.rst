@@ -94,7 +94,13 @@ are estimates.
 
 The spare base needs 105 fewer hold buffers than the grade, with its hold margin at FF 1.0 ps lower.
 Hold repair pads the ends under its margin only, so the count follows where the tree puts each
-leaf, and the spare flops' own shift paths took 2 buffers.
+leaf, and the spare flops' own shift paths took 2 buffers. The hold classes of this run's final
+layouts (``make grade-hold-classes`` and ``make spares-hold-classes``, the flow's extraction at FF)
+give the cause. The SRAM branch lags the flops' leaves by 4.1 ps in the spare base against 11.6 ps
+in the grade, so the SRAM inputs took 77 buffers against 190, and the core's functional ends took 8
+against 50. The lowest margin moved from a port input (6.3 ps in the grade) to a scan shift path
+(5.2 ps, 8.7 in the grade), because the chains were stitched anew around the spare flops and a
+shift path that meets the repair's 2 ps margin gets no buffer.
 
 Releases 1.0 to 1.2 unchanged
 -----------------------------
