@@ -1,7 +1,7 @@
 ramus-fru design review
 =======================
 
-The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. The plan of release 1.3, the grade rebuilt with spare cells in its base, was reviewed once in the same way, which added H1 to H5. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
+The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. The plan of release 1.3, the grade rebuilt with spare cells in its base, was reviewed once in the same way, which added H1 to H5. The plan of release 1.4, ``ERR_COUNT`` saturating and cleared by a write as a metal-only change on that base, was reviewed once in the same way, from the requirements, the plan, the released project and a built copy of release 1.0, which added J1 to J5. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
 
 Findings
 --------
@@ -325,3 +325,28 @@ Findings
      - moderate
      - Correlation is measured on every class with endpoints under 40 ps, on one layout timed once with the flow's parasitics and once with sign-off's, and the gap by class is given before and after any correction. The +13.1 ps path was identified (``pass_need[9]`` to ``pass_map[65]``) and release 1.2's record and README were corrected.
      - the correlation table in the spare base's run record
+   * - J1
+     - The bench already lists twelve runs, the sign-off command takes twelve at most, reaches nothing inside the design and keeps all runs to about 40 s together, each repeated on two netlists from four starts. Saturation needs 65,536 tile errors, about three times the cycles of the workload strip, and a preload from the bench reaches inside the design and cannot act on a flat netlist.
+     - serious
+     - No new run and no preload. The clear cases go into the existing register and strip runs and the resets around the clear into the reset run. Saturation is tested by an own simulation at the ports on the patched RTL and the final netlist, which fails on release 1.3's RTL as its bad case, because it does not fit the bench's time.
+     - the bench on the patched RTL and both netlists; ``check-err-count`` and ``check-err-count-bad`` in ``make signoff``; the testbench plan
+   * - J2
+     - In release 1.0's layout the ``~rst`` leaf into the 16 ``err_count`` D gates also feeds ``strip_count`` and ``r_half`` (28 loads), and the ``rst`` leaf into the counter's enable the sequencer's state and ``irq_status`` (12 loads). A clear joined to either leaf zeroes other registers or resets the strip.
+     - serious
+     - Pin moves on ``err_count``'s own D cone only, taken from the spare base's netlist, and no net of the base driven anew: 19 pins move, to ``rst`` or the clear (16), to the gated count enable (1) and to bit 0's clear terms (2).
+     - strict equivalence of the final netlist with the patched RTL (``eco2-equivalence-final``); sign-off's equiv and rtl checks; the bench's ``STRIP_COUNT`` and strip checks
+   * - J3
+     - If the clear wins over a tile error in its cycle, an interrupt routine that writes 0x014 reads 0 for an error that came after its own clear, while ``IRQ_STATUS.tile_error`` and ``irq`` are set for it.
+     - moderate
+     - A tile error in the clear's cycle counts after it, so ``ERR_COUNT`` reads 1, as ``IRQ_STATUS`` keeps a new event over a clear. The interface's table of requests that meet has the row.
+     - the bench's clear case with an error in the clear's ``clk`` cycle
+   * - J4
+     - Spares chosen on release 1.0's placement would be 24 to 26 um from the counter, past the 21 um of the wire-cost table. The AXI-to-core sample needed two hold buffers in release 1.0, and the spare base's AXI tree leads the core tree by about 18 ps at FF. The tie is low only, so a partly used AND-type spare sticks at 0.
+     - serious
+     - Spares chosen per kind from the spare base's own layout, with their distances as built and their cost at SS (*Spares of the ERR_COUNT change*). Every used spare has all its inputs on signals of the change. The sample path was timed without a buffer before any was taken for hold.
+     - the ECO stage's timing of the new paths at SS, TT and FF and sign-off's hold, in the run record of release 1.4
+   * - J5
+     - A used-spare list generated from the ECO layout exempts whatever the ECO touched, so the spare check cannot fail.
+     - serious
+     - The list of spares and pin moves (``eco/errcount_spares.txt``) was committed before the change was laid out, and the ECO stage and the spare check both read it. The check holds each listed spare to its listed nets, the listed pins to their new nets, the new nets to exactly their listed pins, and every free spare to the base's rules.
+     - ``check-spares`` on the ECO layout and ``check-spares-used-bad``, with a planted fault for each rule

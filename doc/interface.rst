@@ -6,31 +6,31 @@ This document gives what is seen at the ports and registers of ``ramus_fru``. Th
 Ports
 -----
 
-=====================  =====  =====  ============  ==========================================================
-port                   dir    bits   clock         meaning
-=====================  =====  =====  ============  ==========================================================
-``clk``                in     1                    core clock, 1.1 GHz (1.25 GHz in the grade of release 1.2)
-``rst_n``              in     1      async         core reset, low active
-``axi_aclk``           in     1                    AXI clock, 550 MHz (625 MHz in the grade), rising with every other ``clk`` edge
-``axi_aresetn``        in     1      axi_aclk      AXI reset, low active
-``tile_valid``         in     1      clk           a tile beat is offered
-``tile_ready``         out    1      clk           the beat is taken when both are high
-``tile_data``          in     128    clk           samples in 119:0, tag in 127:120
-``pix_valid``          out    1      clk           an output word is offered
-``pix_ready``          in     1      clk           the word is taken when both are high
-``pix_data``           out    128    clk           four pixels in 119:0, tag in 127:120
-``pix_sync``           out    1      clk           one cycle, in the reference read cycle of every row
-``axi_aw*``            in/out        axi_aclk      ``awvalid``, ``awready``, ``awaddr[11:0]``
-``axi_w*``             in/out        axi_aclk      ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
-``axi_b*``             in/out        axi_aclk      ``bvalid``, ``bready``, ``bresp[1:0]``
-``axi_ar*``            in/out        axi_aclk      ``arvalid``, ``arready``, ``araddr[11:0]``
-``axi_r*``             in/out        axi_aclk      ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
-``irq``                out    1      axi_aclk      high while an enabled status bit is set
-``scan_en``            in     1                    scan shift enable, low in functional mode
-``test_mode``          in     1                    scan test mode, low in functional mode
-``scan_in``            in     16                   scan chain inputs
-``scan_out``           out    16                   scan chain outputs
-=====================  =====  =====  ============  ==========================================================
+=====================  ======  =====  ============  ==========================================================
+port                   dir     bits   clock         meaning
+=====================  ======  =====  ============  ==========================================================
+``clk``                in      1                    core clock, 1.1 GHz (1.25 GHz in the grade of release 1.2)
+``rst_n``              in      1      async         core reset, low active
+``axi_aclk``           in      1                    AXI clock, 550 MHz (625 MHz in the grade), rising with every other ``clk`` edge
+``axi_aresetn``        in      1      axi_aclk      AXI reset, low active
+``tile_valid``         in      1      clk           a tile beat is offered
+``tile_ready``         out     1      clk           the beat is taken when both are high
+``tile_data``          in      128    clk           samples in 119:0, tag in 127:120
+``pix_valid``          out     1      clk           an output word is offered
+``pix_ready``          in      1      clk           the word is taken when both are high
+``pix_data``           out     128    clk           four pixels in 119:0, tag in 127:120
+``pix_sync``           out     1      clk           one cycle, in the reference read cycle of every row
+``axi_aw*``            in/out         axi_aclk      ``awvalid``, ``awready``, ``awaddr[11:0]``
+``axi_w*``             in/out         axi_aclk      ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+``axi_b*``             in/out         axi_aclk      ``bvalid``, ``bready``, ``bresp[1:0]``
+``axi_ar*``            in/out         axi_aclk      ``arvalid``, ``arready``, ``araddr[11:0]``
+``axi_r*``             in/out         axi_aclk      ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+``irq``                out     1      axi_aclk      high while an enabled status bit is set
+``scan_en``            in      1                    scan shift enable, low in functional mode
+``test_mode``          in      1                    scan test mode, low in functional mode
+``scan_in``            in      16                   scan chain inputs
+``scan_out``           out     16                   scan chain outputs
+=====================  ======  =====  ============  ==========================================================
 
 Tile input
 ----------
@@ -71,7 +71,9 @@ offset   name               type   fields
                                    has arrived)
 0x00C    ``IRQ_STATUS``     W1C    0 ``tile_error``, 1 ``strip_done``; sticky, in the core domain
 0x010    ``IRQ_ENABLE``     RW     0 ``tile_error``, 1 ``strip_done``
-0x014    ``ERR_COUNT``      RO     15:0 tiles dropped or with discarded beats, wraps
+0x014    ``ERR_COUNT``      RO     15:0 tiles dropped or with discarded beats, wraps; from release
+                            (WC)   1.4 it holds at 0xFFFF and any write clears it, see
+                                   `Error count`_
 0x018    ``STRIP_COUNT``    RO     15:0 strips completed, wraps
 0x01C    ``POSITION``       RO     12:0 ``out_rows`` (``pix_sync`` pulses of the strip so far, that is rows
                                    started), 28:16 ``in_rows`` (input rows of the strip whose last beat
@@ -87,6 +89,25 @@ offset   name               type   fields
 =======  =================  =====  ==============================================================
 
 Every RW register resets to zero with ``axi_aresetn``. ``IRQ_STATUS``, ``ERR_COUNT``, ``STRIP_COUNT``, ``POSITION`` and the ``STATUS`` bits ``active`` and ``ingest_done`` reset with ``rst_n``. ``irq`` is registered on ``axi_aclk`` and is ``|(IRQ_STATUS & IRQ_ENABLE)`` one AXI cycle later. Unused bits read as zero.
+
+Error count
+~~~~~~~~~~~
+
+From release 1.4, ``ERR_COUNT`` counts up to 0xFFFF and holds there, so that software can tell
+many errors from few, and any write to 0x014 clears it, whatever its data and strobes, so that
+software can start a new count. The write returns OKAY, as it does in every release. The clear
+reaches the core like the ``IRQ_STATUS`` clear: the AXI write raises it for one ``axi_aclk`` cycle,
+and only its first ``clk`` cycle acts. A tile error in that cycle counts after the clear, so
+``ERR_COUNT`` then reads 1. ``IRQ_STATUS.tile_error`` is set by every error, at 0xFFFF too.
+``rst_n`` clears the count, and ``axi_aresetn`` alone leaves it. ``STRIP_COUNT`` keeps wrapping,
+because software takes differences of it.
+
+====================  ==========================================  ==================================
+release               at 0xFFFF and one more error                write to 0x014
+====================  ==========================================  ==================================
+1.0 to 1.3            wraps to 0                                  OKAY, no effect
+1.4                   stays at 0xFFFF                             OKAY, clears the count
+====================  ==========================================  ==================================
 
 Strip sequence
 ~~~~~~~~~~~~~~
@@ -126,6 +147,7 @@ AXI write to the set registers during a strip      the strip keeps its copy; the
 set registers written after ``COMMIT``             the committed set is unchanged until the next ``COMMIT``
 ``COMMIT`` written in the cycle of the copy        the core takes the older set; ``pending`` stays 1 for the new one
 ``IRQ_STATUS`` clear and a new event together      the new event wins: the bit stays set
+``ERR_COUNT`` clear and a tile error together       from release 1.4 the error counts after the clear: ``ERR_COUNT`` reads 1
 ``CTRL.enable`` cleared during a strip             the strip runs to its end; no new strip starts
 ``pix_ready`` low at a row start                   the reference read waits for room for 11 words
 ``rst_n`` during a strip                           the strip is abandoned; ``tile_ready`` and ``pix_valid`` low from the

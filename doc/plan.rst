@@ -19,14 +19,14 @@ Geometry and density levels
 
 A strip is ``W`` = 1,024 columns (x = 0 to 1023) by ``H`` rows (y = 0 to H-1), with ``H`` = 16 x ``NT`` and ``NT`` tile rows. Tile (c, t) covers columns 16c to 16c+15 and rows 16t to 16t+15, so a tile row has 64 tiles. Every tile has one density level.
 
-=====  ====  =======  ================================================
-level  code  step s   samples
-=====  ====  =======  ================================================
-full   0     1        every pixel
-half   1     2        pixels with even x and even y
-quarter 2    4        pixels with x and y both multiples of 4
-empty  3     (none)   tag code only, for a tile that sends nothing in a pass
-=====  ====  =======  ================================================
+=======  ====  =======  ================================================
+level    code  step s   samples
+=======  ====  =======  ================================================
+full     0     1        every pixel
+half     1     2        pixels with even x and even y
+quarter  2     4        pixels with x and y both multiples of 4
+empty    3     (none)   tag code only, for a tile that sends nothing in a pass
+=======  ====  =======  ================================================
 
 A sample of a half or quarter tile is a coarse sample. Its coarse index is ``i = x / s`` (0 to 511 at half rate, 0 to 255 at quarter rate) and its row is ``y``. A pixel is 30 bits: R in bits 29:20, G in 19:10, B in 9:0, each 10 bits unsigned.
 
@@ -609,6 +609,95 @@ and the tie nets are never buffered. The flops are left free, because the tree b
 dont_touch flop. After placement's legalization every spare is set FIRM and its position is
 recorded. The clock-tree, routing and ECO stages legalize again, and each of them compares every
 spare with the record and stops if one moved, changed its cell or went.
+
+Release 1.4 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 makes ``ERR_COUNT`` hold at 0xFFFF and makes any write to 0x014 clear it (see
+*ramus-fru interface*, "Error count"). It is release 1.3's spare base with the change made in metal
+alone: every cell, its place and orientation, and fill stay as they are, and only signal wiring on
+M1 to M7 changes, by taking spare gates and spare flops of the base. It is signed off on the
+grade's limits at 800 and 1,600 ps. Releases 1.0 to 1.3 are not changed by it. The RTL and
+testbench changes are patches in ``eco/``, which ``make eco2-src`` applies to a copy of the grade's
+patched sources, and the copy's synthesis is the reference of the change.
+
+The change adds two registers, both without a reset pin, because the spare flop (``SDFHx1``) has
+none:
+
+- ``err_clear`` in the register port is high for one ``axi_aclk`` cycle after a write to 0x014 is
+  accepted, like ``irq_clear``. Its synchronous reset lies in its D logic, as for every AXI
+  register.
+- ``err_clear_previous`` in the sequencer samples it on ``clk``, and the clear acts only in the first
+  ``clk`` cycle of the two (``err_clear & ~err_clear_previous``). Like ``clear_previous`` it has no
+  reset, so a clear still high when the core leaves reset is not taken for a new one.
+
+In that cycle the count is set to ``tile_error``, so an error in the clear's cycle counts after it.
+Otherwise the count takes ``tile_error`` while it is below 0xFFFF.
+
+Gate form
+^^^^^^^^^
+
+The gate form was taken from the spare base's final netlist before the change was laid out. It
+drives no net of the base anew. In the base, ``rst`` reaches the counter's D logic through the
+leaves ``net5004`` and ``net6182``, which also feed ``STRIP_COUNT``, ``r_half`` and the sequencer's
+state, so the clear is never joined to them. Instead, 19 pins of the counter's own D cone move to
+new nets:
+
+- ``rst`` becomes ``rst`` or the clear at every bit but bit 0 (two pins on ``rst``, 14 on its
+  inverse).
+- The enable of the hold and increment terms takes ``tile_error`` only below 0xFFFF. The increment
+  terms keep the plain ``tile_error``, because at 0xFFFF every incremented bit is 0 already.
+- Bit 0 takes ``tile_error`` in the clear's cycle (two pins).
+
+The spares are listed, with the net on each pin and every pin move, in ``eco/errcount_spares.txt``.
+Ten gates and two flops are used, from the cluster by the register port (``spare_37``) and the
+cluster by the counter (``spare_55``):
+
+=====================  ======================  ==================================================
+spare                  function                net
+=====================  ======================  ==================================================
+``spare_37_nand2_0``   address, inverted       NAND2 of ``axi_awaddr[4]`` and ``axi_awaddr[9:5]`` zero
+``spare_37_inv_1``     address                 word 0x005 with ``axi_awaddr[3:2]`` and [11:10] below
+``spare_37_and4_0``    next ``err_clear``      AND of not ``axi_rst``, ``write_accept``, the address
+``spare_37_axi_flop``  ``err_clear``           stores the next value, QN stays in its chain
+``spare_37_inv_0``     ``err_clear``, true     the flop's QN inverted
+``spare_55_flop``      ``err_clear_previous``  stores ``err_clear``, QN stays in its chain
+``spare_55_aoi22_0``   clear pulse, inverted   ``~(err_clear & ~err_clear_previous)``
+``spare_55_nand2_0``   ``rst`` or clear        from not ``rst`` and the inverted pulse
+``spare_55_inv_0``     neither                 its inverse
+``spare_55_oai22_0``   count enable, inverted  ``~(tile_error & ~(&err_count))`` from the carry and bit 15
+``spare_55_nor2_0``    count enable            the OAI22's output inverted, NOR2 with both inputs on it
+``spare_55_nand2_1``   bit 0 low or clear      ``~(~clear & err_count[0])``
+=====================  ======================  ==================================================
+
+The core sample is read only inverted, so it needs no inverter. Each flop stores the RTL's next
+value at D, and its scan input, scan enable, clock and QN stay as stitched, so both registers keep
+full scan. The strict equivalence proof of the final netlist is given the pairing of the two spare
+flops with the RTL's registers (``eco/errcount_registers.txt``), since renaming a cell would break
+the base's layers.
+
+*ramus-fru integration notes*, "Spares of release 1.4", gives each spare's distance to the pins
+that it joins and its cost at SS, from the base's layout. The path from the AXI flop to the core
+sample is the only new path between the two clocks. In the base the AXI tree leads the core tree by
+about 18 ps at FF, and the flow's timing of the ECO layout gives that path +16.4 ps of hold without
+a buffer, so no spare buffer is taken for hold.
+
+ECO stage
+^^^^^^^^^
+
+The ECO stage (``eco/errcount.tcl``) reads the spare base's final database, moves each listed
+spare's pins off its cluster's tie net and each listed design pin to its new net, and removes the
+wires of every net whose pins changed (27 nets). The router then runs in a scratch session read
+from that DEF (``eco/errcount_route.tcl``), in which every other net is made special with its
+wires as special shapes, so that it routes the change's nets alone on M2 to M7 and moves nothing
+else. Their routes are spliced into the edited DEF (``eco/splice_routes.py``), and the final
+database, netlists and timing are written from it (``eco/errcount_finish.tcl``). No cell is added,
+removed, resized or moved, fill stays, and no repair runs. M8, M9 and the vias V7 and V8 that join
+the mesh to M7 keep the base's shapes.
+
+After the change the free spares still reach every cell within 22.7 um for each kind, against 21 um
+in the base, because the change takes three inverters and the AOI22 and OAI22 of ``spare_55``. The
+spare check holds the free spares of the ECO layout to 23 um.
 
 Verification
 ------------
