@@ -85,7 +85,7 @@ if not icg:
 gated = net_of(unescape(icg.group(1)), "GCLK")
 rewire("spare_37_axi_flop", "CLK", net_of("spare_37_axi_flop", "CLK"), gated)
 rewire("spare_55_flop", "SE", net_of("spare_55_flop", "SE"), "net6182")
-rewire("spare_55_nand2_0", "B", "eco2_clear_n", "eco2_tile_error")
+rewire("spare_55_nand2_0", "B", "eco2_clear_n", "eco2_count_error")
 
 # MOVES
 # One pin left on its old net, and one taken off its old net but left open
