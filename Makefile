@@ -859,8 +859,8 @@ ECO2_DESIGN    := $(ECO2_SRC)/design.json
 ECO2_PATCHES   := eco/errcount_1_rtl.patch eco/errcount_2_bench.patch
 ECO2_SPARES    := eco/errcount_spares.txt
 
-# The change takes four inverters and an AOI22 and OAI22 by the register port and the counter, so
-# the free spares reach every cell within 22.7 um rather than the base's 21 um (ramus-fru block
+# The change takes the AOI22 and the OAI22 of the cluster by the counter, so the free spares of
+# those kinds reach every cell within 22.2 um rather than the base's 21 um (ramus-fru block
 # specification, "Release 1.4 change"). The check holds the free spares to that, rounded up.
 ECO2_SPARE_DISTANCE := 23.0
 ECO2_VARS       = FLOW_DIR=$(ECO2_DIR) DESIGN=$(ECO2_DESIGN) CHECK_DIR=build/checks-eco2 \

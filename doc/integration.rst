@@ -323,3 +323,29 @@ power on the workload, SS                120.5 mW                       120.4 mW
 
 The chains hold 1,301 or 1,302 flops each in chains 0 to 14 and 180 in chain 15, the spare flops
 included, so the shift of a full scan load takes 1,302 cycles.
+
+Release 1.4
+-----------
+
+Release 1.4 is the spare base with ``ERR_COUNT`` saturating at 0xFFFF and cleared by any write to
+0x014 (*ramus-fru interface*, "Error count"), made in metal alone. Its cells, their places, the
+clock trees, the scan chains, the pins and the abstract are the spare base's, and
+``make eco2-signoff-build`` writes its views into ``build/eco2/handoff`` with the same files. The
+level above takes it exactly as the spare base. Only the models change, at the few arcs that the
+new wiring touches, and the register behaviour that software sees.
+
+The change takes 12 spares of the base, listed with the net on each pin in
+``eco/errcount_spares.txt`` and with their distances and cost at SS in *Spares of the ERR_COUNT
+change*:
+
+- cluster ``spare_37`` by the register port: a NAND2, two inverters, the AND4 and the AXI spare
+  flop, which holds the clear on ``axi_aclk``;
+- cluster ``spare_55`` by the counter: the core spare flop, which samples the clear on ``clk``, and
+  the AOI22, both NAND2, an inverter, the OAI22 and a NOR2.
+
+Both flops stay in their scan chains, so the chains, their lengths and the shift of a full load
+are the spare base's. The other 1,118 spares stay free under the base's rules for a later change,
+and every cell of the block still has a free spare of each kind within 22.2 um. The change's wiring
+lies on M1 to M6 with their vias. M7 to M9 and the vias from V6 up keep the spare base's shapes, so
+a later change that keeps those masks can start from release 1.4 as from the spare base.
+

@@ -356,21 +356,21 @@ Resets
 
 Each domain has its own reset. ``axi_aresetn`` is synchronous to ``axi_aclk``. ``rst_n`` is asserted asynchronously and released through ``ramus_reset_sync`` (two stages), then distributed through one register as a synchronous reset. ASAP7 has no scan flop with an asynchronous reset, so every flop except the synchronizer's resets synchronously. Every clock-gate enable includes its domain's reset.
 
-==============  ==================  ===================================================================
-reset           minimum length      effect
-==============  ==================  ===================================================================
-``rst_n``       4 ``clk`` cycles    takes effect at the ports at the second rising edge of ``clk`` after
-                                    ``rst_n`` falls: a tile beat or pixel word can still transfer at the
-                                    first edge, none from the second edge on. It clears the strip in
-                                    flight, both maps, ingest, the window, the lanes, the output and
-                                    write-back buffers, the error and strip counters and the status
-                                    bits. The register file keeps its values. After ``rst_n`` rises, the
-                                    internal reset falls at the third rising edge of ``clk``, and the
-                                    fourth edge is the first at which the core leaves its reset state.
-``axi_aresetn`` 2 ``axi_aclk``      every AXI channel and the register file to their reset values, the
-                cycles              committed set cleared. A strip in flight runs to its end on its own
-                                    copy of the set. Core counters and status bits are kept.
-==============  ==================  ===================================================================
+=================  ==================  ===================================================================
+reset              minimum length      effect
+=================  ==================  ===================================================================
+``rst_n``          4 ``clk`` cycles    takes effect at the ports at the second rising edge of ``clk`` after
+                                       ``rst_n`` falls: a tile beat or pixel word can still transfer at the
+                                       first edge, none from the second edge on. It clears the strip in
+                                       flight, both maps, ingest, the window, the lanes, the output and
+                                       write-back buffers, the error and strip counters and the status
+                                       bits. The register file keeps its values. After ``rst_n`` rises, the
+                                       internal reset falls at the third rising edge of ``clk``, and the
+                                       fourth edge is the first at which the core leaves its reset state.
+``axi_aresetn``    2 ``axi_aclk``      every AXI channel and the register file to their reset values, the
+                   cycles              committed set cleared. A strip in flight runs to its end on its own
+                                       copy of the set. Core counters and status bits are kept.
+=================  ==================  ===================================================================
 
 While a domain is in reset, no port of it accepts a transfer: ``tile_ready``, ``pix_valid`` and ``pix_sync`` are low during the core reset, and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` during the AXI reset. An AXI write that would pulse the core domain (status clear) while the core is in reset has no effect on the core.
 
@@ -695,9 +695,10 @@ database, netlists and timing are written from it (``eco/errcount_finish.tcl``).
 removed, resized or moved, fill stays, and no repair runs. M8, M9 and the vias V7 and V8 that join
 the mesh to M7 keep the base's shapes.
 
-After the change the free spares still reach every cell within 22.7 um for each kind, against 21 um
-in the base, because the change takes three inverters and the AOI22 and OAI22 of ``spare_55``. The
-spare check holds the free spares of the ECO layout to 23 um.
+After the change the free spares reach every cell within 22.2 um for each kind, against 21 um in
+the base, because the change takes the AOI22 and the OAI22 of ``spare_55``, which were the nearest of
+their kinds to a few cells of the sequencer and the pixel output (21.7 and 22.2 um now). Every other
+kind stays within 20.5 um. The spare check holds the free spares of the ECO layout to 23 um.
 
 Verification
 ------------

@@ -9,7 +9,8 @@ C) on propagated clocks, and on extracted wires once the design is routed. From 
 is the worse of the functional and shift modes. From survey-1 on, the rows are those of the 1.25
 GHz grade at 800 ps, survey-1 being release 1.1's layout timed at that period. From spares-0 on,
 they are the spare base's (rt: area at routing), whose ECO-stage WNS counts the 25 ps margin on
-the tile inputs from spares-2 on.
+the tile inputs from spares-2 on. From baseline-14 on, they are release 1.4's metal-only change on
+the spare base, whose cells and area are the base's.
 
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 Run                       Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)   Record
@@ -49,6 +50,10 @@ spares-2                  sign-off     +19.2       0.0        +4.5      0       
 corr-2                    correlation  n/a         n/a        n/a       n/a       n/a    20,116       `spares_1g25_first.rst`_
 power-ss-13               power at SS  n/a         n/a        n/a       n/a       n/a    20,116       `signoff_release_1_3.rst`_
 release-1.3               sign-off     +19.2       0.0        +4.5      0         0      20,116       `signoff_release_1_3.rst`_
+baseline-14               rebuild      n/a         n/a        n/a       n/a       n/a    20,116       `errcount_1g25_first.rst`_
+eco2-1                    GDS (ECO)    +7.7        0.0        +5.2      0         0      20,116       `errcount_1g25_first.rst`_
+eco2-2                    GDS (ECO)    +15.0       0.0        +5.2      0         0      20,116       `errcount_1g25_first.rst`_
+eco2-2 sign-off           sign-off     +19.2       0.0        +4.5      0         0      20,116       `errcount_1g25_first.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -65,3 +70,4 @@ release-1.3               sign-off     +19.2       0.0        +4.5      0       
 .. _signoff_release_1_2.rst: signoff_release_1_2.rst
 .. _spares_1g25_first.rst: spares_1g25_first.rst
 .. _signoff_release_1_3.rst: signoff_release_1_3.rst
+.. _errcount_1g25_first.rst: errcount_1g25_first.rst
