@@ -349,3 +349,7 @@ and every cell of the block still has a free spare of each kind within 22.2 um. 
 lies on M1 to M6 with their vias. M7 to M9 and the vias from V6 up keep the spare base's shapes, so
 a later change that keeps those masks can start from release 1.4 as from the spare base.
 
+In release-1.4 the clock trees (``core_clk`` mean insertion 319.4, 244.5 and 201.4 ps at SS, TT and
+FF), the 261 hold buffers, the static IR drop (2.07%), the workload's power (128.0 mW at TT) and the
+``rst_n`` bounds (422.2, 431.7 and 434.1 ps) are the spare base's figures, and the models still come
+within 1.1 ps of the block.

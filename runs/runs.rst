@@ -54,6 +54,8 @@ baseline-14               rebuild      n/a         n/a        n/a       n/a     
 eco2-1                    GDS (ECO)    +7.7        0.0        +5.2      0         0      20,116       `errcount_1g25_first.rst`_
 eco2-2                    GDS (ECO)    +15.0       0.0        +5.2      0         0      20,116       `errcount_1g25_first.rst`_
 eco2-2 sign-off           sign-off     +19.2       0.0        +4.5      0         0      20,116       `errcount_1g25_first.rst`_
+power-ss-14               power at SS  n/a         n/a        n/a       n/a       n/a    20,116       `signoff_release_1_4.rst`_
+release-1.4               sign-off     +19.2       0.0        +4.5      0         0      20,116       `signoff_release_1_4.rst`_
 ========================  ===========  ==========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -71,3 +73,4 @@ eco2-2 sign-off           sign-off     +19.2       0.0        +4.5      0       
 .. _spares_1g25_first.rst: spares_1g25_first.rst
 .. _signoff_release_1_3.rst: signoff_release_1_3.rst
 .. _errcount_1g25_first.rst: errcount_1g25_first.rst
+.. _signoff_release_1_4.rst: signoff_release_1_4.rst

@@ -33,6 +33,23 @@ ramus_fru_1g25,setup_slack_ns,0.019807
 ramus_fru_1g25,synth_cells,54856
 ramus_fru_1g25,timed_endpoints,80256
 ramus_fru_1g25,wire_length_um,647993
+ramus_fru_1g25_eco2,bench_pixels_per_cycle,2.96
+ramus_fru_1g25_eco2,bench_read_to_output_cycles,13
+ramus_fru_1g25_eco2,bench_strip_pixels_per_cycle,2.927
+ramus_fru_1g25_eco2,cell_area_um2,11578.2
+ramus_fru_1g25_eco2,core_area_um2,31948
+ramus_fru_1g25_eco2,die_area_um2,32917.8
+ramus_fru_1g25_eco2,excepted_endpoints,8
+ramus_fru_1g25_eco2,exceptions,8
+ramus_fru_1g25_eco2,hold_slack_ns,0.004484
+ramus_fru_1g25_eco2,max_delays_ns,0.45
+ramus_fru_1g25_eco2,period_ns,0.8
+ramus_fru_1g25_eco2,pixel_rate_gpix_s,3.7
+ramus_fru_1g25_eco2,power_mw,127.96
+ramus_fru_1g25_eco2,setup_slack_ns,0.019222
+ramus_fru_1g25_eco2,synth_cells,54979
+ramus_fru_1g25_eco2,timed_endpoints,80440
+ramus_fru_1g25_eco2,wire_length_um,642227
 ramus_fru_1g25_spares,bench_pixels_per_cycle,2.96
 ramus_fru_1g25_spares,bench_read_to_output_cycles,13
 ramus_fru_1g25_spares,bench_strip_pixels_per_cycle,2.927
