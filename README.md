@@ -1,44 +1,46 @@
 # ramus-fru
 
-ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle: 3.26 Gpixel/s at 1.1 GHz, and 3.70 Gpixel/s in the 1.25 GHz grade of release 1.2. Release 1.3 is that grade built again with spare cells in its base, so that later changes of a few gates can be made in metal layers alone. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
+ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle: 3.26 Gpixel/s at 1.1 GHz, and 3.70 Gpixel/s in the 1.25 GHz grade of release 1.2. Release 1.3 is that grade built again with spare cells in its base, so that later changes of a few gates can be made in metal layers alone, and release 1.4 is the first such change: `ERR_COUNT` holds at 0xFFFF and any write clears it. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
 
-![layout](runs/layout_1g25_spares.png)
+![layout](runs/layout_1g25_eco2.png)
 
-*The routed layout of release 1.3's spare base: cells coloured by unit, the 80 spare clusters in red (each drawn a little larger than its cells), the twelve SRAMs along the north edge, pins by group (tile input north, pixel output south, AXI, clocks, resets and scan west). Drawn by `make spares-picture` from the final layout of run release-1.3. The grade's picture is runs/layout_1g25.png and release 1.1's runs/layout.png.*
+*The routed layout of release 1.4: cells coloured by unit, the 80 spare clusters in red (each drawn a little larger than its cells), the 12 spares that the `ERR_COUNT` change took in light blue (clusters `spare_37` by the register port and `spare_55` by the counter, drawn larger still), the twelve SRAMs along the north edge, pins by group (tile input north, pixel output south, AXI, clocks, resets and scan west). Drawn by `make eco2-picture` from the final layout of run release-1.4. The spare base's picture is runs/layout_1g25_spares.png, the grade's runs/layout_1g25.png and release 1.1's runs/layout.png.*
 
-**Release 1.3 is commit da74ea3.** It is the 1.25 GHz grade of release 1.2 built again from synthesis with 80 clusters of spare cells in its base, for later changes in metal layers only, on release 1.0's outline and pins. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1, the grade and the spare base in 193 minutes (its last 25 minutes beside the release run below), with every own check passing on all four layouts (16, 17, 23 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed` and `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25_spares.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared (19 of 19) and nothing open, in 30 minutes. The run is release-1.3, recorded in *Release 1.3: the spare base and the sign-off of four releases*. Releases 1.0, 1.1 and 1.2 came out with the same final files and figures as in release-1.2. Later commits change only documents, run records, the spare table and picture that the run made, and a comment in the spare base's settings, none of which changes a built file.
+**Release 1.4 is commit 708a2ba.** It is release 1.3's spare base with `ERR_COUNT` holding at 0xFFFF and cleared by any write to 0x014, wired in metal alone with 12 of the base's spare cells and no cell added, removed, resized or moved. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1, the grade, the spare base and release 1.4 in 162 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all five layouts (16, 17, 23, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed` and `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25_eco2.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared and nothing open, in 33 minutes. The run is release-1.4, recorded in *Release 1.4: the ERR_COUNT change and the sign-off of five releases*. Releases 1.0 to 1.3 came out with the same final files and figures as in release-1.3. Later commits change only documents, run records, the spare table and picture of the run, the layer report and the spare table's generator, the SS power configuration and a Makefile comment, none of which changes a built file.
+
+Release 1.3, the spare base, is commit da74ea3, signed off in run release-1.3 (*Release 1.3: the spare base and the sign-off of four releases*), and release-1.4 rebuilt it with the same final files and figures.
 
 ## Targets and results
 
-Release 1.3's figures are from run release-1.3 on commit da74ea3, and release 1.2's and 1.1's from run release-1.2, which release-1.3 repeated. Those that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
+Release 1.4's figures are from run release-1.4 on commit 708a2ba, release 1.3's from run release-1.3 on commit da74ea3, which release-1.4 repeated, and release 1.2's and 1.1's from run release-1.2, which both repeated. Those that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
 
-| target | limit | release 1.3 (spare base) | release 1.2 (1.25 GHz) | release 1.1 (1.1 GHz) |
-|---|---|---|---|---|
-| clocks | 800 / 1,600 ps; 909 / 1,818 ps | 800 / 1,600 ps | 800 / 1,600 ps | 909 / 1,818 ps |
-| setup, func, SS / TT / FF, 5% OCV | at least 0 | +19.2 / +128.4 / +174.3 ps | +19.8 / +109.7 / +163.0 ps | +18.2 / +176.3 / +230.6 ps |
-| setup, scan, SS | at least 0 | +421.1 ps | +407.5 ps | +407.1 ps |
-| hold, both modes, SS / TT / FF | at least 0 | +13.8 / +8.5 / +4.5 ps | +23.3 / +12.6 / +5.5 ps | +19.1 / +12.1 / +6.2 ps |
-| sustained rate at 3 lanes (whole rows from row 2 on) | at least 2.95 pixels a cycle | 2.960 | 2.960 | 2.960 |
-| rate over the whole strip, start included | none | 2.927 pixels a cycle | 2.927 | 2.927 |
-| pixel rate | at least 2.1 Gpixel/s | 3.70 Gpixel/s | 3.70 Gpixel/s | 3.26 Gpixel/s |
-| row-buffer read to output | exactly 13 cycles | 13 on every row | 13 on every row | 13 on every row |
-| die area | at most 32,918 um2 | 32,918 um2 (release 1.0's) | 32,918 um2 (359.64 x 91.53 um, release 1.0's) | 32,918 um2 |
-| pins and pin order | release 1.0's | equal (frozen check, abstract's pins) | equal (frozen check, abstract's pins) | equal |
-| static IR drop | at most 3% per rail | 2.07% (14.5 mV) | 2.29% (16.0 mV) | 2.11% (14.8 mV) |
-| power on the workload, TT / SS | none | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 127.8 / 120.4 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
-| leakage, TT / SS | none | 1.59 / 1.93 mW | 1.59 / 1.92 mW | 1.58 / 1.85 mW |
-| cells | about 50,000 planned (100,000 in the limits) | 54,856 from synthesis, 65,946 instances | 54,856 from synthesis, 64,885 instances | 54,858 reference synthesis, 65,404 instances |
-| spare cells | none | 1,130 in 80 clusters, 150.6 um2, every cell within 17.9 um of each kind (check at 21 um) | none | none |
-| SLVT share | at most 28% of instances | 2.7% (final layout) | 3.2% (final layout) | 1.9% |
-| utilization | 53% at the start | 55.7% at the start, 63.0% routed | 55.7% at the start, 62.5% routed | 62.7% routed |
-| hold buffers | none | 261 | 366 | 303 |
-| DRC, routing, LVS | clean | 0 violations, 0 router markers, LVS passes | the same | the same |
-| coverage | 90% lines and branches | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% |
-| mutants | 85% of all, 70% of control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
-| hand-off models against the block | within 5 ps or 2% | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 3.4 ps; `rst_n` bound within 4.9 ps | widest gap 3.0 ps |
-| write-back queue fill | at most 16 words | 8 words at most over every producible map (`doc/writeback_bound.py`) | the same design | the same design |
+| target | limit | release 1.4 (ECO on the spare base) | release 1.3 (spare base) | release 1.2 (1.25 GHz) | release 1.1 (1.1 GHz) |
+|---|---| --- |---|---|---|
+| clocks | 800 / 1,600 ps; 909 / 1,818 ps | 800 / 1,600 ps | 800 / 1,600 ps | 800 / 1,600 ps | 909 / 1,818 ps |
+| setup, func, SS / TT / FF, 5% OCV | at least 0 | +19.2 / +129.8 / +174.3 ps | +19.2 / +128.4 / +174.3 ps | +19.8 / +109.7 / +163.0 ps | +18.2 / +176.3 / +230.6 ps |
+| setup, scan, SS | at least 0 | +421.1 ps | +421.1 ps | +407.5 ps | +407.1 ps |
+| hold, both modes, SS / TT / FF | at least 0 | +13.8 / +8.6 / +4.5 ps | +13.8 / +8.5 / +4.5 ps | +23.3 / +12.6 / +5.5 ps | +19.1 / +12.1 / +6.2 ps |
+| sustained rate at 3 lanes (whole rows from row 2 on) | at least 2.95 pixels a cycle | 2.960 | 2.960 | 2.960 | 2.960 |
+| rate over the whole strip, start included | none | 2.927 | 2.927 pixels a cycle | 2.927 | 2.927 |
+| pixel rate | at least 2.1 Gpixel/s | 3.70 Gpixel/s | 3.70 Gpixel/s | 3.70 Gpixel/s | 3.26 Gpixel/s |
+| row-buffer read to output | exactly 13 cycles | 13 on every row | 13 on every row | 13 on every row | 13 on every row |
+| die area | at most 32,918 um2 | the spare base's (frozen) | 32,918 um2 (release 1.0's) | 32,918 um2 (359.64 x 91.53 um, release 1.0's) | 32,918 um2 |
+| pins and pin order | release 1.0's | equal (frozen check, abstract's pins) | equal (frozen check, abstract's pins) | equal (frozen check, abstract's pins) | equal |
+| static IR drop | at most 3% per rail | 2.07% (14.5 mV) | 2.07% (14.5 mV) | 2.29% (16.0 mV) | 2.11% (14.8 mV) |
+| power on the workload, TT / SS | none | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 127.8 / 120.4 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
+| leakage, TT / SS | none | 1.59 / 1.93 mW | 1.59 / 1.93 mW | 1.59 / 1.92 mW | 1.58 / 1.85 mW |
+| cells | about 50,000 planned (100,000 in the limits) | 54,979 from synthesis of the patched RTL, 65,946 instances (the spare base's, none added, removed, resized or moved) | 54,856 from synthesis, 65,946 instances | 54,856 from synthesis, 64,885 instances | 54,858 reference synthesis, 65,404 instances |
+| spare cells | none | 12 of the 1,130 taken (10 gates, 2 flops), every cell within 22.2 um of a free spare of each kind (check at 23 um) | 1,130 in 80 clusters, 150.6 um2, every cell within 17.9 um of each kind (check at 21 um) | none | none |
+| SLVT share | at most 28% of instances | 2.7% (final layout) | 2.7% (final layout) | 3.2% (final layout) | 1.9% |
+| utilization | 53% at the start | 63.0% routed | 55.7% at the start, 63.0% routed | 55.7% at the start, 62.5% routed | 62.7% routed |
+| hold buffers | none | 261 (none added) | 261 | 366 | 303 |
+| DRC, routing, LVS | clean | 0 violations, 0 router markers, LVS passes; 27 nets rerouted, M1 to M6 and V1 to V5 changed | 0 violations, 0 router markers, LVS passes | the same | the same |
+| coverage | 90% lines and branches | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% |
+| mutants | 85% of all, 70% of control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
+| hand-off models against the block | within 5 ps or 2% | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 3.4 ps; `rst_n` bound within 4.9 ps | widest gap 3.0 ps |
+| write-back queue fill | at most 16 words | the same design | 8 words at most over every producible map (`doc/writeback_bound.py`) | the same design | the same design |
 
-Power at SS comes from the sign-off command's power check with its corner set to SS (signoff/ramus_fru_1g25_spares_power_ss.toml, run power-ss-13; signoff/ramus_fru_1g25_power_ss.toml and signoff/ramus_fru_eco1_power_ss.toml, run power-ss-1), on layouts equal to the release runs'. The workload takes the same cycles in all three, so its energy at SS is the same (2,183 nJ) and the two 1.25 GHz releases' power is higher by the clock ratio. The spares' own cost is small: their 1,130 cells leak 1.3 uW of the standard cells' 44.1 uW at TT (11.0 of 358.1 uW at SS), the 90 spare flops take 116 uW of clock power at TT, and 2 of the 261 hold buffers sit on their shift paths (`make spares-report-spare-power`, with every input held and only the clocks toggling).
+Power at SS comes from the sign-off command's power check with its corner set to SS (signoff/ramus_fru_1g25_eco2_power_ss.toml, run power-ss-14; signoff/ramus_fru_1g25_spares_power_ss.toml, run power-ss-13; signoff/ramus_fru_1g25_power_ss.toml and signoff/ramus_fru_eco1_power_ss.toml, run power-ss-1), on layouts equal to the release runs'. The workload takes the same cycles in all four, so its energy at SS is the same (2,183 nJ) and the 1.25 GHz releases' power is higher by the clock ratio. The spares' own cost is small: their 1,130 cells leak 1.3 uW of the standard cells' 44.1 uW at TT (11.0 of 358.1 uW at SS), the 90 spare flops take 116 uW of clock power at TT, and 2 of the 261 hold buffers sit on their shift paths (`make spares-report-spare-power`, with every input held and only the clocks toggling).
 
 ## What the hand-off rests on
 
@@ -52,9 +54,36 @@ FIGURE read_to_output_cycles 13
 
 Every row's first word came exactly 13 cycles after its `pix_sync`, and rows were exactly 346 cycles apart from row 2 on. Runs r6 and r8 hold the 13 cycles on rows that start in full, half and quarter tiles and on all-full, all-half and all-quarter strips, r4 holds them on every row whose `pix_ready` stays high from its `pix_sync` to its first word, with holds of 1, 8 and 9 cycles around the row boundary, and m1 holds them on rows that wait for the tile source in mid-strip (72 waits). Every run with strips reads `POSITION` back to back and checks each read exactly against the bench's own count of events at the ports. The grade runs the same locked bench, unchanged, on the same RTL.
 
+## Release 1.4
+
+Release 1.4 makes `ERR_COUNT` (0x014) hold at 0xFFFF instead of wrapping, so that software can tell many errors from few, and makes any write to 0x014, whatever its data and strobes, clear it and return OKAY, so that software can start a new count (*ramus-fru interface*, "Error count"). A tile error in the clear's cycle counts after it, so `ERR_COUNT` then reads 1. `STRIP_COUNT` keeps wrapping. Releases 1.0 to 1.3 keep wrapping and ignore writes to 0x014.
+
+The change is made in metal alone on release 1.3's spare base (*ramus-fru block specification*, "Release 1.4 change"): every cell, its place and orientation, and fill stay as they are, and only signal wiring changes. It is signed off on the grade's locked limits by signoff/ramus_fru_1g25_eco2.toml, whose `[frozen]` table starts from the spare base's final DEF and keeps `base_layers`, `pins`, `pin_order`, `outline` and `clock_tree`, with M8, M9 and the vias V7 and V8 of the mesh unchanged, and whose goals allow no cell added, removed, resized or moved and at most the change's 27 nets rerouted.
+
+- `make eco2-src` applies eco/errcount_1_rtl.patch and eco/errcount_2_bench.patch to a copy of the grade's patched sources in build/eco2/src, whose synthesis is the reference of the change. The RTL adds two registers without a reset pin, the AXI clear and the core's sample of it, because the spare flop has none.
+- The gate form was taken from the spare base's netlist before the change was laid out. It drives no net of the base anew: 19 pins of `err_count`'s own D cone move, to `rst` or the clear on every bit but bit 0, to a count enable that takes `tile_error` only below 0xFFFF on the hold term, and to bit 0's clear terms. eco/errcount_spares.txt lists the 12 spares that it takes and the net on each of their pins: a NAND2, two inverters, the AND4 and the AXI spare flop of cluster `spare_37` by the register port, and the core spare flop, the AOI22, two NAND2, an inverter, the OAI22 and a NOR2 of cluster `spare_55` by the counter. *Spares of the ERR_COUNT change* gives each one's distance and cost at SS on the base's layout.
+- `make eco2-errcount` runs the ECO stage, eco/errcount.tcl, on the spare base's final database: it moves the listed pins, removes the wires of the 27 nets whose pins changed, routes those nets alone in a scratch session where every other net is held as fixed metal, and splices their routes back. The change's wiring lies on M1 to M6 and V1 to V5, so it needs those 11 masks, and M7 to M9 and the vias from V6 up are the spare base's.
+- The new paths hold at least +66.2 ps of setup at SS and +7.4 ps of hold at FF on sign-off's parasitics. The core's sample of the AXI clear holds by +10.1 ps at FF, so no spare buffer was taken for hold. The block's worst paths are the spare base's.
+- Own checks on the ECO layout (26): the spare check against the committed list (each listed spare wired as listed, each moved pin on its new net, each new net holding exactly its listed pins, every other spare to the base's rules, with 16 planted faults), scan shift through every chain with the two spare flops in theirs, reset to known outputs, the SRAM read paths, the SLVT share, the strict equivalence of the final netlist with the patched RTL (given the pairing of the two spare flops with the RTL's registers, eco/errcount_registers.txt), the hand-off checks, the abstract's pins against release 1.0's, the hold classes and the buffer table, and `ERR_COUNT` saturation at the ports on the RTL and the final netlist (`make eco2-check-err-count`), which fails on release 1.3's RTL as its bad case.
+- The bench has no new run: the clear cases are in the `registers` run and the resets around the clear in the `resets` run. Saturation takes about 70,000 cycles of stray tiles, more than the bench's time allows on the netlists, so it is the own check above, and the sign-off's mutants that only saturation shows are not killed by the bench (*ramus-fru testbench*, "Release 1.4").
+- After the change the free spares reach every cell within 22.2 um of each kind, against 21 um in the base, because the AOI22 and OAI22 of `spare_55` are taken. The spare check holds the ECO layout's free spares to 23 um.
+
+Releases 1.0 to 1.3 are rebuilt first by `make signoff`, with the same final files as before (DEF and netlist byte for byte, GDS with the header write times zeroed), and `make signoff` requires `SIGNOFF PASS` as the verdict of all four. Release 1.4's run may end `SIGNOFF OPEN` only while its misses stand in tb/pending, which the release run then refuses, and tb/pending lists nothing.
+
+To rebuild the five releases and their views from a fresh clone:
+
+```
+git clone <this repository> ramus-fru && cd ramus-fru
+make signoff SIGNOFF_ARGS="-j 8"        # releases 1.0, 1.1 (ECO), 1.2 (grade), 1.3 (spare base) and 1.4 (ECO on the spare base)
+signoff run signoff/ramus_fru_1g25_eco2.toml --release
+ls build/eco2/handoff                   # release 1.4's views (build/spares, build/grade, build/eco and build/flow hold the others')
+```
+
+`make signoff` builds the releases in that order, signs each off as soon as it is built, one sign-off at a time beside the next builds, and then runs each release's own checks. The sign-off command compares the locked limits with a copy of the project's lock beside the clone. The whole run took 162 minutes on 8 threads, its first 23 minutes beside the landing check in another clone, and release 1.4's release run 33 minutes after it (release-1.4).
+
 ## Release 1.3
 
-Release 1.3 is the grade of release 1.2, the same RTL, locked limits, constraints, outline, pins and pin order, built again from synthesis with spare cells in its base (*ramus-fru block specification*, "Release 1.3 spare base"). It is signed off on its own at 800 and 1,600 ps by signoff/ramus_fru_1g25_spares.toml, which includes the grade's locked limits and keeps release 1.0's pins, pin order and outline in its `[frozen]` table. The first metal-only change on this base is a later release.
+Release 1.3 is the grade of release 1.2, the same RTL, locked limits, constraints, outline, pins and pin order, built again from synthesis with spare cells in its base (*ramus-fru block specification*, "Release 1.3 spare base"). It is signed off on its own at 800 and 1,600 ps by signoff/ramus_fru_1g25_spares.toml, which includes the grade's locked limits and keeps release 1.0's pins, pin order and outline in its `[frozen]` table. The first metal-only change on this base is release 1.4.
 
 - 80 clusters stand on a staggered grid over the band under the macro row (55), the west end by the register port (7) and the six pair channels (3 each). Each holds two `INVx2`, a `BUFx2`, two `NAND2x2`, two `NOR2x2`, an `AOI22x1`, an `OAI22x1`, an `AND4x1`, an `XOR2x2` and a `BUFx4` in LVT, an RVT `SDFHx1` on `clk` and an RVT `TIELOx1` that holds every input. The ten clusters west of the first macro also hold an `SDFHx1` on `axi_aclk`. That is 1,130 cells and 150.6 um2, 1.7% of the instances and 1.3% of the standard-cell area. doc/spare_table.rst lists every cluster with its place and cells, generated by `make spares-spare-table` from the final DEF.
 - The spares are created after global placement, gates and ties dont_touch, and set FIRM once placement has legalized them. The clock-tree, routing and ECO stages each stop if a spare moved, changed or went. The spare flops have D tied low and SE on `scan_en`, join the existing chains (the 15 core chains stay balanced, the AXI spares join chain 15) and hang on ungated leaves of their own clock.
@@ -63,18 +92,7 @@ Release 1.3 is the grade of release 1.2, the same RTL, locked limits, constraint
 - The flow's extraction and sign-off's were compared by class on one spare layout: the tile inputs came out 21.0 ps better in the flow's, and every other class under 40 ps 3 to 9 ps worse. The spare base's settings give the tile input registers 25 ps more setup margin in repair, and sign-off's parasitics feed no build stage. Without the margin the spare base missed setup at SS by 0.6 ps on a tile input (run spares-1).
 - The integration notes say how a later change takes the spares, in M1 to M7 signal wiring only, and that a `[frozen]` table that keeps `base_layers` judges it (*ramus-fru integration notes*, "Spare base").
 
-Releases 1.0, 1.1 and 1.2 are rebuilt first by `make signoff`, with the same final files as before (DEF and netlist byte for byte, GDS with the header write times zeroed), and `make signoff` requires `SIGNOFF PASS` as the verdict of all three. The spare base's run may end `SIGNOFF OPEN` only while its misses stand in tb/pending, and tb/pending lists nothing.
-
-To rebuild the four releases and their views from a fresh clone:
-
-```
-git clone <this repository> ramus-fru && cd ramus-fru
-make signoff SIGNOFF_ARGS="-j 8"        # releases 1.0, 1.1 (ECO), 1.2 (grade), then 1.3 (spare base): sign-off and own checks of each
-signoff run signoff/ramus_fru_1g25_spares.toml --release
-ls build/spares/handoff                 # the spare base's views (build/grade, build/eco and build/flow hold the others')
-```
-
-The sign-off command compares the locked limits with a copy of the project's lock beside the clone. The whole run took 193 minutes on 8 threads, its last part beside the spare base's release run, which took 30 minutes (release-1.3).
+Releases 1.0, 1.1 and 1.2 were rebuilt by `make signoff` in release-1.3 with the same final files as before (DEF and netlist byte for byte, GDS with the header write times zeroed). Release 1.3 is commit da74ea3, and `make signoff` still builds and signs it off with the same final files (release-1.4).
 
 ## Release 1.2
 
@@ -108,28 +126,31 @@ Release 1.1 is commit ecc057f, signed off in run release-1.1, and `make signoff`
 
 Closed:
 
-- specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5, G1 to G7, H1 to H5);
-- the RTL at full size, frozen at commit 418b911 and changed since then only for review findings, a timing report and a failing test, each named in its commit; release 1.1's change as patches in eco/;
-- a self-checking testbench of twelve runs against a reference model, passing in both simulators and on the netlists of all four releases;
+- specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5, G1 to G7, H1 to H5, J1 to J5);
+- the RTL at full size, frozen at commit 418b911 and changed since then only for review findings, a timing report and a failing test, each named in its commit; the changes of releases 1.1 and 1.4 as patches in eco/;
+- a self-checking testbench of twelve runs against a reference model, passing in both simulators and on the netlists of all five releases, with release 1.4's clear cases in its own patch and `ERR_COUNT` saturation as an own check at the ports;
 - constraints for `func` and `scan` at both speeds, synthesis, the fixed floorplan, power grid, scan insertion, placement, clock trees, routing, an ECO stage, GDS and the hand-off views with their checks;
-- release 1.1 as a functional ECO on release 1.0's routed layout, release 1.2 as a 1.25 GHz grade on release 1.0's outline and pins, and release 1.3 as the grade with spare cells in its base, each with its own sign-off configuration;
-- sign-off: SIGNOFF PASS on all four configurations, `--release` on the spare base's with nothing open, and every own check passing on the four layouts (release-1.3).
+- release 1.1 as a functional ECO on release 1.0's routed layout, release 1.2 as a 1.25 GHz grade on release 1.0's outline and pins, release 1.3 as the grade with spare cells in its base, and release 1.4 as a metal-only change on that base, each with its own sign-off configuration;
+- sign-off: SIGNOFF PASS on all five configurations, `--release` on release 1.4's with nothing open, and every own check passing on the five layouts (release-1.4).
 
 Open: nothing is pending, and tb/pending lists nothing. Known weaknesses, each written down where it belongs:
 
 - setup at SS has 19.8 ps of margin in the grade, on a tile input to `u_ingest.port_beat`; the flow's own extraction puts `pass_need` to `pass_map` first instead (+13.1 ps), and the row start from ingest's row count to the sequencer's state, still a ripple of full adders, at +25.1 ps (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*);
 - the spare base has 19.2 ps of setup margin at SS, on ingest's `mark_count`, and 4.5 ps of hold at FF; its flow extraction is optimistic on the tile inputs (21.0 ps on one layout, 13.0 ps on the grade's), which a fixed 25 ps margin in repair covers, so a layout whose tile wiring parts further from sign-off would show only at sign-off (*Release 1.3 spare base: the first builds and the correlation with sign-off*);
 - a spare wired in at the grid's worst distance costs 24 to 57 ps at SS, more than the setup margin of the tightest classes, so a change there needs a nearer spare, the cluster's `BUFx4` or a path with slack; the spare check covers connectivity and distance, not the timing of any particular change;
+- release 1.4 takes the AOI22 and OAI22 of the cluster by the counter, so the free spares of those kinds now reach a few cells of the sequencer and the pixel output only at 21.7 and 22.2 um, past the base's 21 um; the change's own paths hold +7.4 ps of hold at FF at the least (the AXI clear's D), and the review had expected 2 to 3 hold buffers on the core sample, which needed none (*Release 1.4 ERR_COUNT change: the first ECO runs*);
+- release 1.4's equivalence proof pairs the two spare flops with the RTL's registers by name in its copy of the netlist; the sign-off command's equivalence check pairs them on its own;
 - hold at FF has 5.5 ps of margin in the grade; of its 366 hold buffers, 190 sit on the SRAM inputs and 102 behind the input ports, because the SRAM clock pins lead the flops by only 20.0 to 27.0 ps at FF;
-- one mutant of ingest's fill logic survives in all four releases, since no port can show it; the `POSITION` counts have been read only up to 80, so their upper bits have only been read as 0; the late decode of a strip's last input row, which the ports do not show, never happened in a run (*ramus-fru testbench*);
+- one mutant of ingest's fill logic survives in all five releases, since no port can show it; in release 1.4 the mutants that only `ERR_COUNT` saturation shows (the limit compare held true, an inverted bit of the limit) are not killed by the bench, only by the own saturation check, which the sign-off command does not run on mutants; the `POSITION` counts have been read only up to 80, so their upper bits have only been read as 0; the late decode of a strip's last input row, which the ports do not show, never happened in a run (*ramus-fru testbench*);
 - the write-back queue bound assumes rows back to back with `pix_ready` high, and stalls of the output are not part of it (*ramus-fru block specification*);
 - the SRAM figures are estimates, DRC covers the windows that the sign-off command samples, LVS takes the SRAMs as their LEF pins, and the scan check shifts without capture;
 - rows are 346 cycles apart, not 342, because overlapping the prologue would need two read steps a cycle (*ramus-fru block specification*, "Read schedule");
+- the landing check takes 21 min 24 s, over its 20-minute aim, because release 1.4's function group (bench and mutants on the patched sources) takes 21 minutes on three threads;
 - the GDS stream writes the time of day into the GDS headers, so a rebuilt GDS equals an earlier one only after `flow/gds_digest.py` zeroes those times.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the sign-off command on the sources of releases 1.0 to 1.2 (lock, design, bench, coverage and mutants) and on the spare base's lock and design side by side, since the spare base has the grade's sources, and on the spare base the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case, and closes with a line of passed and failed steps. It passed 9 of 9 steps in 16 min 50 s in a fresh clone of commit d0faa5b with HOME empty (16 min 36 s on commit 4aaaf99).
+The test command is `bash .ci/run`. It runs the sign-off command on the sources of releases 1.0, 1.1 and 1.4 (lock, design, bench, coverage and mutants), three threads each, and on the lock and design of the grade and the spare base, whose sources are release 1.1's at another period, one after the other on one thread, side by side with the spare base's flow on four threads: the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case. It closes with a line of passed and failed steps. It passed 9 of 9 steps in 21 min 24 s in a fresh clone of commit 5cf1e7e with HOME empty, the machine otherwise idle, which is over the 20-minute aim: release 1.4's group takes 21 minutes, most of it the bench, whose clear and reset cases lengthen the netlist runs, and its mutants. With two threads a group and the flow on eight it took 24 min 27 s (commit 66b58e4).
 
 | command | what it does |
 |---|---|
@@ -151,9 +172,11 @@ The test command is `bash .ci/run`. It runs the sign-off command on the sources 
 | `make check-release-pins`, `make check-handoff-pins` | the grade's pin file against release 1.0's final DEF, and an abstract's pins against release 1.0's |
 | `make spares-TARGET` | release 1.3: any target above on the spare base in build/spares, from the grade's sources |
 | `make spares-check-spares`, `make spares-spare-table`, `make spares-report-spare-power` | the spare check on the final layout (`-bad` too), doc/spare_table.rst, and the spares' leakage, clock power and hold buffers |
-| `make signoff` | every stage of the four releases from a clean checkout, the whole sign-off command on each and the project's own checks |
+| `make eco2-src`, `make eco2-errcount`, `make eco2-TARGET` | release 1.4: the patched copy of the grade's sources in build/eco2/src, the ECO on the spare base's final layout into build/eco2, and any target above on it (`eco2-handoff-files`, `eco2-signoff-checks`, `eco2-picture` and so on) |
+| `make eco2-check-err-count`, `make eco2-report-new-paths`, `make errcount-table` | `ERR_COUNT` saturation at the ports on the RTL and a netlist (`-bad` too), every path through the change's nets at SS, TT and FF, and doc/errcount_spares.rst from the committed list and the spare base's final DEF |
+| `make signoff` | every stage of the five releases from a clean checkout, the whole sign-off command on each and the project's own checks |
 | `make check-scan`, `make check-reset-x`, `make check-read-paths` | scan shift through every chain, no unknown control output after reset, the SRAM read paths; each has a `-bad` target that shows it rejecting a planted fault |
-| `make picture`, `make grade-picture`, `make spares-picture` | runs/layout.png, runs/layout_1g25.png and runs/layout_1g25_spares.png from the final layouts |
+| `make picture`, `make grade-picture`, `make spares-picture`, `make eco2-picture` | runs/layout.png, runs/layout_1g25.png, runs/layout_1g25_spares.png and runs/layout_1g25_eco2.png from the final layouts |
 
 Each layout stage saves a database and a DEF, and runs again only when the content of its inputs changes. Runs repeat exactly at the default of 8 threads. build/ may be a link to a folder outside the checkout, such as one under /var/cache.
 
@@ -172,6 +195,6 @@ The project needs the sign-off command `signoff`, which judges the design, and t
 | checks/ | the project's own checks of what sign-off does not measure |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review, write-back queue model and bound |
-| eco/ | release 1.1: the patches of the sources, the splice and the ECO stage |
+| eco/ | releases 1.1 and 1.4: the patches of the sources, release 1.1's splice, release 1.4's list of spares and pin moves, and both ECO stages |
 | runs/ | run table, run records and the recorded sign-off figures |
 | tests/cases/ | inputs the project writes for its own checks |
