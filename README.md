@@ -6,7 +6,7 @@ ramus-fru is the foveated reconstruction unit of a headset display processor. It
 
 *The routed layout of release 1.4: cells coloured by unit, the 80 spare clusters in red (each drawn a little larger than its cells), the 12 spares that the `ERR_COUNT` change took in light blue (clusters `spare_37` by the register port and `spare_55` by the counter, drawn larger still), the twelve SRAMs along the north edge, pins by group (tile input north, pixel output south, AXI, clocks, resets and scan west). Drawn by `make eco2-picture` from the final layout of run release-1.4. The spare base's picture is runs/layout_1g25_spares.png, the grade's runs/layout_1g25.png and release 1.1's runs/layout.png.*
 
-**Release 1.4 is commit 708a2ba.** It is release 1.3's spare base with `ERR_COUNT` holding at 0xFFFF and cleared by any write to 0x014, wired in metal alone with 12 of the base's spare cells and no cell added, removed, resized or moved. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1, the grade, the spare base and release 1.4 in 162 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all five layouts (16, 17, 23, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed` and `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25_eco2.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared and nothing open, in 33 minutes. The run is release-1.4, recorded in *Release 1.4: the ERR_COUNT change and the sign-off of five releases*. Releases 1.0 to 1.3 came out with the same final files and figures as in release-1.3. Later commits change only documents, run records, the spare table and picture of the run, the layer report and the spare table's generator, the SS power configuration and a Makefile comment, none of which changes a built file.
+**Release 1.4 is commit 708a2ba.** It is release 1.3's spare base with `ERR_COUNT` holding at 0xFFFF and cleared by any write to 0x014, wired in metal alone with 12 of the base's spare cells and no cell added, removed, resized or moved. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1, the grade, the spare base and release 1.4 in 162 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all five layouts (16, 17, 23, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed` and `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25_eco2.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared and nothing open, in 33 minutes. The run is release-1.4, recorded in *Release 1.4: the ERR_COUNT change and the sign-off of five releases*. Releases 1.0 to 1.3 came out with the same final files and figures as in release-1.3. Later commits change only documents, run records, the spare table and picture of the run, the layer report and the spare table's generator, the SS power configuration, the tools' log excerpts, a Makefile comment and the landing check's thread split, none of which changes a built file.
 
 Release 1.3, the spare base, is commit da74ea3, signed off in run release-1.3 (*Release 1.3: the spare base and the sign-off of four releases*), and release-1.4 rebuilt it with the same final files and figures.
 
