@@ -559,8 +559,7 @@ FINAL_CHECK_VARS = SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v CHECK_DEF=$(FINAL_DIR)/$(T
 .PHONY: signoff signoff-build signoff-run signoff-checks
 signoff-build: handoff
 
-# A release is signed off only by SIGNOFF PASS. The verdict of release 1.4's ECO may also be
-# SIGNOFF OPEN while its misses stand in tb/pending, which the release run then refuses.
+# A release is signed off only by SIGNOFF PASS.
 SIGNOFF_VERDICT ?= PASS
 signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -784,7 +783,7 @@ SPARE_PLAN     := $(FLOW_DIR)/spare_plan.txt
 .PHONY: check-spares check-spares-bad spare-table
 check-spares: $(FINAL_DIR)/$(TOP).def
 	python3 checks/spares.py $< $(SPARE_PLAN) $(SCAN_CHAINS) $(SPARE_DISTANCE) $(SPARE_DISTANCE) \
-	  $(if $(SPARE_USED),--used $(SPARE_USED))
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_EXCEPTIONS),--exceptions $(SPARE_EXCEPTIONS))
 
 check-spares-bad: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)/spares
@@ -835,7 +834,8 @@ check-spares-used-bad: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)/spares_used
 	python3 tests/cases/eco2_spares_bad/edit.py $< $(CHECK_DIR)/spares_used
 	@! python3 checks/spares.py $(CHECK_DIR)/spares_used/bad.def $(SPARE_PLAN) $(SCAN_CHAINS) $(SPARE_DISTANCE) \
-	  $(SPARE_DISTANCE) --used $(SPARE_USED) > $(CHECK_DIR)/spares_used/bad.log 2>&1
+	  $(SPARE_DISTANCE) --used $(SPARE_USED) $(if $(SPARE_EXCEPTIONS),--exceptions $(SPARE_EXCEPTIONS)) \
+	  > $(CHECK_DIR)/spares_used/bad.log 2>&1
 	@while read -r expected; do \
 	  grep -qF -- "$$expected" $(CHECK_DIR)/spares_used/bad.log || { echo "missing fault: $$expected"; exit 1; }; \
 	done < tests/cases/eco2_spares_bad/expected.txt
@@ -859,17 +859,19 @@ ECO2_DESIGN    := $(ECO2_SRC)/design.json
 ECO2_PATCHES   := eco/errcount_1_rtl.patch eco/errcount_2_bench.patch
 ECO2_SPARES    := eco/errcount_spares.txt
 
-# The change takes the AOI22 and the OAI22 of the cluster by the counter, so the free spares of
-# those kinds reach every cell within 22.2 um rather than the base's 21 um (ramus-fru block
-# specification, "Release 1.4 change"). The check holds the free spares to that, rounded up.
-ECO2_SPARE_DISTANCE := 23.0
+# The change takes the AOI22 and the OAI22 of cluster spare_55, which leaves eight cells by the
+# west edge beyond the base's 21 um from a free OAI22, up to 22.22 um, and two of them beyond it
+# from a free AOI22, up to 21.68 um. The spare check keeps 21 um and accepts exactly those cells
+# for those kinds, each up to its listed distance, so any further loss fails (ramus-fru block
+# specification, "Release 1.4 change").
+ECO2_SPARE_EXCEPTIONS := eco/errcount_spare_exceptions.txt
 ECO2_VARS       = FLOW_DIR=$(ECO2_DIR) DESIGN=$(ECO2_DESIGN) CHECK_DIR=build/checks-eco2 \
                   SETTINGS=flow/settings_1g25_spares.tcl FUNC_SDC=constraints/$(TOP)_1g25.func.sdc \
-                  SIGNOFF_CONFIG=signoff/$(TOP)_1g25_eco2.toml SIGNOFF_VERDICT='PASS|OPEN' FINAL_STAGE=11_errcount \
+                  SIGNOFF_CONFIG=signoff/$(TOP)_1g25_eco2.toml FINAL_STAGE=11_errcount \
                   FINAL_GDS=11_errcount RELEASE_DIR=$(RELEASE_DIR) BUFFER_TABLE=doc/buffer_table_1g25.rst \
                   PICTURE=runs/layout_1g25_eco2.png SPARE_PLAN=$(SPARES_DIR)/spare_plan.txt \
                   SCAN_CHAINS=$(SPARES_DIR)/scan_chains.txt REGISTER_PAIRS=eco/errcount_registers.txt \
-                  SPARE_USED=$(ECO2_SPARES) SPARE_DISTANCE=$(ECO2_SPARE_DISTANCE) \
+                  SPARE_USED=$(ECO2_SPARES) SPARE_EXCEPTIONS=$(ECO2_SPARE_EXCEPTIONS) \
                   ERR_COUNT_NETLIST=$(ECO2_DIR)/final/$(TOP).v PICTURE_USED=$(ECO2_SPARES) \
                   FINAL_CHECKS="$(ECO2_CHECKS)"
 

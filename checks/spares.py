@@ -212,6 +212,33 @@ def read_used(path):
     return uses, moves, problems
 
 
+# Cells that a change leaves beyond the distance limit, each with its distance to the nearest free
+# spare of its kind.
+def read_exceptions(path):
+    text, error = read_text(path)
+    if error:
+        return None, [error]
+    listed = defaultdict(dict)
+    problems = []
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        try:
+            flavour, cell, figure = words[0], unescape(words[1]), float(words[2])
+            if len(words) != 3 or flavour not in KINDS or figure <= 0:
+                raise ValueError
+        except (ValueError, IndexError):
+            problems.append(f"line {number} of {path} is not understood")
+            continue
+        if cell in listed[flavour]:
+            problems.append(f"line {number} of {path} lists {flavour} {cell} a second time")
+        listed[flavour][cell] = figure
+    if not listed and not problems:
+        problems.append(f"{path} lists no exception")
+    return listed, problems
+
+
 # NETLIST TRACES
 
 class Netlist:
@@ -589,7 +616,39 @@ def farthest(cells, spares, limit):
     return found[worst][0], cells[worst][0], found[worst][1], beyond
 
 
-def check_distances(clusters, design, library, limit, port_limit, used):
+# A listed cell may stay beyond the limit up to its own figure, and every other cell is held to
+# the limit. Returns the listed cells beyond the limit and those now within it.
+def judge_exceptions(flavour, cells, spares, limit, listed, dbu):
+    unlisted = []
+    used = []
+    within = []
+    for (cell, _, _), (distance, spare) in zip(cells, nearest(cells, spares)):
+        figure = listed.get(cell)
+        if figure is None:
+            unlisted.append((distance, cell, spare))
+        elif distance > figure:
+            faults["distance"].append(f"{flavour} is {distance / dbu:.2f} um from {cell} (nearest {spare}), "
+                                      f"over its listed {figure / dbu:.2f} um")
+        elif distance > limit * dbu:
+            used.append((distance, cell, spare, figure))
+        else:
+            within.append(cell)
+    if not unlisted:
+        return used, within
+
+    distance, cell, spare = max(unlisted, key=lambda entry: entry[0])
+    beyond = sum(1 for entry in unlisted if entry[0] > limit * dbu)
+    other = "unlisted " if listed else ""
+    if beyond:
+        faults["distance"].append(f"{flavour} is {distance / dbu:.2f} um from {cell} (nearest {spare}), "
+                                  f"{beyond} {other}{'cell' if beyond == 1 else 'cells'} beyond {limit:g} um")
+    else:
+        notes["distance"].append(f"{flavour} within {distance / dbu:.2f} um of every {other}cell, the farthest "
+                                 f"{cell} (nearest {spare}), limit {limit:g} um")
+    return used, within
+
+
+def check_distances(clusters, design, library, limit, port_limit, used, exceptions=None):
     dbu = design["dbu"]
     spare_names = {cell: cluster for cluster, plan in clusters.items() for cell in plan["cells"]}
     spares = defaultdict(list)
@@ -615,9 +674,16 @@ def check_distances(clusters, design, library, limit, port_limit, used):
         notes["distance"].append(f"{len(used)} used spares left out as no longer available")
     if not cells:
         faults["distance"].append("no standard cell found")
+    listed_used = []
+    listed_within = []
     for flavour in KINDS:
         if not spares[flavour]:
             faults["distance"].append(f"no placed spare {flavour}")
+        elif cells and exceptions is not None:
+            listed = {cell: round(figure * dbu) for cell, figure in exceptions.get(flavour, {}).items()}
+            used_here, within_here = judge_exceptions(flavour, cells, spares[flavour], limit, listed, dbu)
+            listed_used += [(*entry, flavour) for entry in used_here]
+            listed_within += within_here
         elif cells:
             distance, cell, spare, beyond = farthest(cells, spares[flavour], limit * dbu)
             if beyond:
@@ -626,6 +692,24 @@ def check_distances(clusters, design, library, limit, port_limit, used):
             else:
                 notes["distance"].append(f"{flavour} within {distance / dbu:.2f} um of every cell, the farthest "
                                          f"{cell} (nearest {spare}), limit {limit:g} um")
+
+    # listed exceptions
+    if exceptions is not None:
+        placed = {entry[0] for entry in cells}
+        count = sum(len(listed) for listed in exceptions.values())
+        for flavour, listed in sorted(exceptions.items()):
+            for cell in sorted(set(listed) - placed):
+                faults["distance"].append(f"listed {flavour} exception {cell} is not a placed cell")
+        if listed_used:
+            distance, cell, spare, figure, flavour = max(listed_used)
+            notes["distance"].append(f"{len(listed_used)} of {count} listed exceptions used, the farthest {cell} "
+                                     f"at {distance / dbu:.2f} um from {spare}, listed {figure / dbu:.2f} um")
+        else:
+            notes["distance"].append(f"none of {count} listed exceptions used")
+        if listed_within:
+            cells_within = "cell" if len(listed_within) == 1 else "cells"
+            notes["distance"].append(f"{len(listed_within)} listed {cells_within} now within {limit:g} um, such as "
+                                     f"{listed_within[0]}")
 
     # register port
     port = [entry for entry in cells if entry[0].startswith("u_axi_regs.")]
@@ -661,13 +745,16 @@ def check_distances(clusters, design, library, limit, port_limit, used):
 
 def main():
     arguments = sys.argv[1:]
-    used_path = None
-    if "--used" in arguments[:-1]:
-        at = arguments.index("--used")
-        used_path = arguments[at + 1]
-        del arguments[at:at + 2]
+    options = {"--used": None, "--exceptions": None}
+    for option in options:
+        if option in arguments[:-1]:
+            at = arguments.index(option)
+            options[option] = arguments[at + 1]
+            del arguments[at:at + 2]
+    used_path, exceptions_path = options.values()
     if len(arguments) != 5 or any(word.startswith("--") for word in arguments):
-        sys.exit("usage: spares.py DEF PLAN CHAINS DISTANCE_UM AXI_DISTANCE_UM [--used SPARE_LIST]")
+        sys.exit("usage: spares.py DEF PLAN CHAINS DISTANCE_UM AXI_DISTANCE_UM [--used SPARE_LIST] "
+                 "[--exceptions DISTANCE_EXCEPTIONS]")
     def_path, plan_path, chains_path = arguments[:3]
     limit, port_limit = float(arguments[3]), float(arguments[4])
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
@@ -699,6 +786,15 @@ def main():
             for rule in rules[1:]:
                 if rule != "used":
                     blocked.setdefault(rule, f"the list {used_path} is not read in full")
+
+    # distance exceptions
+    exceptions = None
+    if exceptions_path:
+        exceptions, problems = read_exceptions(exceptions_path)
+        for problem in problems:
+            faults["distance"].append(problem)
+        if problems:
+            blocked.setdefault("distance", f"the list {exceptions_path} is not read in full")
     library, error = read_library([os.path.join(platform, "lef", name) for name in LIBRARIES])
     if error:
         for rule in rules[1:]:
@@ -720,7 +816,7 @@ def main():
     if "flops" not in blocked:
         check_flops(clusters, design, chains, netlist, uses)
     if "distance" not in blocked:
-        check_distances(clusters, design, library, limit, port_limit, uses)
+        check_distances(clusters, design, library, limit, port_limit, uses, exceptions)
     if used_path and "used" not in blocked:
         check_used(clusters, design, library, chains, netlist, uses)
     if used_path and "moves" not in blocked:

@@ -696,9 +696,13 @@ removed, resized or moved, fill stays, and no repair runs. M8, M9 and the vias V
 the mesh to M7 keep the base's shapes.
 
 After the change the free spares reach every cell within 22.2 um for each kind, against 21 um in
-the base, because the change takes the AOI22 and the OAI22 of ``spare_55``, which were the nearest of
-their kinds to a few cells of the sequencer and the pixel output (21.7 and 22.2 um now). Every other
-kind stays within 20.5 um. The spare check holds the free spares of the ECO layout to 23 um.
+the base, because the change takes the AOI22 and the OAI22 of ``spare_55``. These were the nearest of
+their kinds to eight cells by the west edge: the output buffers of ``axi_rdata[6:2]``, the root
+buffer of ``axi_aclk`` and two cells of the register port beside them. Two of these cells are now
+beyond 21 um from a free AOI22 (up to 21.68 um) and eight from a free OAI22 (up to 22.22 um). Every
+other kind stays within 20.5 um. The spare check holds the free spares of the ECO layout to the
+base's 21 um and lists those cells as exceptions of their kind, each with its distance, so any
+further loss fails.
 
 Verification
 ------------

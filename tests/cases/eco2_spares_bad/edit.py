@@ -107,7 +107,9 @@ place = r"^(    - {} \S+ \+ (?:PLACED|FIXED) \( )(-?\d+ -?\d+)( \))"
 east = re.search(place.format("spare_36_nand2_0"), text, re.M)
 if not east:
     sys.exit("eco2_spares_bad: spare_36_nand2_0 is not placed")
-for cell in ("spare_37_nand2_1", "spare_56_nand2_0", "spare_56_nand2_1"):
+# The free OAI22 of cluster spare_37 goes there too, a further loss of the kind that the change
+# took, which takes listed cells past their figures and unlisted cells past 21 um.
+for cell in ("spare_37_nand2_1", "spare_56_nand2_0", "spare_56_nand2_1", "spare_37_oai22_0"):
     west = re.search(place.format(cell), text, re.M)
     if not west:
         sys.exit(f"eco2_spares_bad: {cell} is not placed")
