@@ -904,7 +904,7 @@ ECO2_STAGE    := eco/errcount.tcl eco/errcount_route.tcl eco/errcount_finish.tcl
 
 $(FLOW_DIR)/11_errcount.key: FORCE
 	$(call key,$(ECO2_START) $(ECO2_SPARES) $(ECO2_STAGE) $(CORNER_TCL) flow/check_macros.tcl $(LAYOUT_TCL) \
-	  $(SDC_FILES),THREADS=$(THREADS) $(PLATFORM_DIR))
+	  $(SDC_FILES),THREADS=$(THREADS) $(PLATFORM_DIR)$(if $(ECO_LAYERS), ECO_LAYERS=$(ECO_LAYERS)))
 
 $(FLOW_DIR)/11_errcount.odb $(FLOW_DIR)/11_errcount.def &: $(FLOW_DIR)/11_errcount.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -933,6 +933,34 @@ ERRCOUNT_TABLE ?= doc/errcount_spares.rst
 errcount-table: $(SPARES_DIR)/final/$(TOP).def
 	python3 eco/errcount_table.py $(ECO2_SPARES) $< "$(RUN)" $(PLATFORM_DIR) > $(ERRCOUNT_TABLE).new
 	mv $(ERRCOUNT_TABLE).new $(ERRCOUNT_TABLE)
+
+# LAYER TRIAL
+# The change's nets routed again from the stage's edit DEF with signals on TRIAL_LAYERS alone and
+# spliced into a copy of that DEF, then the layers whose shapes differ from the spare base's final
+# DEF. The trial only reads the stage's files, so the stage must have run (make eco2-errcount).
+TRIAL_LAYERS     ?= M2-M4
+LAYERS_TRIAL_DIR := $(FLOW_DIR)/layers_trial
+
+$(LAYERS_TRIAL_DIR)/inputs.key: $(FLOW_DIR)/11_errcount_edit.def $(FLOW_DIR)/errcount_nets.txt FORCE
+	$(call key,$(FLOW_DIR)/11_errcount_edit.def $(FLOW_DIR)/errcount_nets.txt eco/errcount_route.tcl eco/splice_routes.py \
+	  $(LAYOUT_TCL),TRIAL_LAYERS=$(TRIAL_LAYERS) THREADS=$(THREADS) $(PLATFORM_DIR))
+
+$(LAYERS_TRIAL_DIR)/11_errcount.def: $(LAYERS_TRIAL_DIR)/inputs.key
+	EDIT_DEF=$(FLOW_DIR)/11_errcount_edit.def CHANGE_NETS=$(FLOW_DIR)/errcount_nets.txt \
+	  ROUTES_DEF=$(LAYERS_TRIAL_DIR)/11_errcount_routes.def REPORT_DIR=$(LAYERS_TRIAL_DIR) ECO_LAYERS=$(TRIAL_LAYERS) \
+	  $(PNR) eco/errcount_route.tcl > $(LAYERS_TRIAL_DIR)/route.log 2>&1 || { tail -20 $(LAYERS_TRIAL_DIR)/route.log; exit 1; }
+	python3 eco/splice_routes.py $(FLOW_DIR)/11_errcount_edit.def $(LAYERS_TRIAL_DIR)/11_errcount_routes.def \
+	  $(FLOW_DIR)/errcount_nets.txt $@
+
+$(LAYERS_TRIAL_DIR)/changed_layers.rpt: $(LAYERS_TRIAL_DIR)/11_errcount.def $(SPARES_DIR)/final/$(TOP).def eco/changed_layers.py
+	python3 eco/changed_layers.py $(SPARES_DIR)/final/$(TOP).def $< > $@.new
+	mv $@.new $@
+
+.PHONY: errcount-layers-trial
+errcount-layers-trial: $(LAYERS_TRIAL_DIR)/changed_layers.rpt
+	@echo "layer trial on $(TRIAL_LAYERS): $$(grep -cE '^[MV][0-9] ' $<) masks changed," \
+	  "$$(grep -cE '^[[:space:]]*violation type:' $(LAYERS_TRIAL_DIR)/errcount_drc.rpt) DRC markers"
+	@cat $<
 
 eco2-signoff-build: eco2-errcount
 	@$(MAKE) --no-print-directory handoff-files $(ECO2_VARS)

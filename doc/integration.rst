@@ -353,3 +353,25 @@ In release-1.4 the clock trees (``core_clk`` mean insertion 319.4, 244.5 and 201
 FF), the 261 hold buffers, the static IR drop (2.07%), the workload's power (128.0 mW at TT) and the
 ``rst_n`` bounds (422.2, 431.7 and 434.1 ps) are the spare base's figures, and the models still come
 within 1.1 ps of the block.
+
+Metal-only changes
+------------------
+
+The ECO stage routes a change's nets with signals on M2 to M7 and clock nets on M4 to M7, the
+flow's own layers, so its wiring can change any mask from M1 to M7 and V1 to V6. Release 1.4's
+wiring reached M1 to M6 and V1 to V5, 11 masks. Before it routes, the stage removes every wire of
+each net whose pins change, so a mask also changes wherever such a net had wiring in the base.
+
+The environment variable ``ECO_LAYERS`` narrows the signal layers of the route (such as
+``ECO_LAYERS=M2-M4``). Clock nets then keep to the part of the flow's M4 to M7 inside that range,
+and to at least its top two layers (M3 and M4 for M2 to M4), because the router takes no clock
+range of a single layer. Release 1.4's 27 nets, routed on M2 to M4 alone from the same edit DEF
+(``make eco2-errcount-layers-trial``), came out clean with every new wire on M2 to M4 and no via
+above V3, yet they still changed the same 11 masks (*Release 1.4 ERR_COUNT change: a route on M2
+to M4 alone*). Five of the base's nets that the change touches had wiring on M5, two of them also
+on M6, and removing that wiring changes V4, M5, V5 and M6.
+
+A later change can therefore be held to M1 to M4 and V1 to V3 (seven masks) by
+``ECO_LAYERS=M2-M4`` only when none of the base nets whose pins it changes has wiring above M4.
+The stage's input key does not hold ``ECO_LAYERS``, so a stage that has already run is not run
+again when only ``ECO_LAYERS`` is set.

@@ -43,8 +43,25 @@ puts "eco: $held nets held as special wiring ($boxes shapes), [dict size $change
 
 # ROUTE
 # Signals on M2 to M7, as in the flow, so that M8, M9 and the vias to them keep the base's masks.
+# ECO_LAYERS (such as M2-M4) holds a change to fewer layers, and so to fewer masks.
+if {[info exists ::env(ECO_LAYERS)] && $::env(ECO_LAYERS) ne ""} {
+  lassign [regsub -all {M} [split $signal_layers -] {}] flow_bottom flow_top
+  if {![regexp {^M(\d)-M(\d)$} $::env(ECO_LAYERS) -> bottom top] || $bottom >= $top
+      || $bottom < $flow_bottom || $top > $flow_top} {
+    error "eco: ECO_LAYERS must be a range of two or more layers within $signal_layers, not $::env(ECO_LAYERS)"
+  }
+
+  # Clocks run from the flow's lowest clock layer to the range's top, over at least the top two
+  # layers. The router refuses a clock range of one layer, and it accepts the flow's M4-M7 beside
+  # a narrower signal range, which would let a clock net leave the change's layers.
+  set clock_bottom [lindex [regsub -all {M} [split $clock_layers -] {}] 0]
+  set clock_bottom [expr {min(max($clock_bottom, $bottom), $top - 1)}]
+  set signal_layers M$bottom-M$top
+  set clock_layers M$clock_bottom-M$top
+  puts "eco: signals on $signal_layers, clocks on $clock_layers"
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $reports/errcount_congestion.rpt -verbose
 detailed_route -output_drc $reports/errcount_drc.rpt -verbose 1
 
