@@ -1,6 +1,4 @@
 #!/bin/sh
-# Proves the placed netlist equal to the RTL. The chains' outputs are not in the RTL's logic, so
-# scan_out comes off both sides, and scan_en is held low.
 set -e
 work=$(realpath -m "$EQUIV_DIR")
 rm -rf "$work"
@@ -14,6 +12,8 @@ for vt in R L SL; do
   done
 done
 
+# The chains' outputs are not in the RTL's logic, so scan_out comes off both sides, and scan_en
+# is held low.
 gatesyn ref --top "$TOP" $(for lib in $libs $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib; do echo --lib $lib; done) \
   -G LANES="$LANES" --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }

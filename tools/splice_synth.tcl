@@ -1,4 +1,3 @@
-# Synthesis of an ECO's added logic, with the libraries and cell rules of tools/synth.tcl.
 set platform $env(PLATFORM_DIR)
 set out $env(SYNTH_DIR)
 

@@ -1,4 +1,3 @@
-# Synthesis of ramus_fru at the slow corner. Inputs come from the environment (tools.mk).
 set platform $env(PLATFORM_DIR)
 set out $env(SYNTH_DIR)
 
