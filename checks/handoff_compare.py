@@ -1,14 +1,5 @@
 import sys
 
-# The method, in short: the parent registers every port of the model and reads each check's
-# library margin and each output's arrival; the block's own session reads the same port's path
-# on the routed layout and turns it into the same quantity. For an input that is the data delay
-# from the port to the register plus the register's setup, less the capture insertion (hold:
-# insertion plus hold, less data delay). For an output it is the arrival at the port from the
-# launching clock edge, insertion included. Both sides drive the inputs with the same flop and
-# load the outputs with the SDC's pin load. A port that the block bounds by a maximum delay alone
-# (rst_n) has no check in the model, and the parent's own maximum delay to its pin must match what
-# the block leaves of the bound.
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.02
 

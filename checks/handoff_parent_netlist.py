@@ -2,9 +2,6 @@ import re
 import sys
 from collections import defaultdict
 
-# Usage: handoff_parent.py ABSTRACT.lef CELL "CLOCK PORTS" FLOP > parent.v
-# Every signal port of the block gets a register of its own, all clocked by reg_clk, and the
-# block's clock ports are driven straight from the parent's ports.
 lef_path, cell, clock_text, flop = sys.argv[1:5]
 clocks = clock_text.split()
 

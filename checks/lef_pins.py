@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the PIN statements of two abstracts: direction, use, layers and shapes of every pin."""
 import sys
 
 

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""SLVT share of a placed or routed DEF against the specification's 28 %.
-
-Every component counts but fill (FILLER and DECAP, the kit's spacer cells), as in the flow's
-stage reports. Exits 1 over the limit, and 2 on a DEF that it cannot read.
-"""
 import re
 import sys
 

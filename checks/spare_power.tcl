@@ -1,5 +1,3 @@
-# Leakage of the spare cells and the clock power of the spare flops at one corner, with every input
-# held still, so that only the clocks toggle, and the hold buffers on the spare flops' shift paths.
 set ::clock_tree_built 1
 source checks/load_design.tcl
 set scene [sta::cmd_scene]

@@ -1,47 +1,3 @@
-"""Bound on the write-back queues over every level map that a configuration set can produce.
-
-The queue model, its read schedule and its write-back rule are those of writeback_model.py. Every
-tile-row map of the density rule is enumerated for every legal set (gaze_x, gaze_y, r_full, r_half,
-offset and tile_rows_m1 each 0 to 255), every pair of maps on consecutive tile rows with them, and
-the model runs on every row window that these give.
-
-The 2^40 sets are reduced without losing a map. The level of tile (c, t) is a function of
-g = gaze_x - offset (-255 to 255), of |c - g|, of the tile-row distance d = |t - gaze_y| and of the
-two radii, so a map depends on the set only through (g, d, r_full, r_half). For a fixed d the map is
-one of three:
-
-- d <= r_full: full where |c - g| <= r_full, half where r_full < |c - g| <= r_half, quarter elsewhere
-- r_full < d <= r_half: half where |c - g| <= r_half, quarter elsewhere
-- otherwise every tile quarter
-
-d therefore matters only through which of the three cases holds. A strip of tile_rows_m1 + 1 rows
-at gaze_y places d = |t - gaze_y| on tile row t, and consecutive tile rows have distances d and d + 1
-in either order. Every d from 0 to 254 occurs with d + 1 after it (gaze_y = 0, t = d) and before it
-(gaze_y = d + 1, t = 0), and no other pair of distances occurs. The pairs of cases on consecutive tile
-rows are therefore exactly those of (d, d + 1) and (d + 1, d) for d = 0 to 254, and a single tile row
-can take any d from 0 to 255. The script takes every g, r_full and r_half (33.5 million triples) with
-every case pair that they allow, so it sees every map and every consecutive pair. It then checks the
-reduction both ways: a witness set for every pair found must give that pair under the density rule
-as written, and random sets must give only maps and pairs that were found.
-
-The queue model reads a map only as full or not full (a half and a quarter word are written back
-alike, and only full words read the CENTER pair), so the windows are taken over the full-rate
-intervals of the maps and deduplicated on them before the model runs. A window is three rows, as in
-writeback_model.py, placed in every way that a strip allows: all three in one tile row, the last one
-or two of them in the next tile row (rows 16t+15 and 16t+16 take the maps of tile rows t and t+1),
-and the last one or two rows of a strip, which also covers a strip of one tile row. The model has no
-row after a window, so it treats the window's last row as the last row of a strip. A row that has a
-successor is covered as the first or second row of another window.
-
-Beside the bound, the largest occupancy over arbitrary patterns of full and low-rate tiles is found
-exactly, over all 2^64 patterns of a row, by dynamic programming over the cycles of the row. A row's
-queue depends only on its own pattern and on whether a row follows it (the next row reads the pair
-as ABOVE in every slot, whatever its map), provided that the queue is empty before the next row of
-the same parity writes back. The script checks that proviso for every producible window and for
-every pattern, and checks the per-row figure against writeback_model.occupancy on every window.
-
-Usage: python3 doc/writeback_bound.py [LATENCY ...]
-"""
 import multiprocessing
 import random
 import sys
@@ -95,6 +51,11 @@ def decode_full(key):
 
 
 # MAP ENUMERATION
+# The 2^40 sets are not run one by one. A map depends on a set only through g = gaze_x - offset,
+# the two radii and which of three cases the tile-row distance d falls in, and consecutive tile
+# rows have distances d and d + 1 in either order. Every g, r_full and r_half with every case pair
+# that they allow therefore gives every map and every consecutive pair, and check_reduction
+# confirms this both ways.
 # Cases by tile-row distance: 0 with full tiles, 1 half only, 2 all quarter.
 def case_pairs():
     r_full, r_half = (grid.ravel() for grid in np.meshgrid(np.arange(256), np.arange(256), indexing="ij"))

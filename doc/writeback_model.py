@@ -1,17 +1,3 @@
-"""Write-back queue occupancy at 3 lanes with rows back to back.
-
-A model of the read schedule and the write-back rule of the block specification ("Row-buffer
-port budget"). Each output word of a low-rate tile is written back into the row's CENTER pair
-LATENCY cycles after the read step that completes it. A pair is busy in a cycle in which any row
-reads it (ABOVE and BELOW in every slot, CENTER in full-rate columns). With one queue, only its
-head can be written. With two, rows of even and odd y have their own queue, write register and
-pairs, so each queue writes its head whenever that head's pair is free. Three rows run back to back,
-two with one map and the third with another, so the boundary inside a tile row and the boundary
-between tile rows are both covered. Maps are random and then searched by hill climbing for the
-largest occupancy.
-
-Usage: python3 doc/writeback_model.py [LATENCY ...]
-"""
 import random
 import sys
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Layers whose shapes differ between two DEFs of the same cells, and the routed length of each net
-that differs, from their nets' routing."""
 import re
 import sys
 from collections import defaultdict

@@ -1,5 +1,3 @@
-# Worst setup or hold paths (DELAY max or min) in the functional mode from the given register outputs (FROM) or into the
-# given register inputs (TO), on a routed DEF with its SPEF, for the ECO's run record.
 source checks/load_design.tcl
 
 set ends {}

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Put the routes of the change's nets, from the router's scratch DEF, into the edited DEF."""
 import re
 import sys
 

@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
-"""SHA-256 of GDS files with the write times in their library and cell headers zeroed.
-
-The stream writes the time of day into every BGNLIB and BGNSTR record, so two streams of the same
-layout differ byte for byte. This digest compares their content.
-"""
 import hashlib
 import sys
 
+# The stream writes the time of day into every BGNLIB and BGNSTR record, so these are zeroed to
+# make two streams of one layout compare equal.
 TIMED_RECORDS = (0x01, 0x05)
 
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Point a copied design.json at its folder, and give it a grade's settings, constraints and clocks."""
 import json
 import sys
 

@@ -1,5 +1,3 @@
-# Run as: klayout -zz -r flow/picture.py -rd def_file=IN.def -rd out=OUT.png -rd platform=DIR [-rd width=1600]
-#         [-rd used=LIST], LIST being a metal-only change's list of the spares that it takes
 import collections
 import os
 import re

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the signal pins of a final DEF as a DEF PINS section."""
 import re
 import sys
 

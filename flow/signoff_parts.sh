@@ -1,11 +1,4 @@
 #!/usr/bin/env bash
-# Usage: signoff_parts.sh MAKE LOG_DIR RELEASE... where each RELEASE is a prefix of targets
-# PREFIX-build, PREFIX-run and PREFIX-checks.
-#
-# The releases are built one after another, in the order given, since each later one starts from
-# an earlier final layout. A release's sign-off run starts as soon as its build is done, behind
-# the previous run, so that one sign-off runs at a time beside the next builds. The own checks of
-# each release follow once every build is done, one release at a time, beside the remaining runs.
 set -u
 make=$1
 logs=$2
@@ -28,6 +21,8 @@ skipped() {
 }
 
 # BUILDS AND RUNS
+# Builds go in the order given, because a later release starts from an earlier final layout. Each
+# run waits for the one before it, so that only one sign-off runs at a time beside the builds.
 previous_run=""
 failed_build=""
 for release in "${releases[@]}"; do

@@ -1,6 +1,3 @@
-# Delay of each spare kind at SS driving an ECO wire of the check's distance into one INVx1 input,
-# against the same cell driving the input alone. LENGTH is in um; the wire is the platform's
-# average signal layer, and its own delay is added as an Elmore term.
 set platform $::env(PLATFORM_DIR)
 set length $::env(LENGTH)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

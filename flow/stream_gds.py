@@ -1,4 +1,3 @@
-# Run as: klayout -zz -r flow/stream_gds.py -rd def_file=IN.def -rd out=OUT.gds -rd platform=DIR -rd top=NAME
 import os
 import pya
 

@@ -20,7 +20,7 @@ Floorplan and scan
   106 AXI flops. scan_en reaches the flops through a buffer tree (4 loads on the port net).
 - ``make check-floorplan`` passes, with 3.2 % of instances SLVT. ``make early`` passes lock,
   taps, sdc, constrained and exceptions in both modes (SIGNOFF PARTIAL, 3.6 minutes).
-  ``make eqcheck`` proves the placed netlist equal to the RTL in 24 to 70 s.
+  ``make equivalence`` proves the placed netlist equal to the RTL in 24 to 70 s.
 
 Timing
 ------

@@ -25,9 +25,9 @@ with ``--record``.
 Figures
 -------
 
-==========================  ===================  =======================
+==========================  ===================  ====================================
 figure                      limit                measured
-==========================  ===================  =======================
+==========================  ===================  ====================================
 setup, func, SS             at least 0           +29.5 ps
 setup, scan, SS             at least 0           +430.5 ps
 hold, func, FF              at least 0           +3.3 ps
@@ -41,9 +41,9 @@ port skew                   30 ps                13.5 ps
 clock slew at registers     60 ps (TT)           26.7 ps
 utilization                 none                 59.8%
 DRC, router violations      none                 0, 0
-coverage, lines/branches    90%                 99.8% / 99.5%
+coverage, lines/branches    90%                  99.8% / 99.5%
 mutants, all/control        85% / 70%            96.7% / 100%
-==========================  ===================  =======================
+==========================  ===================  ====================================
 
 The SRAM figures (paths through the macros, their power and the IR drop they cause) rest on
 the typical-only Liberty and the 3.5 mW per macro of the limits, so they are estimates. DRC ran

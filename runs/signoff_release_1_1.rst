@@ -133,7 +133,7 @@ Own checks
 ::
 
   release 1.0                              release 1.1 (ECO layout)
-  pass check-floorplan                     pass eco-eqcheck-final
+  pass check-floorplan                     pass eco-equivalence-final
   pass check-floorplan-bad                 pass eco-check-scan
   pass check-scan                          pass eco-check-scan-bad
   pass check-scan-bad                      pass eco-check-reset-x
@@ -151,9 +151,9 @@ Own checks
   checks: 14 passed, 0 failed              eco checks: 15 passed, 0 failed
 
 Release 1.0's checks are those of release-1 with the model check now at TT too and the ``rst_n``
-bound judged. On the ECO layout, ``eqcheck-final`` proved the final netlist, hold buffers and splice
-included, equal to the patched RTL under the strict settings, and ``check-scan`` shifted the ECO
-netlist through release 1.0's chain report. The floorplan check reads the placed database of the
+bound judged. On the ECO layout, ``equivalence-final`` proved the final netlist, hold buffers and
+splice included, equal to the patched RTL under the strict settings, and ``check-scan`` shifted the
+ECO netlist through release 1.0's chain report. The floorplan check reads the placed database of the
 flow, which the ECO does not change, and was not run on the ECO layout. The ECO added no hold
 buffer, and ``make hold-classes`` on the ECO layout reads +6.7 ps on scan shift, +5.7 ps on the
 ports in and +24.6 ps into the SRAMs, with release 1.0's 303 buffers.

@@ -35,19 +35,19 @@ first build*. The release build gave the same final DEF and netlist as that buil
 
 Timing, sign-off figures at each corner (5% OCV, 10% on the SRAMs, extracted wires):
 
-=============================  ==========  ==========  ==========
-check                          grade       release 1.1 release 1.0
-=============================  ==========  ==========  ==========
-setup, func, SS                +19.8 ps    +18.2 ps    +28.3 ps
-setup, func, TT                +109.7 ps   +176.3 ps   +176.5 ps
-setup, func, FF                +163.0 ps   +230.6 ps   +229.8 ps
-setup, scan, SS                +407.5 ps   +407.1 ps   +407.1 ps
-setup, scan, TT                +423.4 ps   +423.0 ps   +423.0 ps
-setup, scan, FF                +428.9 ps   +429.5 ps   +429.5 ps
-hold, func and scan, SS        +23.3 ps    +19.1 ps    +18.7 ps
-hold, func and scan, TT        +12.6 ps    +12.1 ps    +11.8 ps
-hold, func and scan, FF        +5.5 ps     +6.2 ps     +6.1 ps
-=============================  ==========  ==========  ==========
+=============================  ==========  ===========  ===========
+check                          grade       release 1.1  release 1.0
+=============================  ==========  ===========  ===========
+setup, func, SS                +19.8 ps    +18.2 ps     +28.3 ps
+setup, func, TT                +109.7 ps   +176.3 ps    +176.5 ps
+setup, func, FF                +163.0 ps   +230.6 ps    +229.8 ps
+setup, scan, SS                +407.5 ps   +407.1 ps    +407.1 ps
+setup, scan, TT                +423.4 ps   +423.0 ps    +423.0 ps
+setup, scan, FF                +428.9 ps   +429.5 ps    +429.5 ps
+hold, func and scan, SS        +23.3 ps    +19.1 ps     +18.7 ps
+hold, func and scan, TT        +12.6 ps    +12.1 ps     +11.8 ps
+hold, func and scan, FF        +5.5 ps     +6.2 ps      +6.1 ps
+=============================  ==========  ===========  ===========
 
 The grade's worst setup path at SS is a tile input, ``tile_data[126]`` to
 ``u_ingest.port_beat[126]``, at +19.8 ps: the G1 class that the plan kept physical. The flow's own
@@ -60,22 +60,22 @@ worst output is ``tile_ready`` at +69.0 ps, and the worst hold, at FF, is +5.5 p
 
 Power, drop and cells:
 
-===========================================  ==============  ==============
-figure                                       grade           release 1.1
-===========================================  ==============  ==============
-power on the workload, TT                    127.8 mW        112.6 mW
-of which SRAMs, TT                           90.2 mW         79.5 mW
-leakage, TT                                  1.59 mW         1.58 mW
-power on the workload, SS                    120.4 mW        106.1 mW
-leakage, SS                                  1.92 mW         1.85 mW
-energy of the workload, SS                   2,182 nJ        2,183 nJ
-static IR drop, worse rail                   2.29% (16.0 mV) 2.11% (14.8 mV)
-SLVT share, final layout                     3.2%            1.9%
-cells, synthesis                             54,856          54,858
-instances, final layout                      64,885          65,404
-utilization, routed                          62.5%           62.7%
-hold buffers                                 366             303
-===========================================  ==============  ==============
+===========================================  ===============  ===============
+figure                                       grade            release 1.1
+===========================================  ===============  ===============
+power on the workload, TT                    127.8 mW         112.6 mW
+of which SRAMs, TT                           90.2 mW          79.5 mW
+leakage, TT                                  1.59 mW          1.58 mW
+power on the workload, SS                    120.4 mW         106.1 mW
+leakage, SS                                  1.92 mW          1.85 mW
+energy of the workload, SS                   2,182 nJ         2,183 nJ
+static IR drop, worse rail                   2.29% (16.0 mV)  2.11% (14.8 mV)
+SLVT share, final layout                     3.2%             1.9%
+cells, synthesis                             54,856           54,858
+instances, final layout                      64,885           65,404
+utilization, routed                          62.5%            62.7%
+hold buffers                                 366              303
+===========================================  ===============  ===============
 
 Power at TT is the sign-off command's power check in this run. Power at SS is the same check with
 the SRAMs' and cells' power taken at SS, run by ``signoff run signoff/ramus_fru_1g25_power_ss.toml

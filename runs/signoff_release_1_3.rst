@@ -58,29 +58,27 @@ worst class, are at +43.4 ps, and the flow's extraction puts ``mark_count`` firs
 
 Power, drop, cells and the spares' own cost:
 
-===========================================  ==============  ==============
-figure                                       spare base      grade
-===========================================  ==============  ==============
-power on the workload, TT                    128.0 mW        127.8 mW
-of which SRAMs, TT                           90.2 mW         90.2 mW
-leakage, TT                                  1.59 mW         1.59 mW
-power on the workload, SS                    120.5 mW        120.4 mW
-leakage, SS                                  1.93 mW         1.92 mW
-energy of the workload, SS                   2,183 nJ        2,182 nJ
-static IR drop, worse rail                   2.07% (14.5 mV) 2.29% (16.0 mV)
-SLVT share, final layout                     2.7%            3.2%
-cells, synthesis                             54,856          54,856
-instances, final layout                      65,946          64,885
-standard-cell area (sign-off)                11,578 um2      11,432 um2
-utilization, routed                          63.0%           62.5%
-hold buffers                                 261             366
-spare cells, area                            1,130, 150.6    none
-                                             um2
-spare cells' leakage, TT and SS              1.3 and 11.0    none
-                                             uW
-spare flops' clock power, TT and SS          116 and 92 uW   none
-hold buffers on spare shift paths            2               none
-===========================================  ==============  ==============
+===========================================  ================  ===============
+figure                                       spare base        grade
+===========================================  ================  ===============
+power on the workload, TT                    128.0 mW          127.8 mW
+of which SRAMs, TT                           90.2 mW           90.2 mW
+leakage, TT                                  1.59 mW           1.59 mW
+power on the workload, SS                    120.5 mW          120.4 mW
+leakage, SS                                  1.93 mW           1.92 mW
+energy of the workload, SS                   2,183 nJ          2,182 nJ
+static IR drop, worse rail                   2.07% (14.5 mV)   2.29% (16.0 mV)
+SLVT share, final layout                     2.7%              3.2%
+cells, synthesis                             54,856            54,856
+instances, final layout                      65,946            64,885
+standard-cell area (sign-off)                11,578 um2        11,432 um2
+utilization, routed                          63.0%             62.5%
+hold buffers                                 261               366
+spare cells, area                            1,130, 150.6 um2  none
+spare cells' leakage, TT and SS              1.3 and 11.0 uW   none
+spare flops' clock power, TT and SS          116 and 92 uW     none
+hold buffers on spare shift paths            2                 none
+===========================================  ================  ===============
 
 Power at TT is the sign-off command's power check in this run. Power at SS is the same check with
 its corner set to SS (``signoff run signoff/ramus_fru_1g25_spares_power_ss.toml --only power``, run

@@ -74,24 +74,24 @@ layout, corr-2 spares-2's, and corr-0 the grade's final layout of release-1.2 wi
 gap is the flow's worst slack of the class less sign-off's, so a positive gap is an optimistic
 flow.
 
-==================================  ==========  ==========  ==========  ==========  ==========  ==========  =========
-class (worst endpoint family)       corr-0 flow corr-0 s/o  corr-1 flow corr-1 s/o  gap         corr-2 flow gap
-==================================  ==========  ==========  ==========  ==========  ==========  ==========  =========
-tile inputs (``port_beat``)         +34.6       +21.6       +19.4       -1.6        **+21.0**   +51.4       +8.0
-``pass_need`` to ``pass_map``       +13.7       +20.5       +27.7       +33.8       -6.1        +26.2       -3.9
-RB3 write data (``wd_in``)          n/a         n/a         +23.4       +27.8       -4.4        +27.1       -3.2
-row start (``state``)               +25.1       +32.4       +27.8       +32.9       -5.1        +32.3       -4.6
-``current``                         n/a         n/a         +29.7       +32.4       -2.7        +46.7       -3.0
-``low_count``                       n/a         n/a         +30.5       +36.4       -5.9        +54.3       -3.1
-lanes (``luma``)                    +34.7       over 40     +31.5       +38.9       -7.4        +49.9       -6.0
-``row_bottom``                      +23.8       +35.2       +38.7       +47.9       -9.2        over 60     n/a
-``in_data``                         +32.1       +36.6       +39.6       +46.8       -7.2        +48.0       -2.2
-``distance_x``                      +17.4       +28.5       +49.2       +53.6       -4.4        +39.6       -4.6
-``mark_count``                      n/a         n/a         +51.2       +55.3       -4.1        +15.5       -3.7
-write-back ``count``                n/a         n/a         over 60     over 60     n/a         +27.1       -9.7
-``credits``                         n/a         n/a         over 60     over 60     n/a         +28.4       -3.6
-lanes (``pixel``)                   n/a         n/a         over 60     over 60     n/a         +31.7       -4.0
-==================================  ==========  ==========  ==========  ==========  ==========  ==========  =========
+==================================  ===========  ==========  ===========  ==========  ==========  ===========  =========
+class (worst endpoint family)       corr-0 flow  corr-0 s/o  corr-1 flow  corr-1 s/o  gap         corr-2 flow  gap
+==================================  ===========  ==========  ===========  ==========  ==========  ===========  =========
+tile inputs (``port_beat``)         +34.6        +21.6       +19.4        -1.6        **+21.0**   +51.4        +8.0
+``pass_need`` to ``pass_map``       +13.7        +20.5       +27.7        +33.8       -6.1        +26.2        -3.9
+RB3 write data (``wd_in``)          n/a          n/a         +23.4        +27.8       -4.4        +27.1        -3.2
+row start (``state``)               +25.1        +32.4       +27.8        +32.9       -5.1        +32.3        -4.6
+``current``                         n/a          n/a         +29.7        +32.4       -2.7        +46.7        -3.0
+``low_count``                       n/a          n/a         +30.5        +36.4       -5.9        +54.3        -3.1
+lanes (``luma``)                    +34.7        over 40     +31.5        +38.9       -7.4        +49.9        -6.0
+``row_bottom``                      +23.8        +35.2       +38.7        +47.9       -9.2        over 60      n/a
+``in_data``                         +32.1        +36.6       +39.6        +46.8       -7.2        +48.0        -2.2
+``distance_x``                      +17.4        +28.5       +49.2        +53.6       -4.4        +39.6        -4.6
+``mark_count``                      n/a          n/a         +51.2        +55.3       -4.1        +15.5        -3.7
+write-back ``count``                n/a          n/a         over 60      over 60     n/a         +27.1        -9.7
+``credits``                         n/a          n/a         over 60      over 60     n/a         +28.4        -3.6
+lanes (``pixel``)                   n/a          n/a         over 60      over 60     n/a         +31.7        -4.0
+==================================  ===========  ==========  ===========  ==========  ==========  ===========  =========
 
 corr-2's sign-off figures, in the order of the table: +43.4, +30.1, +30.3, +36.9, +49.7, +57.4,
 +55.9, over 60, +50.2, +44.2, +19.2, +36.8, +32.0 and +35.7 ps. corr-0 was timed with a margin of

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Runs every testbench run of design.json (or those whose arguments contain $1) with a simulator
-# command, and prints a pass or fail line for each.
 set -u
 command=$2
 log_dir=$3

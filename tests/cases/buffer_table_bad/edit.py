@@ -1,4 +1,3 @@
-"""Writes a copy of a final DEF with one SRAM of row buffer 2 moved 5.4 um to the right."""
 import re
 import sys
 

@@ -1,4 +1,3 @@
-# A placed design with four planted faults, for check_floorplan to reject.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 

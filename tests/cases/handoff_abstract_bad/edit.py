@@ -1,7 +1,6 @@
 import re
 import sys
 
-# An abstract with five planted faults, for check_handoff_abstract to reject.
 good_path, bad_path = sys.argv[1:3]
 text = open(good_path).read()
 

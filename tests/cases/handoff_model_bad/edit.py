@@ -1,8 +1,6 @@
 import re
 import sys
 
-# A timing model with four planted faults and a reset constraint with one, for check_handoff_model
-# to reject.
 good_path, bad_path, good_reset, bad_reset = sys.argv[1:5]
 text = open(good_path).read()
 

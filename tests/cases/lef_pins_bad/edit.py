@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy an abstract with the shape of pix_data[3] moved up by 0.1 um."""
 import re
 import sys
 

@@ -1,4 +1,3 @@
-# A placed design with planted cells on two read paths, for check_read_paths to reject.
 set block [ord::get_db_block]
 
 # Cells of one master, strung between a read pin and the register that captures it.

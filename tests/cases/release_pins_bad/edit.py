@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a DEF with tile_data[7] moved one site east."""
 import re
 import sys
 

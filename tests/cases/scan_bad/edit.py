@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# A stitched netlist with three planted chain faults, for the scan shift check to reject.
 import re
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a DEF with every third RVT or LVT cell made SLVT, which puts the share over 28 %."""
 import re
 import sys
 
