@@ -751,6 +751,27 @@ check-release-pins-bad: $(RELEASE_DIR)/final/$(TOP).def
 	@grep '^FAIL' $(CHECK_DIR)/pins/bad.log
 	@echo "check-release-pins rejects the bad case"
 
+# PIN ORDER
+# A derivative on its own outline keeps release 1.0's pin names, the edge of every pin and their
+# order along each edge. The pins file holds no die, so release 1.0's is given in DEF units.
+RELEASE_DIE := 0 0 359640 91530
+.PHONY: check-pin-order check-pin-order-bad
+check-pin-order: $(FINAL_DIR)/$(TOP).def
+	python3 checks/pin_order.py $< $(RELEASE_PINS) $(RELEASE_DIE)
+
+# The bad case swaps two pins of the north edge, moves a west pin to the south edge and renames a
+# pin in a copy of the DEF.
+check-pin-order-bad: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_DIR)/pin_order
+	python3 tests/cases/pin_order_bad/edit.py $< $(CHECK_DIR)/pin_order/bad.def
+	@! python3 checks/pin_order.py $(CHECK_DIR)/pin_order/bad.def $(RELEASE_PINS) $(RELEASE_DIE) \
+	  > $(CHECK_DIR)/pin_order/bad.log 2>&1
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(CHECK_DIR)/pin_order/bad.log || { echo "missing fault: $$expected"; exit 1; }; \
+	done < tests/cases/pin_order_bad/expected.txt
+	@grep '^FAIL' $(CHECK_DIR)/pin_order/bad.log
+	@echo "check-pin-order rejects the bad case"
+
 # RELEASE 1.3: SPARE CELLS IN THE GRADE'S BASE
 # The spare base is the grade built again from synthesis with clusters of spare cells, for later
 # changes in metal layers only. Its sources are the grade's patched copy, unchanged, and its
