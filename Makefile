@@ -99,8 +99,9 @@ check-floorplan: $(FLOW_DIR)/6_place.def
 
 # The committed bad case must fail the check, and for each fault that it plants.
 FLOORPLAN_BAD_EXPECTED ?= tests/cases/floorplan_bad/expected.txt
+FLOORPLAN_BAD_EDITS    ?= tests/cases/floorplan_bad/edits.tcl
 check-floorplan-bad: $(FLOW_DIR)/6_place.def
-	@! DEF=$(FLOW_DIR)/6_place.def EDITS=tests/cases/floorplan_bad/edits.tcl \
+	@! DEF=$(FLOW_DIR)/6_place.def EDITS=$(FLOORPLAN_BAD_EDITS) \
 	  $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1
 	@while read -r expected; do \
 	  grep -qF -- "$$expected" $(LOG_DIR)/check_floorplan_bad.log || { echo "missing fault: $$expected"; exit 1; }; \
@@ -265,14 +266,18 @@ check-slvt-bad: $(CHECK_DEF)
 # SLACK CLASSES
 # Setup endpoints of the functional mode under SLACK_MARGIN ps at SS, grouped by register family,
 # on a placed DEF with ideal clocks or on a routed one with its SPEF, and the worst path into each
-# group of pins in SLACK_PATHS and out of each in SLACK_FROM.
+# group of pins in SLACK_PATHS and out of each in SLACK_FROM. SLACK_DELAY=min SLACK_CORNER=FF gives
+# the hold endpoints at FF instead.
 SLACK_MARGIN ?= 0
 SLACK_PATHS  ?=
 SLACK_FROM   ?=
+SLACK_DELAY  ?= max
+SLACK_CORNER ?= SS
 .PHONY: slack-classes
 slack-classes: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)/slack
-	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS=SS MARGIN=$(SLACK_MARGIN) PATHS='$(SLACK_PATHS)' FROM='$(SLACK_FROM)' \
+	DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CORNERS=$(SLACK_CORNER) DELAY=$(SLACK_DELAY) MARGIN=$(SLACK_MARGIN) \
+	  PATHS='$(SLACK_PATHS)' FROM='$(SLACK_FROM)' \
 	  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/slack_classes.tcl > $(CHECK_DIR)/slack/classes.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/slack/classes.log; exit 1; }
 	@sed -n '/^slack classes/,$$p' $(CHECK_DIR)/slack/classes.log
@@ -995,14 +1000,60 @@ ECO2_CHECKS    := equivalence-final check-scan check-scan-bad check-reset-x chec
                   check-buffer-table check-buffer-table-bad check-spares check-spares-used-bad check-err-count \
                   check-err-count-bad report-new-paths
 
-# SIGN-OFF OF THE FIVE RELEASES
-# Release 1.0, the ECO of release 1.1, the grade of release 1.2, the spare base of release 1.3 and
-# the ECO of release 1.4 are built in that order, since the later ones start from an earlier final
-# layout or its pins. Each is signed off as soon as it is built, one sign-off at a time beside the
-# next builds, and its own checks run once every build is done. Every part runs even where an
-# earlier one failed, except those that need a build that failed, and the summary counts them.
-# Each part is also a target of its own. Releases 1.0 to 1.3 need SIGNOFF PASS.
-SIGNOFF_RELEASES := signoff eco grade-signoff spares-signoff eco2-signoff
+# RELEASE 1.5: THE COMPACT DERIVATIVE
+# Release 1.4's function at release 1.0's clocks, built anew from synthesis to GDS with the spare
+# base's spares in a die 10% smaller, on its own outline and pin positions. Its sources are release
+# 1.4's patched copy with release 1.0's clocks and constraints, and with the derivative's own
+# patches (eco/compact_*.patch) where a report of its layout asks for one. Every target of this
+# file runs on it as compact-TARGET.
+COMPACT_DIR     ?= build/compact
+COMPACT_SRC     := $(COMPACT_DIR)/src
+COMPACT_DESIGN  := $(COMPACT_SRC)/design.json
+COMPACT_PATCHES := $(sort $(wildcard eco/compact_*.patch))
+COMPACT_CLOCKS  := clk=0.909 axi_aclk=1.818
+COMPACT_VARS     = FLOW_DIR=$(COMPACT_DIR) DESIGN=$(COMPACT_DESIGN) CHECK_DIR=build/checks-compact \
+                   SETTINGS=flow/settings_compact.tcl FLOORPLAN_TARGETS=compact \
+                   FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_compact.txt \
+                   FLOORPLAN_BAD_EDITS=tests/cases/floorplan_bad/edits_compact.tcl \
+                   SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml BUFFER_TABLE=doc/buffer_table_compact.rst \
+                   PICTURE=runs/layout_compact.png SPARE_TABLE=doc/spare_table_compact.rst \
+                   ERR_COUNT_NETLIST=$(COMPACT_DIR)/final/$(TOP).v FINAL_CHECKS="$(COMPACT_CHECKS)"
+
+# Release 1.0's checks, the strict equivalence of the final netlist with the copied RTL, the pin
+# names, edges and order against release 1.0's, the derivative's buffer table, the spare check to
+# the base's rules with the spares' power, and ERR_COUNT saturation on the copied RTL and the
+# final netlist.
+COMPACT_CHECKS  := $(FINAL_CHECKS) equivalence-final check-pin-order check-pin-order-bad check-buffer-table \
+                   check-buffer-table-bad check-spares check-spares-bad report-spare-power check-err-count \
+                   check-err-count-bad
+
+ifeq ($(DESIGN),design.json)
+$(COMPACT_SRC)/inputs.key: $(ECO2_DESIGN) FORCE
+	$(call key,$(ECO2_DESIGN) $(shell find $(ECO2_SRC)/rtl $(ECO2_SRC)/tb -type f 2>/dev/null | sort) $(COMPACT_PATCHES),$(COMPACT_CLOCKS))
+
+$(COMPACT_DESIGN): $(COMPACT_SRC)/inputs.key
+	rm -rf $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_DESIGN)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(COMPACT_SRC)/
+	sed 's#"$(ECO2_SRC)/#"#' $(ECO2_DESIGN) > $(COMPACT_DESIGN)
+	for patch in $(COMPACT_PATCHES); do patch -s -p1 -d $(COMPACT_SRC) < $$patch || exit 1; done
+	python3 flow/grade_design.py $(COMPACT_DESIGN) $(COMPACT_SRC) flow/settings_compact.tcl $(FUNC_SDC) $(COMPACT_CLOCKS)
+endif
+
+.PHONY: compact-src
+compact-src: $(COMPACT_DESIGN)
+
+compact-%: $(COMPACT_DESIGN)
+	@$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+
+# SIGN-OFF OF THE SIX RELEASES
+# Release 1.0, the ECO of release 1.1, the grade of release 1.2, the spare base of release 1.3, the
+# ECO of release 1.4 and the derivative of release 1.5 are built in that order, since the later
+# ones start from an earlier final layout, its pins or its sources. Each is signed off as soon as
+# it is built, one sign-off at a time beside the next builds, and its own checks run once every
+# build is done. Every part runs even where an earlier one failed, except those that need a build
+# that failed, and the summary counts them. Each part is also a target of its own. Every release
+# needs SIGNOFF PASS.
+SIGNOFF_RELEASES := signoff eco grade-signoff spares-signoff eco2-signoff compact-signoff
 
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)

@@ -2,11 +2,12 @@
 set ::clock_tree_built [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 source checks/load_design.tcl
 
-# SETUP ENDPOINTS UNDER THE MARGIN
-# Endpoints whose worst setup slack in the functional mode lies under MARGIN ps, grouped by the
-# register families at both ends with bit and lane indexes taken out. A family is named by its
-# register, or by the port at either end.
+# ENDPOINTS UNDER THE MARGIN
+# Endpoints whose worst setup slack (DELAY max) or hold slack (DELAY min) in the functional mode lies
+# under MARGIN ps, grouped by the register families at both ends with bit and lane indexes taken
+# out. A family is named by its register, or by the port at either end.
 set margin $::env(MARGIN)
+set delay [expr {[info exists ::env(DELAY)] ? $::env(DELAY) : "max"}]
 set scene [expr {[info exists ::env(SCENE)] ? $::env(SCENE) : [lindex [string tolower $::env(CORNERS)] 0]}]
 
 proc family {pin} {
@@ -17,7 +18,7 @@ proc family {pin} {
   return $name
 }
 
-set ends [find_timing_paths -path_delay max -scene $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
+set ends [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
 set by_end [dict create]
 set by_pair [dict create]
 foreach path_end $ends {
@@ -42,7 +43,7 @@ foreach path_end $ends {
   set slack [expr {[$path_end slack] * 1e12}]
   if {$slack < 0} { incr failing; set total [expr {$total + $slack}] }
 }
-puts "slack classes: [llength $ends] endpoints under $margin ps at $scene, $failing failing with a total of [format %.1f [expr {$total / 1000}]] ns"
+puts "slack classes: [llength $ends] [expr {$delay eq "max" ? "setup" : "hold"}] endpoints under $margin ps at $scene, $failing failing with a total of [format %.1f [expr {$total / 1000}]] ns"
 foreach {title table} {"endpoint families" by_end "start and end families" by_pair} {
   puts "$title:"
   foreach {key figures} [lsort -stride 2 -real -index {1 0} [set $table]] {
@@ -51,7 +52,7 @@ foreach {title table} {"endpoint families" by_end "start and end families" by_pa
 }
 
 # WORST PATHS
-# The worst setup path into each group of endpoints named in PATHS, and out of each group of
+# The worst path into each group of endpoints named in PATHS, and out of each group of
 # register pins or ports named in FROM, as pin patterns.
 foreach {variable side} {PATHS to FROM from} {
   if {![info exists ::env($variable)]} continue
@@ -59,6 +60,6 @@ foreach {variable side} {PATHS to FROM from} {
     set pins [get_pins -quiet $pattern]
     if {![llength $pins]} { set pins [get_ports $pattern] }
     puts "worst path $side $pattern:"
-    report_checks -path_delay max -scene $scene -$side $pins -fields {fanout cap slew} -digits 1
+    report_checks -path_delay $delay -scene $scene -$side $pins -fields {fanout cap slew} -digits 1
   }
 }

@@ -16,6 +16,19 @@ set target_chains 16
 set target_core_chains 15
 set target_slvt_share 0.28
 
+# Release 1.5's derivative leaves the starting utilization of 53% to recover area, and its row
+# spans the core, so its channels are wider (ramus-fru block specification, "Release 1.5
+# derivative").
+set target_row_span 0
+if {[info exists ::env(FLOORPLAN_TARGETS)] && $::env(FLOORPLAN_TARGETS) eq "compact"} {
+  set target_utilization 0.622
+  set target_core {338.69 84.51}
+  set target_die {340.85 86.67}
+  set target_die_area 29600.0
+  set target_channel {19.0 20.0}
+  set target_row_span 1
+}
+
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -59,6 +72,9 @@ foreach {name box target} [list core $core $target_core die $die $target_die] {
   if {abs([lindex $size 0] - [lindex $target 0]) > 0.005 || abs([lindex $size 1] - [lindex $target 1]) > 0.005} {
     fail outline "$name [join $size { x }] um is not the frozen [join $target { x }] um"
   }
+}
+if {[info exists target_die_area] && [um [$die dx]] * [um [$die dy]] > $target_die_area} {
+  fail outline "die of [format %.1f [expr {[um [$die dx]] * [um [$die dy]]}]] um2 is over $target_die_area um2"
 }
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - $target_aspect) > 0.02 * $target_aspect} {
@@ -127,6 +143,13 @@ dict for {index half} $pairs {
   lappend order [list [[$lo getBBox] xMin] $index]
 }
 set order [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}]
+if {$target_row_span && [llength $macros]} {
+  set west_gap [um [expr {[tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]] - [$core xMin]}]]
+  set east_gap [um [expr {[$core xMax] - [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]}]]
+  if {$west_gap < 0 || $west_gap > $target_halo || $east_gap < 0 || $east_gap > $target_halo} {
+    fail macros "the row leaves [format %.2f $west_gap] um at the west and [format %.2f $east_gap] um at the east edge of the core"
+  }
+}
 if {[llength $order] == 6 && ([lindex $order 0] < 4 || [lindex $order 5] < 4)} {
   fail macros "pair order west to east RB[join $order { RB}] has a full-rate pair at an end"
 }

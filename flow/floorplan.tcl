@@ -100,14 +100,20 @@ puts "floorplan: pairs west to east [lmap p $row {format RB%d:%d [lindex $p 0] [
 # Within a pair the lo macro is mirrored, so both pin edges face a channel that holds the pair's
 # address, write data, merge logic and hold buffers. Pairs stand back to back, two halos apart.
 # The row ends flush with the east edge of the core, because rows under 14 um beside a macro get
-# no taps, and the room left at the west end takes the sequencer and the register port.
+# no taps, and the room left at the west end takes the sequencer and the register port. A row
+# that spans the core leaves no such room, and its pair channels take the slack.
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set to_hi [expr {round(($macro_width + $pair_channel) / $site_width) * $site_width}]
 set to_next [expr {round(($macro_width + 2 * $macro_halo) / $site_width) * $site_width}]
 set row_width [expr {6 * $to_hi + 5 * $to_next + $macro_width}]
 set x [expr {$core_llx + floor(($core_urx - $core_llx - $row_width) / $site_width) * $site_width}]
-if {$x - $core_llx < 14.0 + $macro_halo} {
+if {[info exists macro_row_span] && $macro_row_span eq "core"} {
+  set x $core_llx
+  if {$core_urx - $x - $row_width < 0 || $core_urx - $x - $row_width > 2 * $macro_halo} {
+    error "the macro row ([format %.2f $row_width] um) does not span the core from edge to edge"
+  }
+} elseif {$x - $core_llx < 14.0 + $macro_halo} {
   error "the macro row ([format %.1f $row_width] um) leaves under 14 um of rows at the west end of the core"
 }
 set y [expr {$core_lly + floor(($core_ury - $core_lly - $macro_height) / $row_height) * $row_height}]
@@ -171,8 +177,18 @@ if {[info exists pin_reference]} {
   spread_pins [port_names {tile_valid tile_ready tile_data[*]}] north {M5 M7} $row_llx $row_urx
   spread_pins [port_names {pix_valid pix_ready pix_sync pix_data[*]}] south {M5 M7} $core_llx $core_urx
 
-  set west [port_names {clk axi_aclk rst_n axi_aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r* irq scan_en test_mode scan_in[*] scan_out[*]}]
-  spread_pins $west west {M4 M6} $core_lly $core_ury
+  if {[info exists west_pin_groups]} {
+    set band_top [expr {$y - $macro_halo}]
+    foreach {span layers patterns} $west_pin_groups {
+      switch $span {
+        band  { spread_pins [port_names $patterns] west $layers $core_lly $band_top }
+        macro { spread_pins [port_names $patterns] west $layers $band_top $core_ury }
+      }
+    }
+  } else {
+    set west [port_names {clk axi_aclk rst_n axi_aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r* irq scan_en test_mode scan_in[*] scan_out[*]}]
+    spread_pins $west west {M4 M6} $core_lly $core_ury
+  }
 }
 
 # TAPS

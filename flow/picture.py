@@ -264,7 +264,14 @@ for name, x, y in pins:
 
 label_size = 2.6
 north = min(x for x, _ in spans["tile"])
-text("tile input", north - 1.0, die_height + tick / 2, label_size, "right")
+top_margin = 1.2
+
+# A row of tile pins that starts at the west edge leaves no room beside it, so the label goes above.
+if north > 30:
+    text("tile input", north - 1.0, die_height + tick / 2, label_size, "right")
+else:
+    text("tile input", die_width / 2, die_height + tick + 0.6 + label_size / 2, label_size, "centre")
+    top_margin = label_size + 1.8
 text("pixel output", die_width / 2, -tick - 0.6 - label_size / 2, label_size, "centre")
 for group, label, _ in pin_groups[2:]:
     heights = sorted(y for _, y in spans[group])
@@ -325,7 +332,7 @@ if "used" in layers:
 style("macro", 0xf7f7f2, 0x202020, 2)
 style("text", 0x101010)
 
-frame = pya.DBox(-tick - label_size - 1.6, legend_bottom - 0.8, die_width + 1.0, die_height + tick + 1.2)
+frame = pya.DBox(-tick - label_size - 1.6, legend_bottom - 0.8, die_width + 1.0, die_height + tick + top_margin)
 image_height = round(image_width * frame.height() / frame.width())
 if requested_height:
     image_height = int(requested_height)

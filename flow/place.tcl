@@ -15,6 +15,14 @@ buffer_ports
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_reach [expr {10 * $dbu}]
+set die_west [[$block getDieArea] xMin]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [[$inst getHalo] xMin]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -24,6 +32,13 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     lassign [[$iterm getInst] getLocation] cell_x cell_y
     if {abs($cell_x - $x) + abs($cell_y - $y) > $pin_reach} { set far 1 }
+  }
+  # A west pin beside a macro has its buffer in the band under that macro.
+  if {$x - $die_west < $dbu} {
+    foreach box $macro_boxes {
+      lassign $box llx lly urx ury
+      if {$x >= $llx && $x <= $urx && $y >= $lly && $y <= $ury} { set y [expr {$lly - $dbu / 2}] }
+    }
   }
   if {$far} {
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name pin_buf \

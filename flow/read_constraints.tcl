@@ -35,13 +35,18 @@ if {[info exists corner_libraries]} {
 }
 
 # CLASS MARGINS
-# A spare base's settings may give classes of registers a larger setup uncertainty in the
-# functional mode, where the flow's extraction was found optimistic against sign-off's, so that
+# A build's settings may give classes of registers a larger setup or hold uncertainty in the
+# functional mode, where the flow's timing was found optimistic against sign-off's, so that
 # repair keeps that much more margin on them. Each entry is a register name pattern and the
 # uncertainty of their clock pins in ps. Checks, which read no settings, time without them.
 if {[info exists ::setup_class_uncertainty]} {
   foreach {pattern uncertainty} $::setup_class_uncertainty {
     set_clock_uncertainty -setup $uncertainty [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"]
+  }
+}
+if {[info exists ::hold_class_uncertainty]} {
+  foreach {pattern uncertainty} $::hold_class_uncertainty {
+    set_clock_uncertainty -hold $uncertainty [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"]
   }
 }
 

@@ -105,17 +105,37 @@ proc create_spares {flow} {
   set scan_en [[$block findBTerm scan_en] getNet]
   set clocks [dict create flop [[$block findBTerm clk] getNet] axi_flop [[$block findBTerm axi_aclk] getNet]]
 
-  # The register port lies at the west end: clusters west of the first macro's halo, in the west
-  # end and in the band below it, take the AXI spare flops.
+  # Where the floorplan has a west end, the register port lies there: clusters west of the first
+  # macro's halo, in the west end and in the band below it, take the AXI spare flops. Otherwise
+  # the cluster nearest each placed cell of the register port takes one.
+  set axi_edge ""
   foreach region [spare_regions] {
     if {[lindex $region 0] eq "west"} { set axi_edge [lindex $region 3] }
+  }
+  set axi_clusters [dict create]
+  if {$axi_edge eq ""} {
+    set plan [spare_plan]
+    foreach inst [$block getInsts] {
+      if {![string match u_axi_regs.* [$inst getName]]} continue
+      set box [$inst getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set best ""
+      foreach cluster $plan {
+        lassign $cluster name region x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best} { set best $distance; set nearest $name }
+      }
+      dict set axi_clusters $nearest 1
+    }
+    if {![dict size $axi_clusters]} { error "no placed cell of the register port for the AXI spare flops" }
   }
 
   set record [open $flow/spare_plan.txt w]
   set created 0
   foreach cluster [spare_plan] {
     lassign $cluster name region x y west east
-    set cells [spare_cells [expr {$x < $axi_edge}]]
+    set cells [spare_cells [expr {$axi_edge eq "" ? [dict exists $axi_clusters $name] : $x < $axi_edge}]]
 
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${name}_tie]
     set tie_net [odb::dbNet_create $block ${name}_low]

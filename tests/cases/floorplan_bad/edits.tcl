@@ -31,3 +31,13 @@ while {![info exists flop]} {
   }
 }
 [$flop findITerm CLK] connect [[$block findBTerm clk] getNet]
+
+# The westmost SRAM moved 5 um east
+set west ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {$west eq "" || [[$inst getBBox] xMin] < [[$west getBBox] xMin]} { set west $inst }
+}
+lassign [$west getLocation] x y
+$west setPlacementStatus PLACED
+$west setLocation [expr {$x + 5000}] $y
