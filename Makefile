@@ -446,6 +446,7 @@ handoff-check:
 check-handoff-abstract: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def
 	python3 checks/handoff_abstract.py $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def $(TOP)
 
+ABSTRACT_BAD_EXPECTED ?= tests/cases/handoff_abstract_bad/expected.txt
 check-handoff-abstract-bad: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	python3 tests/cases/handoff_abstract_bad/edit.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CHECK_DIR)/abstract_bad.lef
@@ -453,7 +454,7 @@ check-handoff-abstract-bad: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def
 	  > $(HANDOFF_CHECK_DIR)/abstract_bad.log 2>&1
 	@while read -r expected; do \
 	  grep -qF -- "$$expected" $(HANDOFF_CHECK_DIR)/abstract_bad.log || { echo "missing fault: $$expected"; exit 1; }; \
-	done < tests/cases/handoff_abstract_bad/expected.txt
+	done < $(ABSTRACT_BAD_EXPECTED)
 	@grep '^FAIL' $(HANDOFF_CHECK_DIR)/abstract_bad.log
 	@echo "check-handoff-abstract rejects the bad case"
 
@@ -1015,6 +1016,7 @@ COMPACT_VARS     = FLOW_DIR=$(COMPACT_DIR) DESIGN=$(COMPACT_DESIGN) CHECK_DIR=bu
                    SETTINGS=flow/settings_compact.tcl FLOORPLAN_TARGETS=compact \
                    FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_compact.txt \
                    FLOORPLAN_BAD_EDITS=tests/cases/floorplan_bad/edits_compact.tcl \
+                   ABSTRACT_BAD_EXPECTED=tests/cases/handoff_abstract_bad/expected_compact.txt \
                    SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml BUFFER_TABLE=doc/buffer_table_compact.rst \
                    PICTURE=runs/layout_compact.png SPARE_TABLE=doc/spare_table_compact.rst \
                    ERR_COUNT_NETLIST=$(COMPACT_DIR)/final/$(TOP).v FINAL_CHECKS="$(COMPACT_CHECKS)"
