@@ -1,7 +1,7 @@
 ramus-fru design review
 =======================
 
-The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. The plan of release 1.3, the grade rebuilt with spare cells in its base, was reviewed once in the same way, which added H1 to H5. The plan of release 1.4, ``ERR_COUNT`` saturating and cleared by a write as a metal-only change on that base, was reviewed once in the same way, from the requirements, the plan, the released project and a built copy of release 1.0, which added J1 to J5. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
+The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. The plan of release 1.3, the grade rebuilt with spare cells in its base, was reviewed once in the same way, which added H1 to H5. The plan of release 1.4, ``ERR_COUNT`` saturating and cleared by a write as a metal-only change on that base, was reviewed once in the same way, from the requirements, the plan, the released project and a built copy of release 1.0, which added J1 to J5. The plan of release 1.5, a compact derivative with release 1.4's function at 1.1 GHz in a die 10% smaller, was reviewed once in the same way, which added K1 to K4. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
 
 Findings
 --------
@@ -350,3 +350,23 @@ Findings
      - serious
      - The list of spares and pin moves (``eco/errcount_spares.txt``) was committed before the change was laid out, and the ECO stage and the spare check both read it. The check holds each listed spare to its listed nets, the listed pins to their new nets, the new nets to exactly their listed pins, and the free spares to the base's rules. The distance rule keeps the base's 21 um and names the cells that the change left beyond it as exceptions of their kind, each with its distance to the nearest free spare of that kind (two cells for AOI22, up to 21.68 um, and eight for OAI22, up to 22.22 um, in ``eco/errcount_spare_exceptions.txt``). Any further loss fails.
      - ``check-spares`` on the ECO layout and ``check-spares-used-bad``, with a planted fault for each rule and a further OAI22 moved away from the listed cells
+   * - K1
+     - At 29,600 um2 the core is at most 338.69 um wide and release 1.0's macro row is 331.0 um, so about 7.7 um of rows would be left beside it. Rows under 14 um beside a macro get no taps, so a west strip of rows, or a narrower pair channel that keeps a west end, holds no cell and fails the floorplan script's and the check's limits.
+     - serious
+     - The macro row runs from the west to the east edge of the core and the pair channels take the slack (19.62 um between pin edges, 15.62 um of rows). The register port and the sequencer move into the band under the row's west end. The derivative's floorplan check has its own channel window (19 to 20 um) and holds the row to within one halo of both core edges.
+     - ``compact-check-floorplan`` and ``compact-check-floorplan-bad`` (a die over 29,600 um2 and the westmost SRAM moved 5 um east among the planted faults); sign-off's placement and grid checks
+   * - K2
+     - The plan sized the area from an early synthesis and put the starting utilization at 59%. The netlists start at 55.7% of release 1.0's core with about 170 um2 more in release 1.4, so a check held to 59% would be several points off, and the specification's 53% would stand unexplained.
+     - moderate
+     - The starting utilization is taken from the derivative's own first synthesis, 62.2% of the 338.69 x 84.51 um core, and the specification says that the derivative leaves the 53% of releases 1.0 to 1.4 to recover area.
+     - the floorplan check's reported starting utilization against the specification's 62.2%
+   * - K3
+     - The spare base puts AXI spare flops only in clusters west of the first macro's halo. With the register port in the band under the row's west end, a register-port cell would be about 30 um from the nearest AXI spare flop, and a west strip of 7.7 um cannot hold the clusters. The plan also miscounted the cluster.
+     - serious
+     - The cluster nearest each placed register-port cell takes an AXI spare flop, wherever the port is placed, and there is no west-end region. The cluster is the base's 12 gates of nine kinds, a tie-low cell and an ``SDFHx1``.
+     - ``compact-check-spares`` on the derivative's layout (every cell within 21 um of each kind, every register-port cell within 21 um of an AXI spare flop) and ``compact-check-spares-bad``
+   * - K4
+     - The derivative runs release 1.4's RTL and bench, whose function group took 21 minutes of the landing check on three threads. With the derivative at lock and design only, either the landing check stays over 20 minutes or no group runs the bench, coverage or mutants, and a broken bench patch lands unseen.
+     - moderate
+     - The derivative's own function group (lock, design, bench, coverage and mutants) replaces release 1.4's, on eight threads, while releases 1.0 to 1.4 run lock and design only. The derivative's sources are copied from ``rtl/`` and every patch, so its bench runs all of them.
+     - the landing check's time in the README

@@ -708,3 +708,113 @@ Verification
 ------------
 
 The testbench is self-checking against a reference model written from this specification. Its runs and what each covers are listed in the testbench's own plan (``tb/README.rst``). The sign-off command runs it on the RTL and on the netlists. Its workload run prints ``FIGURE pixels_per_cycle``, ``FIGURE strip_pixels_per_cycle`` and ``FIGURE read_to_output_cycles``.
+
+Release 1.5 derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a derivative of ramus-fru for a chip that gives the block a shorter channel. It has
+release 1.4's function (``POSITION``, and ``ERR_COUNT`` holding at 0xFFFF and cleared by any write
+to 0x014) at the specification's 1.1 GHz, with ``core_clk`` at 909 ps and ``axi_clk`` at 1,818 ps,
+in a die of at most 29,600 um2, 10% below release 1.0's 32,918 um2, still 4:1 with the long edges
+north and south. It is a new implementation from synthesis to GDS, with the spare base's spare
+cells. It is not a drop-in for releases 1.0 to 1.4: its outline, pin positions and abstract are its
+own, while the pin names, their edges and their order along each edge stay release 1.0's. Every
+limit other than the die is release 1.0's. Releases 1.0 to 1.4 are not changed by it.
+
+``make compact-src`` copies release 1.4's patched sources (``rtl/`` and ``tb/`` with release 1.1's
+and release 1.4's patches) into ``build/compact/src``, with release 1.0's clocks and constraints.
+A patch of the derivative's own (``eco/compact_*.patch``, taken by the copy) is written only for a
+path or a congestion spot that a report of the derivative shows, and may not change the interface's
+function. None was needed, so the derivative's RTL is release 1.4's.
+
+Outline
+^^^^^^^
+
+A die of 29,600 um2 at 4:1 allows a core of at most 338.7 x 84.7 um inside the 1.08 um margin. On
+whole rows and sites the largest such core is 313 rows by 6,272 sites, 338.69 x 84.51 um (28,622
+um2, aspect 4.008), and the die is 340.85 x 86.67 um (29,541 um2). The derivative's first synthesis
+has 17,790 um2 of cells and macros (8,427 um2 of SRAM), so it starts at 62.2% of that core.
+
+The derivative therefore leaves the 53% starting utilization of releases 1.0 to 1.4 to recover
+area. The spares add 136 um2, and the taps, the tree, repair and hold buffers bring the routed
+layout to about 70% (run compact-2). The floorplan check holds the layout to this core and die, to
+at most 29,600 um2 and 4:1, and reports the starting utilization against 62.2%.
+
+Macro row
+^^^^^^^^^
+
+Release 1.0's six pairs stand at a pitch of 55.84 um, so its row is 331.0 um long and would leave
+7.7 um of the core beside it, where no row of cells gets a tap. The derivative's row therefore runs
+from the west to the east edge of the core, and the slack goes to the six pair channels. With the
+back-to-back halos kept at 20.74 um on whole sites, each channel is 19.62 um between the pin edges
+((338.69 - 16.72 - 5 x 20.74) / 6 - 16.72 um, on whole sites), with 15.62 um of rows inside the
+halos, and the row ends 0.24 um short of the east edge. The floorplan check holds the channels to
+19 to 20 um and the row to within one halo of both edges. The pair order is release 1.0's (RB4 RB2
+RB0 RB1 RB3 RB5 from west to east), with the full-rate pairs in the middle.
+
+The band under the row is 40.4 um high. The register port and the sequencer lie at its
+west end, under the first pair, and the lanes, the window and the packer keep their order along
+the data flow, with the packer by the south edge.
+
+Pins
+^^^^
+
+The pins keep release 1.0's names, edges and order. The tile input (130) spans the north edge on M5
+and M7 over the whole row, and the pixel output (131) the south edge on M5 and M7. The west edge
+holds 145 pins in two groups, because the first macro blocks M4 beside it:
+
+==================================================  =====  ===============================  =======
+group                                               pins   span along the west edge          layers
+==================================================  =====  ===============================  =======
+clocks, resets, AXI write and read address           74    the band, 0 to 40.4 um of core   M4, M6
+AXI read data and response, ``irq``, scan            71    beside RB4's lo macro, 40.4 um   M6
+                                                           to the top of the core
+==================================================  =====  ===============================  =======
+
+A west pin beside the macro gets its port buffer in the band just below the macro's halo, so that
+the first cell of every west pin lies in the band.
+
+Power grid
+^^^^^^^^^^
+
+The grid is release 1.0's: M1 rails, M5, M6 and M7 straps, an M8 and M9 mesh, M5 straps over the
+macros to their M4 supply pins, and the supply pins on the M9 straps. The plan expected the same
+current in 10% less area to raise the static drop from release 1.1's 2.11% to about 2.4%, against
+3% per rail. Sign-off read 1.78% (run compact-full-2), fed over the derivative's own M9 pins.
+
+Spares
+^^^^^^
+
+The clusters are the spare base's (12 LVT gates of nine kinds, a tie-low cell and an ``SDFHx1`` on
+``clk``), on a grid redrawn for the derivative's regions. There is no west end.
+
+=======================  ===============  =================  ==============  ========
+region                   size             columns x rows     pitch           clusters
+=======================  ===============  =================  ==============  ========
+band under the macros    338.7 x 40.4 um  18 x 3             18.8 x 13.5 um  55
+six pair channels        15.6 x 44.1 um   1 x 3 each         15.6 x 14.7 um  18
+=======================  ===============  =================  ==============  ========
+
+The cluster nearest each placed cell of the register port also holds an ``SDFHx1`` on
+``axi_aclk``, wherever placement put the port, so every register-port cell has an AXI spare flop in
+its nearest cluster. That gives 73 clusters and 1,026 cells with 4 AXI flops (run compact-2). Along
+the band's edges a cell is at most 9.4 + 6.7 = 16.1 um from a cluster's point. The spare check holds
+the layout to the spare base's rules: every cell within 21 um of a spare of each kind, and every
+register-port cell within 21 um of an AXI spare flop.
+
+Timing
+^^^^^^
+
+The limits are release 1.0's: 909 and 1,818 ps, setup uncertainty 27 and 55 ps, hold 8 ps, port
+delays of 410, 365 and 900 ps, 5% OCV and 10% on the SRAMs, setup and hold in both modes at SS and
+hold at FF too. The SRAM clock branch leads the register tree as in release 1.0, with its offset
+derived again by the flow on the derivative's tree, and the SRAM read paths keep the four-gate
+column-select limit.
+
+The first layout, timed by the flow and by sign-off (run corr-c1), put the tile input registers'
+hold at FF 7.6 ps lower in sign-off than in the flow. Sign-off chooses each port's reference
+register, at the mean clock arrival, for each corner alone, while the flow chooses one for all its
+loaded corners before the wires are extracted, and at FF the two references were 7 ps apart. Every
+other class came out within 1 ps or lower in the flow, setup included. The derivative's settings
+therefore give the tile input registers (``u_ingest.port_*``) a hold uncertainty of 16 ps in repair,
+8 ps over the clock's, the gap rounded up. Sign-off and the checks time them with the clock's 8 ps.
