@@ -373,5 +373,69 @@ on M6, and removing that wiring changes V4, M5, V5 and M6.
 
 A later change can therefore be held to M1 to M4 and V1 to V3 (seven masks) by
 ``ECO_LAYERS=M2-M4`` only when none of the base nets whose pins it changes has wiring above M4.
-The stage's input key does not hold ``ECO_LAYERS``, so a stage that has already run is not run
-again when only ``ECO_LAYERS`` is set.
+``ECO_LAYERS`` is part of the stage's input key, so setting it runs the stage again.
+
+Release 1.5
+-----------
+
+Release 1.5 is a compact derivative with release 1.4's function (``POSITION``, and ``ERR_COUNT``
+holding at 0xFFFF and cleared by a write) at 1.1 GHz in a die 10% smaller. It is not a drop-in for
+releases 1.0 to 1.4. Its pins keep release 1.0's names, edges and order, but the outline, the pin
+positions, the supply pins and the abstract are its own, so the level above must take its new
+abstract and place it in a channel of its own size. ``make compact-handoff`` writes its views into
+``build/compact/handoff``, with the same files as the other releases, and the port budgets are
+release 1.0's.
+
+==================  =======================  =====================================================
+item                size                     notes
+==================  =======================  =====================================================
+die                 340.85 x 86.67 um        29,541 um2 against release 1.0's 32,918 um2
+core                338.69 x 84.51 um        1.08 um inside the die on every side
+macro row           twelve 16.72 x 42.0 um   from the west to the east edge of the core, table
+                                             below, with 19.62 um channels
+==================  =======================  =====================================================
+
+.. include:: buffer_table_compact.rst
+
+==============  =====  =====  ============  ========================================================
+group           count  edge   layers        placement
+==============  =====  =====  ============  ========================================================
+tile input      130    north  M5, M7        spread evenly over the core's width
+pixel output    131    south  M5, M7        spread evenly over the core's width
+west, band      74     west   M4, M6        clocks, resets, AXI write and read address, spread
+                                            evenly from the core's bottom to 40.4 um
+west, macro     71     west   M6            AXI read data and response, ``irq``, ``scan_en``,
+                                            ``test_mode``, ``scan_in``, ``scan_out``, spread evenly
+                                            from 40.4 um to the core's top, beside RB4's lo macro
+==============  =====  =====  ============  ========================================================
+
+The supply pins are the block's M9 straps, 1.6 um wide and running from 1.07 to 85.60 um in y:
+VDD has 15 of them and VSS 16, alternating every 10.8 um from x = 5.08 um (VSS). Below them runs
+the M8 mesh of eight horizontal straps of 1.6 um, one every 10.8 um from y = 5.08 um, which the
+abstract gives as further shapes of the same pins. The grid is otherwise release 1.0's.
+
+The derivative holds 73 clusters of spares (55 in the band and 3 in each pair channel), 1,026
+cells with 4 AXI spare flops in the clusters nearest the register port. ``make compact-spare-table``
+lists them as built. A later metal-only change takes them as described for the spare base.
+
+Figures below are from run compact-2 and its sign-off (compact-full-2), the derivative's layout of
+commit ec03d5a, until the release run gives its own.
+
+=======================================  =============================  ============================
+item                                     derivative                     release 1.1
+=======================================  =============================  ============================
+``core_clk`` mean insertion, SS TT FF    310.9, 236.8, 195.1 ps         342.9, 258.0, 209.9 ps
+``axi_clk`` mean insertion, SS TT FF     311.1, 230.1, 182.1 ps         344.9, 254.6, 201.1 ps
+``core_clk`` range at the flops, SS      291.4 to 331.1 ps              330.5 to 354.9 ps
+SRAM clock lead on the flops' mean, FF   31.9 to 38.2 ps                15.6 to 27.2 ps
+``rst_n`` bound, SS TT FF                441.3, 446.2, 445.8 ps         408.9, 424.2, 430.3 ps
+widest gap, models against the block     2.0 ps                         3.0 ps
+hold buffers                             429                            303
+static IR drop, worse rail               1.78% (12.5 mV)                2.11% (14.8 mV)
+power on the workload, TT                112.4 mW, 79.5 mW in SRAMs     112.6 mW, 79.5 mW in SRAMs
+=======================================  =============================  ============================
+
+The derivative has 126 more hold buffers than release 1.1. 217 of its 429 lie on paths from the
+input ports, most of them on the tile inputs, where repair keeps 8 ps more hold (*ramus-fru block
+specification*, "Release 1.5 derivative").
+

@@ -10,7 +10,8 @@ is the worse of the functional and shift modes. From survey-1 on, the rows are t
 GHz grade at 800 ps, survey-1 being release 1.1's layout timed at that period. From spares-0 on,
 they are the spare base's (rt: area at routing), whose ECO-stage WNS counts the 25 ps margin on
 the tile inputs from spares-2 on. From baseline-14 on, they are release 1.4's metal-only change on
-the spare base, whose cells and area are the base's.
+the spare base, whose cells and area are the base's. From baseline-15 on, they are release 1.5's
+derivative at 909 ps in its smaller die.
 
 ========================  ===========  ===========  =========  ========  ========  =====  ===========  =================================
 Run                       Stage        WNS (ps)     TNS (ns)   Hold      Overflow  DRC    Area (um2)   Record
@@ -57,6 +58,12 @@ eco2-2 sign-off           sign-off     +19.2        0.0        +4.5      0      
 power-ss-14               power at SS  n/a          n/a        n/a       n/a       n/a    20,116       `signoff_release_1_4.rst`_
 release-1.4               sign-off     +19.2        0.0        +4.5      0         0      20,116       `signoff_release_1_4.rst`_
 eco2-m2-m4                ECO route    not run      not run    not run   0         0      20,116       `errcount_layers_trial.rst`_
+baseline-15               rebuild      n/a          n/a        n/a       n/a       n/a    n/a          `compact_first.rst`_
+compact-1                 GDS (ECO)    +41.6        0.0        -1.4      0         0      20,120       `compact_first.rst`_
+compact-1                 sign-off     +51.5        0.0        -1.7      0         0      20,120       `compact_first.rst`_
+corr-c1                   correlation  n/a          n/a        n/a       n/a       n/a    20,120       `compact_first.rst`_
+compact-2                 GDS (ECO)    +50.0        0.0        +5.5      0         0      20,107       `compact_first.rst`_
+compact-full-2            sign-off     +58.7        0.0        +5.7      0         0      20,107       `compact_first.rst`_
 ========================  ===========  ===========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -76,3 +83,4 @@ eco2-m2-m4                ECO route    not run      not run    not run   0      
 .. _errcount_1g25_first.rst: errcount_1g25_first.rst
 .. _signoff_release_1_4.rst: signoff_release_1_4.rst
 .. _errcount_layers_trial.rst: errcount_layers_trial.rst
+.. _compact_first.rst: compact_first.rst
