@@ -1,44 +1,44 @@
 # ramus-fru
 
-ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle: 3.26 Gpixel/s at 1.1 GHz, and 3.70 Gpixel/s in the 1.25 GHz grade of release 1.2. Release 1.3 is that grade built again with spare cells in its base, so that later changes of a few gates can be made in metal layers alone, and release 1.4 is the first such change: `ERR_COUNT` holds at 0xFFFF and any write clears it. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
+ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle: 3.26 Gpixel/s at 1.1 GHz, and 3.70 Gpixel/s in the 1.25 GHz grade of release 1.2. Release 1.3 is that grade built again with spare cells in its base, so that later changes of a few gates can be made in metal layers alone, and release 1.4 is the first such change: `ERR_COUNT` holds at 0xFFFF and any write clears it. Release 1.5 is a compact derivative with release 1.4's function at 1.1 GHz in a die 10% smaller, built anew with the same spare cells. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
 
 ![layout](runs/layout_1g25_eco2.png)
 
 *The routed layout of release 1.4: cells coloured by unit, the 80 spare clusters in red (each drawn a little larger than its cells), the 12 spares that the `ERR_COUNT` change took in light blue (clusters `spare_37` by the register port and `spare_55` by the counter, drawn larger still), the twelve SRAMs along the north edge, pins by group (tile input north, pixel output south, AXI, clocks, resets and scan west). Drawn by `make eco2-picture` from the final layout of run release-1.4. The spare base's picture is runs/layout_1g25_spares.png, the grade's runs/layout_1g25.png and release 1.1's runs/layout.png.*
 
-**Release 1.4 is commit 708a2ba.** It is release 1.3's spare base with `ERR_COUNT` holding at 0xFFFF and cleared by any write to 0x014, wired in metal alone with 12 of the base's spare cells and no cell added, removed, resized or moved. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1, the grade, the spare base and release 1.4 in 162 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all five layouts (16, 17, 23, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed` and `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25_eco2.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared and nothing open, in 33 minutes. The run is release-1.4, recorded in *Release 1.4: the ERR_COUNT change and the sign-off of five releases*. Releases 1.0 to 1.3 came out with the same final files and figures as in release-1.3. Later commits change only documents, run records, the spare table and picture of the run, the layer report and the spare table's generator, the SS power configuration, the tools' log excerpts, a Makefile comment and the landing check's thread split, none of which changes a built file.
+**Release 1.4 is commit 708a2ba.** It is release 1.3's spare base with `ERR_COUNT` holding at 0xFFFF and cleared by any write to 0x014, wired in metal alone with 12 of the base's spare cells and no cell added, removed, resized or moved. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1, the grade, the spare base and release 1.4 in 162 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all five layouts (16, 17, 23, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed` and `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25_eco2.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared and nothing open, in 33 minutes. The run is release-1.4, recorded in *Release 1.4: the ERR_COUNT change and the sign-off of five releases*. Releases 1.0 to 1.3 came out with the same final files and figures as in release-1.3. The commits after it up to 38e292f change only documents, run records, the spare table and picture of the run, the layer report and the spare table's generator, the SS power configuration, the tools' log excerpts, a Makefile comment and the landing check's thread split, none of which changes a built file. The work on release 1.5 since then changed shared scripts in ways that act only where the derivative's settings ask for them, and release 1.4's spare check now keeps 21 um with named exceptions (*Release 1.5 derivative: the first layouts*).
 
 Release 1.3, the spare base, is commit da74ea3, signed off in run release-1.3 (*Release 1.3: the spare base and the sign-off of four releases*), and release-1.4 rebuilt it with the same final files and figures.
 
 ## Targets and results
 
-Release 1.4's figures are from run release-1.4 on commit 708a2ba, release 1.3's from run release-1.3 on commit da74ea3, which release-1.4 repeated, and release 1.2's and 1.1's from run release-1.2, which both repeated. Those that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
+Release 1.5's figures are from the derivative's development run compact-full-2 on commit ec03d5a, until its release run gives its own. Release 1.4's are from run release-1.4 on commit 708a2ba, and release 1.1's from run release-1.2, which release-1.4 repeated. Releases 1.2 and 1.3 have the same function as release 1.1 and 1.4 at 800 ps; their figures stand in their run records (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*, *Release 1.3: the spare base and the sign-off of four releases*). Figures that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
 
-| target | limit | release 1.4 (ECO on the spare base) | release 1.3 (spare base) | release 1.2 (1.25 GHz) | release 1.1 (1.1 GHz) |
-|---|---| --- |---|---|---|
-| clocks | 800 / 1,600 ps; 909 / 1,818 ps | 800 / 1,600 ps | 800 / 1,600 ps | 800 / 1,600 ps | 909 / 1,818 ps |
-| setup, func, SS / TT / FF, 5% OCV | at least 0 | +19.2 / +129.8 / +174.3 ps | +19.2 / +128.4 / +174.3 ps | +19.8 / +109.7 / +163.0 ps | +18.2 / +176.3 / +230.6 ps |
-| setup, scan, SS | at least 0 | +421.1 ps | +421.1 ps | +407.5 ps | +407.1 ps |
-| hold, both modes, SS / TT / FF | at least 0 | +13.8 / +8.6 / +4.5 ps | +13.8 / +8.5 / +4.5 ps | +23.3 / +12.6 / +5.5 ps | +19.1 / +12.1 / +6.2 ps |
-| sustained rate at 3 lanes (whole rows from row 2 on) | at least 2.95 pixels a cycle | 2.960 | 2.960 | 2.960 | 2.960 |
-| rate over the whole strip, start included | none | 2.927 | 2.927 pixels a cycle | 2.927 | 2.927 |
-| pixel rate | at least 2.1 Gpixel/s | 3.70 Gpixel/s | 3.70 Gpixel/s | 3.70 Gpixel/s | 3.26 Gpixel/s |
-| row-buffer read to output | exactly 13 cycles | 13 on every row | 13 on every row | 13 on every row | 13 on every row |
-| die area | at most 32,918 um2 | the spare base's (frozen) | 32,918 um2 (release 1.0's) | 32,918 um2 (359.64 x 91.53 um, release 1.0's) | 32,918 um2 |
-| pins and pin order | release 1.0's | equal (frozen check, abstract's pins) | equal (frozen check, abstract's pins) | equal (frozen check, abstract's pins) | equal |
-| static IR drop | at most 3% per rail | 2.07% (14.5 mV) | 2.07% (14.5 mV) | 2.29% (16.0 mV) | 2.11% (14.8 mV) |
-| power on the workload, TT / SS | none | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 127.8 / 120.4 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
-| leakage, TT / SS | none | 1.59 / 1.93 mW | 1.59 / 1.93 mW | 1.59 / 1.92 mW | 1.58 / 1.85 mW |
-| cells | about 50,000 planned (100,000 in the limits) | 54,979 from synthesis of the patched RTL, 65,946 instances (the spare base's, none added, removed, resized or moved) | 54,856 from synthesis, 65,946 instances | 54,856 from synthesis, 64,885 instances | 54,858 reference synthesis, 65,404 instances |
-| spare cells | none | 12 of the 1,130 taken (10 gates, 2 flops), every cell within 22.2 um of a free spare of each kind (check at 23 um) | 1,130 in 80 clusters, 150.6 um2, every cell within 17.9 um of each kind (check at 21 um) | none | none |
-| SLVT share | at most 28% of instances | 2.7% (final layout) | 2.7% (final layout) | 3.2% (final layout) | 1.9% |
-| utilization | 53% at the start | 63.0% routed | 55.7% at the start, 63.0% routed | 55.7% at the start, 62.5% routed | 62.7% routed |
-| hold buffers | none | 261 (none added) | 261 | 366 | 303 |
-| DRC, routing, LVS | clean | 0 violations, 0 router markers, LVS passes; 27 nets rerouted, M1 to M6 and V1 to V5 changed | 0 violations, 0 router markers, LVS passes | the same | the same |
-| coverage | 90% lines and branches | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% |
-| mutants | 85% of all, 70% of control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
-| hand-off models against the block | within 5 ps or 2% | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 3.4 ps; `rst_n` bound within 4.9 ps | widest gap 3.0 ps |
-| write-back queue fill | at most 16 words | the same design | 8 words at most over every producible map (`doc/writeback_bound.py`) | the same design | the same design |
+| target | limit | release 1.5 (derivative, compact-full-2) | release 1.4 (ECO on the spare base) | release 1.1 (1.1 GHz) |
+|---|---|---|---|---|
+| clocks | 909 / 1,818 ps; 800 / 1,600 ps in releases 1.2 to 1.4 | 909 / 1,818 ps | 800 / 1,600 ps | 909 / 1,818 ps |
+| setup, func, SS / TT / FF, 5% OCV | at least 0 | +58.7 / +201.7 / +253.1 ps | +19.2 / +129.8 / +174.3 ps | +18.2 / +176.3 / +230.6 ps |
+| setup, scan, SS | at least 0 | +440.8 ps | +421.1 ps | +407.1 ps |
+| hold, both modes, SS / TT / FF | at least 0 | +21.4 / +13.1 / +5.7 ps | +13.8 / +8.6 / +4.5 ps | +19.1 / +12.1 / +6.2 ps |
+| sustained rate at 3 lanes (whole rows from row 2 on) | at least 2.95 pixels a cycle | 2.960 | 2.960 | 2.960 |
+| rate over the whole strip, start included | none | 2.927 | 2.927 | 2.927 |
+| pixel rate | at least 2.1 Gpixel/s | 3.26 Gpixel/s | 3.70 Gpixel/s | 3.26 Gpixel/s |
+| row-buffer read to output | exactly 13 cycles | 13 on every row | 13 on every row | 13 on every row |
+| die area | at most 29,600 um2 in release 1.5, 32,918 um2 before | 29,541 um2 (340.85 x 86.67 um) | the spare base's, 32,918 um2 (frozen) | 32,918 um2 (359.64 x 91.53 um) |
+| pins and pin order | release 1.0's | names, edges and order equal (`compact-check-pin-order`), own positions | equal (frozen check, abstract's pins) | equal |
+| static IR drop | at most 3% per rail | 1.78% (12.5 mV) | 2.07% (14.5 mV) | 2.11% (14.8 mV) |
+| power on the workload, TT / SS | none | 112.4 mW, 79.5 mW in the SRAMs / not run | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
+| leakage, TT / SS | none | 1.58 mW / not run | 1.59 / 1.93 mW | 1.58 / 1.85 mW |
+| cells | about 50,000 planned (100,000 in the limits) | 54,762 from synthesis, 65,171 instances | 54,979 from synthesis of the patched RTL, 65,946 instances (the spare base's) | 54,858 reference synthesis, 65,404 instances |
+| spare cells | none | 1,026 in 73 clusters, 135.6 um2, every cell within 17.7 um of each kind (check at 21 um) | 12 of the 1,130 taken (10 gates, 2 flops), every cell within 21 um of a free spare of each kind but eight named exceptions, up to 22.22 um | none |
+| SLVT share | at most 28% of instances | 1.4% (final layout) | 2.7% (final layout) | 1.9% |
+| utilization | 53% at the start in releases 1.0 to 1.4 | 62.2% at the start, 70.3% routed | 63.0% routed | 62.7% routed |
+| hold buffers | none | 429 | 261 (none added) | 303 |
+| DRC, routing, LVS | clean | 0 violations, 0 router markers, LVS passes | 0 violations, 0 router markers, LVS passes; 27 nets rerouted, M1 to M6 and V1 to V5 changed | the same |
+| coverage | 90% lines and branches | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% |
+| mutants | 85% of all, 70% of control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
+| hand-off models against the block | within 5 ps or 2% | widest gap 2.0 ps, both modes at SS, TT and FF; `rst_n` bound within 4.8 ps | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 3.0 ps |
+| write-back queue fill | at most 16 words | the same design | the same design | 8 words at most over every producible map (`doc/writeback_bound.py`) |
 
 Power at SS comes from the sign-off command's power check with its corner set to SS (signoff/ramus_fru_1g25_eco2_power_ss.toml, run power-ss-14; signoff/ramus_fru_1g25_spares_power_ss.toml, run power-ss-13; signoff/ramus_fru_1g25_power_ss.toml and signoff/ramus_fru_eco1_power_ss.toml, run power-ss-1), on layouts equal to the release runs'. The workload takes the same cycles in all four, so its energy at SS is the same (2,183 nJ) and the 1.25 GHz releases' power is higher by the clock ratio. The spares' own cost is small: their 1,130 cells leak 1.3 uW of the standard cells' 44.1 uW at TT (11.0 of 358.1 uW at SS), the 90 spare flops take 116 uW of clock power at TT, and 2 of the 261 hold buffers sit on their shift paths (`make spares-report-spare-power`, with every input held and only the clocks toggling).
 
@@ -54,6 +54,25 @@ FIGURE read_to_output_cycles 13
 
 Every row's first word came exactly 13 cycles after its `pix_sync`, and rows were exactly 346 cycles apart from row 2 on. Runs r6 and r8 hold the 13 cycles on rows that start in full, half and quarter tiles and on all-full, all-half and all-quarter strips, r4 holds them on every row whose `pix_ready` stays high from its `pix_sync` to its first word, with holds of 1, 8 and 9 cycles around the row boundary, and m1 holds them on rows that wait for the tile source in mid-strip (72 waits). Every run with strips reads `POSITION` back to back and checks each read exactly against the bench's own count of events at the ports. The grade runs the same locked bench, unchanged, on the same RTL.
 
+## Release 1.5
+
+Release 1.5 is a compact derivative for a chip that gives the block a shorter channel: release 1.4's function (`POSITION`, and `ERR_COUNT` holding at 0xFFFF and cleared by any write) at 909 and 1,818 ps, in a die of 340.85 x 86.67 um (29,541 um2) against release 1.0's 359.64 x 91.53 um (32,918 um2), still 4:1 with the long edges north and south (*ramus-fru block specification*, "Release 1.5 derivative"). It is a new implementation from synthesis to GDS with the spare base's spare cells, signed off on the locked limits of signoff/ramus_fru_compact.limits.toml (release 1.0's, with the die at most 29,600 um2) by signoff/ramus_fru_compact.toml, which freezes nothing. It is not a drop-in: its outline, pin positions, supply pins and abstract are its own, while the pin names, edges and order are release 1.0's (*ramus-fru integration notes*, "Release 1.5").
+
+**Release 1.5 is not released yet.** Its layout signs off in the working build (run compact-full-2 on commit ec03d5a: every check passed but `record`, which needs the release run's `--record` row), but the release run, one whole `make signoff` of all six releases from a fresh clone with `--record` and then `--release` on the derivative, has not been made.
+
+![compact layout](runs/layout_compact.png)
+
+*The routed layout of the derivative in run compact-2: the macro row from edge to edge with 19.62 um pair channels, the register port and sequencer at the west end of the band, 73 spare clusters in red, and the west pins in two groups, those beside the first macro on M6. Drawn by `make compact-picture`.*
+
+- `make compact-src` copies release 1.4's patched sources (build/eco2/src, made from rtl/ with release 1.1's and 1.4's patches) into build/compact/src with release 1.0's clocks and constraints. No patch of the derivative's own was needed (eco/compact_*.patch would be taken).
+- `make compact-TARGET` runs any target on the derivative, with flow/settings_compact.tcl and the build folder build/compact. The core is 313 rows by 6,272 sites (338.69 x 84.51 um), the largest at 4:1 inside 29,600 um2, and the first synthesis starts at 62.2% of it, leaving the 53% of releases 1.0 to 1.4 to recover area. The routed layout fills 70.3%.
+- The macro row runs from the west to the east edge of the core, because 7.7 um of rows beside release 1.0's row would get no taps, and the six pair channels take the slack (19.62 um between pin edges). The register port and the sequencer sit in the band under the row's west end. The west pins keep release 1.0's order in two groups: clocks, resets and the AXI write and read address over the band on M4 and M6, and the AXI read data, `irq` and scan beside the first macro on M6 alone, with their port buffers in the band.
+- 73 spare clusters (1,026 cells) stand on the base's grid redrawn for the band and the six channels, and the clusters nearest the register port's cells hold its 4 AXI spare flops. Every cell is within 17.7 um of a spare of each kind and every register-port cell within 14.2 um of an AXI spare flop (check at 21 um).
+- The first layout missed hold at FF by 1.7 ps in sign-off on a tile input, which the flow saw at +5.3 ps, because sign-off takes each port's reference register for one corner at a time. The correlation by class found that gap on the tile inputs alone, so the derivative's settings give the tile input registers 8 ps more hold margin in repair. The layout then met SS setup by +58.7 ps and FF hold by +5.7 ps in sign-off (*Release 1.5 derivative: the first layouts*).
+- The derivative's own checks on its final layout (26) are release 1.4's: scan shift with the spare flops in their chains, reset, the SRAM read paths, the SLVT share, strict equivalence of the final netlist with the copied RTL, the hand-off checks, the pin names, edges and order against release 1.0's (`make compact-check-pin-order`), the floorplan check with the derivative's own outline, die area, channel window and bad case, the derivative's buffer table, the spare check and the spares' power, the hold classes and `ERR_COUNT` saturation on the copied RTL and the final netlist.
+
+Releases 1.0 to 1.4 stay as they are: a fresh clone of commit ab4d5e0, before any script changed, rebuilt all five to the same final files as release-1.4 recorded (run baseline-15), and the shared scripts' changes for the derivative act only where its settings ask for them. `make signoff` now builds and signs off six releases, each to `SIGNOFF PASS`.
+
 ## Release 1.4
 
 Release 1.4 makes `ERR_COUNT` (0x014) hold at 0xFFFF instead of wrapping, so that software can tell many errors from few, and makes any write to 0x014, whatever its data and strobes, clear it and return OKAY, so that software can start a new count (*ramus-fru interface*, "Error count"). A tile error in the clear's cycle counts after it, so `ERR_COUNT` then reads 1. `STRIP_COUNT` keeps wrapping. Releases 1.0 to 1.3 keep wrapping and ignore writes to 0x014.
@@ -66,17 +85,17 @@ The change is made in metal alone on release 1.3's spare base (*ramus-fru block 
 - The new paths hold at least +66.2 ps of setup at SS and +7.4 ps of hold at FF on sign-off's parasitics. The core's sample of the AXI clear holds by +10.1 ps at FF, so no spare buffer was taken for hold. The block's worst paths are the spare base's.
 - Own checks on the ECO layout (26): the spare check against the committed list (each listed spare wired as listed, each moved pin on its new net, each new net holding exactly its listed pins, every other spare to the base's rules, with 16 planted faults), scan shift through every chain with the two spare flops in theirs, reset to known outputs, the SRAM read paths, the SLVT share, the strict equivalence of the final netlist with the patched RTL (given the pairing of the two spare flops with the RTL's registers, eco/errcount_registers.txt), the hand-off checks, the abstract's pins against release 1.0's, the hold classes and the buffer table, and `ERR_COUNT` saturation at the ports on the RTL and the final netlist (`make eco2-check-err-count`), which fails on release 1.3's RTL as its bad case.
 - The bench has no new run: the clear cases are in the `registers` run and the resets around the clear in the `resets` run. Saturation takes about 70,000 cycles of stray tiles, more than the bench's time allows on the netlists, so it is the own check above, and the sign-off's mutants that only saturation shows are not killed by the bench (*ramus-fru testbench*, "Release 1.4").
-- After the change the free spares reach every cell within 22.2 um of each kind, against 21 um in the base, because the AOI22 and OAI22 of `spare_55` are taken. The spare check holds the ECO layout's free spares to 23 um.
+- After the change the free spares reach every cell within 21 um of each kind but for eight cells by the west edge, up to 22.22 um from a free OAI22 and two of them up to 21.68 um from a free AOI22, because the AOI22 and OAI22 of `spare_55` are taken. The spare check keeps the base's 21 um and names those cells, each with its distance, as exceptions (eco/errcount_spare_exceptions.txt), so any further loss fails.
 
-Releases 1.0 to 1.3 are rebuilt first by `make signoff`, with the same final files as before (DEF and netlist byte for byte, GDS with the header write times zeroed), and `make signoff` requires `SIGNOFF PASS` as the verdict of all four. Release 1.4's run may end `SIGNOFF OPEN` only while its misses stand in tb/pending, which the release run then refuses, and tb/pending lists nothing.
+Releases 1.0 to 1.3 are rebuilt first by `make signoff`, with the same final files as before (DEF and netlist byte for byte, GDS with the header write times zeroed). `make signoff` requires `SIGNOFF PASS` as the verdict of every release, release 1.4's included, and tb/pending lists nothing.
 
-To rebuild the five releases and their views from a fresh clone:
+To rebuild the six releases and their views from a fresh clone:
 
 ```
 git clone <this repository> ramus-fru && cd ramus-fru
-make signoff SIGNOFF_ARGS="-j 8"        # releases 1.0, 1.1 (ECO), 1.2 (grade), 1.3 (spare base) and 1.4 (ECO on the spare base)
+make signoff SIGNOFF_ARGS="-j 8"        # releases 1.0, 1.1 (ECO), 1.2 (grade), 1.3 (spare base), 1.4 (ECO on the spare base) and 1.5 (derivative)
 signoff run signoff/ramus_fru_1g25_eco2.toml --release
-ls build/eco2/handoff                   # release 1.4's views (build/spares, build/grade, build/eco and build/flow hold the others')
+ls build/eco2/handoff                   # release 1.4's views (build/compact, build/spares, build/grade, build/eco and build/flow hold the others')
 ```
 
 `make signoff` builds the releases in that order, signs each off as soon as it is built, one sign-off at a time beside the next builds, and then runs each release's own checks. The sign-off command compares the locked limits with a copy of the project's lock beside the clone. The whole run took 162 minutes on 8 threads, its first 23 minutes beside the landing check in another clone, and release 1.4's release run 33 minutes after it (release-1.4).
@@ -126,31 +145,34 @@ Release 1.1 is commit ecc057f, signed off in run release-1.1, and `make signoff`
 
 Closed:
 
-- specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5, G1 to G7, H1 to H5, J1 to J5);
+- specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5, G1 to G7, H1 to H5, J1 to J5, K1 to K4, K4's landing-check time below);
 - the RTL at full size, frozen at commit 418b911 and changed since then only for review findings, a timing report and a failing test, each named in its commit; the changes of releases 1.1 and 1.4 as patches in eco/;
 - a self-checking testbench of twelve runs against a reference model, passing in both simulators and on the netlists of all five releases, with release 1.4's clear cases in its own patch and `ERR_COUNT` saturation as an own check at the ports;
 - constraints for `func` and `scan` at both speeds, synthesis, the fixed floorplan, power grid, scan insertion, placement, clock trees, routing, an ECO stage, GDS and the hand-off views with their checks;
-- release 1.1 as a functional ECO on release 1.0's routed layout, release 1.2 as a 1.25 GHz grade on release 1.0's outline and pins, release 1.3 as the grade with spare cells in its base, and release 1.4 as a metal-only change on that base, each with its own sign-off configuration;
+- release 1.1 as a functional ECO on release 1.0's routed layout, release 1.2 as a 1.25 GHz grade on release 1.0's outline and pins, release 1.3 as the grade with spare cells in its base, and release 1.4 as a metal-only change on that base, each with its own sign-off configuration; release 1.5's derivative flow, its own checks and its sign-off configuration, with its layout signing off in the working build but for the release run's record (compact-full-2);
 - sign-off: SIGNOFF PASS on all five configurations, `--release` on release 1.4's with nothing open, and every own check passing on the five layouts (release-1.4).
+- the findings of release 1.4's review: the spare check of release 1.4 at the base's 21 um with its eight named exceptions, scripts without header lines, the run records' tables, the equivalence targets' present names, and the masks of a metal-only change with the trial on M2 to M4 (*ramus-fru integration notes*, "Metal-only changes").
 
-Open: nothing is pending, and tb/pending lists nothing. Known weaknesses, each written down where it belongs:
+Open: release 1.5's release run, one whole `make signoff SIGNOFF_ARGS="-j 8 --record"` of the six releases from a fresh clone of the release commit and then `signoff run signoff/ramus_fru_compact.toml --release`, with its run record and the derivative's figures from it. Nothing is pending, and tb/pending lists nothing. Known weaknesses, each written down where it belongs:
 
 - setup at SS has 19.8 ps of margin in the grade, on a tile input to `u_ingest.port_beat`; the flow's own extraction puts `pass_need` to `pass_map` first instead (+13.1 ps), and the row start from ingest's row count to the sequencer's state, still a ripple of full adders, at +25.1 ps (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*);
 - the spare base has 19.2 ps of setup margin at SS, on ingest's `mark_count`, and 4.5 ps of hold at FF; its flow extraction is optimistic on the tile inputs (21.0 ps on one layout, 13.0 ps on the grade's), which a fixed 25 ps margin in repair covers, so a layout whose tile wiring parts further from sign-off would show only at sign-off (*Release 1.3 spare base: the first builds and the correlation with sign-off*);
 - a spare wired in at the grid's worst distance costs 24 to 57 ps at SS, more than the setup margin of the tightest classes, so a change there needs a nearer spare, the cluster's `BUFx4` or a path with slack; the spare check covers connectivity and distance, not the timing of any particular change;
-- release 1.4 takes the AOI22 and OAI22 of the cluster by the counter, so the free spares of those kinds now reach a few cells of the sequencer and the pixel output only at 21.7 and 22.2 um, past the base's 21 um; the change's own paths hold +7.4 ps of hold at FF at the least (the AXI clear's D), and the review had expected 2 to 3 hold buffers on the core sample, which needed none (*Release 1.4 ERR_COUNT change: the first ECO runs*);
+- release 1.4 takes the AOI22 and OAI22 of the cluster by the counter, so the free spares of those kinds now reach eight cells by the west edge (the `axi_rdata` output buffers, the `axi_aclk` root buffer and two register-port cells) only at up to 22.22 um, past the base's 21 um, and the spare check lists them as exceptions; the change's own paths hold +7.4 ps of hold at FF at the least (the AXI clear's D), and the review had expected 2 to 3 hold buffers on the core sample, which needed none (*Release 1.4 ERR_COUNT change: the first ECO runs*);
 - release 1.4's equivalence proof pairs the two spare flops with the RTL's registers by name in its copy of the netlist; the sign-off command's equivalence check pairs them on its own;
 - hold at FF has 5.5 ps of margin in the grade; of its 366 hold buffers, 190 sit on the SRAM inputs and 102 behind the input ports, because the SRAM clock pins lead the flops by only 20.0 to 27.0 ps at FF;
-- one mutant of ingest's fill logic survives in all five releases, since no port can show it; in release 1.4 the mutants that only `ERR_COUNT` saturation shows (the limit compare held true, an inverted bit of the limit) are not killed by the bench, only by the own saturation check, which the sign-off command does not run on mutants; the `POSITION` counts have been read only up to 80, so their upper bits have only been read as 0; the late decode of a strip's last input row, which the ports do not show, never happened in a run (*ramus-fru testbench*);
+- one mutant of ingest's fill logic survives in all six releases, since no port can show it; in releases 1.4 and 1.5 the mutants that only `ERR_COUNT` saturation shows (the limit compare held true, an inverted bit of the limit) are not killed by the bench, only by the own saturation check, which the sign-off command does not run on mutants; the `POSITION` counts have been read only up to 80, so their upper bits have only been read as 0; the late decode of a strip's last input row, which the ports do not show, never happened in a run (*ramus-fru testbench*);
 - the write-back queue bound assumes rows back to back with `pix_ready` high, and stalls of the output are not part of it (*ramus-fru block specification*);
 - the SRAM figures are estimates, DRC covers the windows that the sign-off command samples, LVS takes the SRAMs as their LEF pins, and the scan check shifts without capture;
 - rows are 346 cycles apart, not 342, because overlapping the prologue would need two read steps a cycle (*ramus-fru block specification*, "Read schedule");
-- the landing check takes 21 min 24 s, over its 20-minute aim, because release 1.4's function group (bench and mutants on the patched sources) takes 21 minutes on three threads;
+- the derivative's flow puts each port's reference register at the mean clock arrival of all its loaded corners, while sign-off takes it for each corner alone, so port budgets can differ by several ps between the two; the derivative carries 8 ps more hold margin on the tile inputs for that, from one correlation (*Release 1.5 derivative: the first layouts*), and a class that parts further would show only at sign-off;
+- the derivative's static IR drop (1.78%) came out lower than release 1.1's, where the plan expected a rise to about 2.4%, and the cause was not traced;
+- a metal-only change routed on M2 to M4 alone still changes the masks on which the touched base nets had wiring (release 1.4's trial: 11 masks), since the ECO stage removes those nets' wiring whole;
 - the GDS stream writes the time of day into the GDS headers, so a rebuilt GDS equals an earlier one only after `flow/gds_digest.py` zeroes those times.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the sign-off command on the sources of releases 1.0, 1.1 and 1.4 (lock, design, bench, coverage and mutants), three threads each, and on the lock and design of the grade and the spare base, whose sources are release 1.1's at another period, one after the other on one thread, side by side with the spare base's flow on four threads: the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case. It closes with a line of passed and failed steps. It passed 9 of 9 steps in 21 min 24 s in a fresh clone of commit 5cf1e7e with HOME empty, the machine otherwise idle, which is over the 20-minute aim: release 1.4's group takes 21 minutes, most of it the bench, whose clear and reset cases lengthen the netlist runs, and its mutants. With two threads a group and the flow on eight it took 24 min 27 s (commit 66b58e4).
+The test command is `bash .ci/run`. It runs the sign-off command on the derivative's sources (lock, design, bench, coverage and mutants) on eight threads, since they are copied from rtl/ and every patch of releases 1.1 and 1.4, and the lock and design groups of releases 1.0 to 1.4 in two lanes of one thread each, side by side with the derivative's flow on four threads: the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case. That is 14 threads of the machine's 15. It closes with a line of passed and failed steps. In a fresh clone of commit d2663e8 with HOME empty and the machine otherwise idle it took 11 min 12 s, within the 20-minute aim, the derivative's function group being the longest part. That run judged two of its eight steps as failed, because the design lanes' loop variable overwrote the name of the lane's result file. Commit 07ba0eb makes the variable local, and a lane run alone on it is judged as passed. The landing check of the release's commit is the first whole run with the fix.
 
 | command | what it does |
 |---|---|
@@ -165,7 +187,7 @@ The test command is `bash .ci/run`. It runs the sign-off command on the sources 
 | `make buffer-table` | doc/buffer_table.rst from the final DEF |
 | `make hold-classes` | hold ends and hold buffers by class on the final layout |
 | `make check-slvt` | the SLVT share of the final DEF against 28% |
-| `make slack-classes` | setup endpoints under a margin by register family, and chosen worst paths |
+| `make slack-classes` | setup endpoints (or hold endpoints, `SLACK_DELAY=min SLACK_CORNER=FF`) under a margin by register family, and chosen worst paths |
 | `make eco-src`, `make eco-position`, `make eco-handoff` | release 1.1: the patched copy of the sources, the ECO on release 1.0's final layout into build/eco, and its views |
 | `make eco-checks`, `make equivalence-final` | the own checks on the ECO layout, and the strict equivalence of a final netlist |
 | `make grade-src`, `make grade-TARGET` | release 1.2: the grade's patched copy of the sources, and any target above on the grade in build/grade |
@@ -174,9 +196,12 @@ The test command is `bash .ci/run`. It runs the sign-off command on the sources 
 | `make spares-check-spares`, `make spares-spare-table`, `make spares-report-spare-power` | the spare check on the final layout (`-bad` too), doc/spare_table.rst, and the spares' leakage, clock power and hold buffers |
 | `make eco2-src`, `make eco2-errcount`, `make eco2-TARGET` | release 1.4: the patched copy of the grade's sources in build/eco2/src, the ECO on the spare base's final layout into build/eco2, and any target above on it (`eco2-handoff-files`, `eco2-signoff-checks`, `eco2-picture` and so on) |
 | `make eco2-check-err-count`, `make eco2-report-new-paths`, `make errcount-table` | `ERR_COUNT` saturation at the ports on the RTL and a netlist (`-bad` too), every path through the change's nets at SS, TT and FF, and doc/errcount_spares.rst from the committed list and the spare base's final DEF |
-| `make signoff` | every stage of the five releases from a clean checkout, the whole sign-off command on each and the project's own checks |
+| `make eco2-errcount-layers-trial` | release 1.4's nets routed again on `TRIAL_LAYERS` (M2-M4) from the same edit DEF, with the masks that changed |
+| `make compact-src`, `make compact-TARGET` | release 1.5: the copy of release 1.4's patched sources at 909 ps in build/compact/src, and any target above on the derivative in build/compact (`compact-place`, `compact-signoff-checks`, `compact-picture` and so on) |
+| `make compact-check-pin-order`, `make compact-spare-table`, `make compact-buffer-table` | the derivative's pin names, edges and order against release 1.0's (`-bad` too), doc/spare_table_compact.rst and doc/buffer_table_compact.rst |
+| `make signoff` | every stage of the six releases from a clean checkout, the whole sign-off command on each and the project's own checks |
 | `make check-scan`, `make check-reset-x`, `make check-read-paths` | scan shift through every chain, no unknown control output after reset, the SRAM read paths; each has a `-bad` target that shows it rejecting a planted fault |
-| `make picture`, `make grade-picture`, `make spares-picture`, `make eco2-picture` | runs/layout.png, runs/layout_1g25.png, runs/layout_1g25_spares.png and runs/layout_1g25_eco2.png from the final layouts |
+| `make picture`, `make grade-picture`, `make spares-picture`, `make eco2-picture`, `make compact-picture` | runs/layout.png, runs/layout_1g25.png, runs/layout_1g25_spares.png, runs/layout_1g25_eco2.png and runs/layout_compact.png from the final layouts |
 
 Each layout stage saves a database and a DEF, and runs again only when the content of its inputs changes. Runs repeat exactly at the default of 8 threads. build/ may be a link to a folder outside the checkout, such as one under /var/cache.
 
@@ -195,6 +220,6 @@ The project needs the sign-off command `signoff`, which judges the design, and t
 | checks/ | the project's own checks of what sign-off does not measure |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review, write-back queue model and bound |
-| eco/ | releases 1.1 and 1.4: the patches of the sources, release 1.1's splice, release 1.4's list of spares and pin moves, and both ECO stages |
+| eco/ | releases 1.1 and 1.4: the patches of the sources, release 1.1's splice, release 1.4's list of spares and pin moves and its spare check's exceptions, and both ECO stages (release 1.5 needed no patch of its own) |
 | runs/ | run table, run records and the recorded sign-off figures |
 | tests/cases/ | inputs the project writes for its own checks |
