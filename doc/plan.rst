@@ -797,10 +797,13 @@ six pair channels        15.6 x 44.1 um   1 x 3 each         15.6 x 14.7 um  18
 
 The cluster nearest each placed cell of the register port also holds an ``SDFHx1`` on
 ``axi_aclk``, wherever placement put the port, so every register-port cell has an AXI spare flop in
-its nearest cluster. That gives 73 clusters and 1,026 cells with 4 AXI flops (run compact-2). Along
-the band's edges a cell is at most 9.4 + 6.7 = 16.1 um from a cluster's point. The spare check holds
-the layout to the spare base's rules: every cell within 21 um of a spare of each kind, and every
-register-port cell within 21 um of an AXI spare flop.
+its nearest cluster. That gives 73 clusters and 1,026 cells (135.6 um2) with 4 AXI flops, in
+``spare_00``, ``spare_18``, ``spare_37`` and ``spare_56`` (run compact-2). Along the band's edges a
+cell is at most 9.4 + 6.7 = 16.1 um from a cluster's point, and legalization moved the farthest
+spare 2.5 um from its cluster's point. As built, every cell is within 17.7 um of a spare of each
+kind (the OAI22 the farthest) and every one of the register port's 171 cells within 14.2 um of an
+AXI spare flop. The spare check holds the layout to the spare base's rules: every cell within 21 um
+of a spare of each kind, and every register-port cell within 21 um of an AXI spare flop.
 
 Timing
 ^^^^^^
