@@ -418,8 +418,8 @@ The derivative holds 73 clusters of spares (55 in the band and 3 in each pair ch
 cells with 4 AXI spare flops in the clusters nearest the register port. ``make compact-spare-table``
 lists them as built. A later metal-only change takes them as described for the spare base.
 
-Figures below are from run compact-2 and its sign-off (compact-full-2), the derivative's layout of
-commit ec03d5a, until the release run gives its own.
+Figures below are from release-1.5, the sign-off run of the six releases (*Runs*), whose
+derivative equals the working build's compact-2 byte for byte.
 
 =======================================  =============================  ============================
 item                                     derivative                     release 1.1

@@ -64,6 +64,8 @@ compact-1                 sign-off     +51.5        0.0        -1.7      0      
 corr-c1                   correlation  n/a          n/a        n/a       n/a       n/a    20,120       `compact_first.rst`_
 compact-2                 GDS (ECO)    +50.0        0.0        +5.5      0         0      20,107       `compact_first.rst`_
 compact-full-2            sign-off     +58.7        0.0        +5.7      0         0      20,107       `compact_first.rst`_
+power-ss-15               power at SS  n/a          n/a        n/a       n/a       n/a    20,107       `signoff_release_1_5.rst`_
+release-1.5               sign-off     +58.7        0.0        +5.7      0         0      20,107       `signoff_release_1_5.rst`_
 ========================  ===========  ===========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -84,3 +86,4 @@ compact-full-2            sign-off     +58.7        0.0        +5.7      0      
 .. _signoff_release_1_4.rst: signoff_release_1_4.rst
 .. _errcount_layers_trial.rst: errcount_layers_trial.rst
 .. _compact_first.rst: compact_first.rst
+.. _signoff_release_1_5.rst: signoff_release_1_5.rst
