@@ -2,9 +2,11 @@
 
 ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle: 3.26 Gpixel/s at 1.1 GHz, and 3.70 Gpixel/s in the 1.25 GHz grade of release 1.2. Release 1.3 is that grade built again with spare cells in its base, so that later changes of a few gates can be made in metal layers alone, and release 1.4 is the first such change: `ERR_COUNT` holds at 0xFFFF and any write clears it. Release 1.5 is a compact derivative with release 1.4's function at 1.1 GHz in a die 10% smaller, built anew with the same spare cells. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
 
-![layout](runs/layout_1g25_eco2.png)
+![layout](runs/layout_compact.png)
 
-*The routed layout of release 1.4: cells coloured by unit, the 80 spare clusters in red (each drawn a little larger than its cells), the 12 spares that the `ERR_COUNT` change took in light blue (clusters `spare_37` by the register port and `spare_55` by the counter, drawn larger still), the twelve SRAMs along the north edge, pins by group (tile input north, pixel output south, AXI, clocks, resets and scan west). Drawn by `make eco2-picture` from the final layout of run release-1.4. The spare base's picture is runs/layout_1g25_spares.png, the grade's runs/layout_1g25.png and release 1.1's runs/layout.png.*
+*The routed layout of release 1.5, the compact derivative (run release-1.5, equal to compact-2): the macro row from edge to edge with 19.62 um pair channels, the register port and sequencer at the west end of the band, 73 spare clusters in red, and the west pins in two groups, those beside the first macro on M6. Drawn by `make compact-picture`. Release 1.4's picture, with the spares that its change took, is runs/layout_1g25_eco2.png, the spare base's runs/layout_1g25_spares.png, the grade's runs/layout_1g25.png and release 1.1's runs/layout.png.*
+
+**Release 1.5 is commit 07ba0eb**, a compact derivative signed off with all six releases in run release-1.5 (section *Release 1.5* below).
 
 **Release 1.4 is commit 708a2ba.** It is release 1.3's spare base with `ERR_COUNT` holding at 0xFFFF and cleared by any write to 0x014, wired in metal alone with 12 of the base's spare cells and no cell added, removed, resized or moved. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1, the grade, the spare base and release 1.4 in 162 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all five layouts (16, 17, 23, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed` and `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25_eco2.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared and nothing open, in 33 minutes. The run is release-1.4, recorded in *Release 1.4: the ERR_COUNT change and the sign-off of five releases*. Releases 1.0 to 1.3 came out with the same final files and figures as in release-1.3. The commits after it up to 38e292f change only documents, run records, the spare table and picture of the run, the layer report and the spare table's generator, the SS power configuration, the tools' log excerpts, a Makefile comment and the landing check's thread split, none of which changes a built file. The work on release 1.5 since then changed shared scripts in ways that act only where the derivative's settings ask for them, and release 1.4's spare check now keeps 21 um with named exceptions (*Release 1.5 derivative: the first layouts*).
 
@@ -12,9 +14,9 @@ Release 1.3, the spare base, is commit da74ea3, signed off in run release-1.3 (*
 
 ## Targets and results
 
-Release 1.5's figures are from the derivative's development run compact-full-2 on commit ec03d5a, until its release run gives its own. Release 1.4's are from run release-1.4 on commit 708a2ba, and release 1.1's from run release-1.2, which release-1.4 repeated. Releases 1.2 and 1.3 have the same function as release 1.1 and 1.4 at 800 ps; their figures stand in their run records (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*, *Release 1.3: the spare base and the sign-off of four releases*). Figures that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
+Release 1.5's figures are from run release-1.5 on commit 07ba0eb, whose derivative equals the working build's compact-2 (power at SS from power-ss-15 on that layout). Release 1.4's are from run release-1.4 on commit 708a2ba, and release 1.1's from run release-1.2, which release-1.4 repeated. Releases 1.2 and 1.3 have the same function as release 1.1 and 1.4 at 800 ps; their figures stand in their run records (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*, *Release 1.3: the spare base and the sign-off of four releases*). Figures that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
 
-| target | limit | release 1.5 (derivative, compact-full-2) | release 1.4 (ECO on the spare base) | release 1.1 (1.1 GHz) |
+| target | limit | release 1.5 (derivative) | release 1.4 (ECO on the spare base) | release 1.1 (1.1 GHz) |
 |---|---|---|---|---|
 | clocks | 909 / 1,818 ps; 800 / 1,600 ps in releases 1.2 to 1.4 | 909 / 1,818 ps | 800 / 1,600 ps | 909 / 1,818 ps |
 | setup, func, SS / TT / FF, 5% OCV | at least 0 | +58.7 / +201.7 / +253.1 ps | +19.2 / +129.8 / +174.3 ps | +18.2 / +176.3 / +230.6 ps |
@@ -27,8 +29,8 @@ Release 1.5's figures are from the derivative's development run compact-full-2 o
 | die area | at most 29,600 um2 in release 1.5, 32,918 um2 before | 29,541 um2 (340.85 x 86.67 um) | the spare base's, 32,918 um2 (frozen) | 32,918 um2 (359.64 x 91.53 um) |
 | pins and pin order | release 1.0's | names, edges and order equal (`compact-check-pin-order`), own positions | equal (frozen check, abstract's pins) | equal |
 | static IR drop | at most 3% per rail | 1.78% (12.5 mV) | 2.07% (14.5 mV) | 2.11% (14.8 mV) |
-| power on the workload, TT / SS | none | 112.4 mW, 79.5 mW in the SRAMs / not run | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
-| leakage, TT / SS | none | 1.58 mW / not run | 1.59 / 1.93 mW | 1.58 / 1.85 mW |
+| power on the workload, TT / SS | none | 112.4 / 105.8 mW, of which 79.5 mW in the SRAMs at TT | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
+| leakage, TT / SS | none | 1.58 / 1.82 mW | 1.59 / 1.93 mW | 1.58 / 1.85 mW |
 | cells | about 50,000 planned (100,000 in the limits) | 54,762 from synthesis, 65,171 instances | 54,979 from synthesis of the patched RTL, 65,946 instances (the spare base's) | 54,858 reference synthesis, 65,404 instances |
 | spare cells | none | 1,026 in 73 clusters, 135.6 um2, every cell within 17.7 um of each kind (check at 21 um) | 12 of the 1,130 taken (10 gates, 2 flops), every cell within 21 um of a free spare of each kind but eight named exceptions, up to 22.22 um | none |
 | SLVT share | at most 28% of instances | 1.4% (final layout) | 2.7% (final layout) | 1.9% |
@@ -40,7 +42,7 @@ Release 1.5's figures are from the derivative's development run compact-full-2 o
 | hand-off models against the block | within 5 ps or 2% | widest gap 2.0 ps, both modes at SS, TT and FF; `rst_n` bound within 4.8 ps | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 3.0 ps |
 | write-back queue fill | at most 16 words | the same design | the same design | 8 words at most over every producible map (`doc/writeback_bound.py`) |
 
-Power at SS comes from the sign-off command's power check with its corner set to SS (signoff/ramus_fru_1g25_eco2_power_ss.toml, run power-ss-14; signoff/ramus_fru_1g25_spares_power_ss.toml, run power-ss-13; signoff/ramus_fru_1g25_power_ss.toml and signoff/ramus_fru_eco1_power_ss.toml, run power-ss-1), on layouts equal to the release runs'. The workload takes the same cycles in all four, so its energy at SS is the same (2,183 nJ) and the 1.25 GHz releases' power is higher by the clock ratio. The spares' own cost is small: their 1,130 cells leak 1.3 uW of the standard cells' 44.1 uW at TT (11.0 of 358.1 uW at SS), the 90 spare flops take 116 uW of clock power at TT, and 2 of the 261 hold buffers sit on their shift paths (`make spares-report-spare-power`, with every input held and only the clocks toggling).
+Power at SS comes from the sign-off command's power check with its corner set to SS (signoff/ramus_fru_compact_power_ss.toml, run power-ss-15; signoff/ramus_fru_1g25_eco2_power_ss.toml, run power-ss-14; signoff/ramus_fru_1g25_spares_power_ss.toml, run power-ss-13; signoff/ramus_fru_1g25_power_ss.toml and signoff/ramus_fru_eco1_power_ss.toml, run power-ss-1), on layouts equal to the release runs'. The workload takes the same cycles in all of them, so its energy at SS is about the same (2,183 nJ, and 2,177 nJ in the derivative) and the 1.25 GHz releases' power is higher by the clock ratio. The spares' own cost is small: their 1,130 cells leak 1.3 uW of the standard cells' 44.1 uW at TT (11.0 of 358.1 uW at SS), the 90 spare flops take 116 uW of clock power at TT, and 2 of the 261 hold buffers sit on their shift paths (`make spares-report-spare-power`, with every input held and only the clocks toggling). The derivative's 1,026 spare cells leak 1.16 of the standard cells' 26.7 uW at TT (10.0 of 252.6 uW at SS), and none of its 429 hold buffers sits on a spare flop's shift path.
 
 ## What the hand-off rests on
 
@@ -58,11 +60,7 @@ Every row's first word came exactly 13 cycles after its `pix_sync`, and rows wer
 
 Release 1.5 is a compact derivative for a chip that gives the block a shorter channel: release 1.4's function (`POSITION`, and `ERR_COUNT` holding at 0xFFFF and cleared by any write) at 909 and 1,818 ps, in a die of 340.85 x 86.67 um (29,541 um2) against release 1.0's 359.64 x 91.53 um (32,918 um2), still 4:1 with the long edges north and south (*ramus-fru block specification*, "Release 1.5 derivative"). It is a new implementation from synthesis to GDS with the spare base's spare cells, signed off on the locked limits of signoff/ramus_fru_compact.limits.toml (release 1.0's, with the die at most 29,600 um2) by signoff/ramus_fru_compact.toml, which freezes nothing. It is not a drop-in: its outline, pin positions, supply pins and abstract are its own, while the pin names, edges and order are release 1.0's (*ramus-fru integration notes*, "Release 1.5").
 
-**Release 1.5 is not released yet.** Its layout signs off in the working build (run compact-full-2 on commit ec03d5a: every check passed but `record`, which needs the release run's `--record` row), but the release run, one whole `make signoff` of all six releases from a fresh clone with `--record` and then `--release` on the derivative, has not been made.
-
-![compact layout](runs/layout_compact.png)
-
-*The routed layout of the derivative in run compact-2: the macro row from edge to edge with 19.62 um pair channels, the register port and sequencer at the west end of the band, 73 spare clusters in red, and the west pins in two groups, those beside the first macro on M6. Drawn by `make compact-picture`.*
+**Release 1.5 is commit 07ba0eb.** `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off all six releases in 185 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all six layouts (16, 17, 23, 26, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` and `SIGNOFF PASS ramus_fru_compact: 28 passed` (not applicable: frozen where nothing is frozen, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_compact.toml --release` then ended `SIGNOFF PASS ramus_fru_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the record compared (19 of 19) and nothing open, in 31 minutes. The run is release-1.5, recorded in *Release 1.5: the compact derivative and the sign-off of six releases*. Releases 1.0 to 1.4 came out with the same final files and recorded figures as in release-1.4, and the derivative with the same files as the working build's compact-2.
 
 - `make compact-src` copies release 1.4's patched sources (build/eco2/src, made from rtl/ with release 1.1's and 1.4's patches) into build/compact/src with release 1.0's clocks and constraints. No patch of the derivative's own was needed (eco/compact_*.patch would be taken).
 - `make compact-TARGET` runs any target on the derivative, with flow/settings_compact.tcl and the build folder build/compact. The core is 313 rows by 6,272 sites (338.69 x 84.51 um), the largest at 4:1 inside 29,600 um2, and the first synthesis starts at 62.2% of it, leaving the 53% of releases 1.0 to 1.4 to recover area. The routed layout fills 70.3%.
@@ -72,6 +70,17 @@ Release 1.5 is a compact derivative for a chip that gives the block a shorter ch
 - The derivative's own checks on its final layout (26) are release 1.4's: scan shift with the spare flops in their chains, reset, the SRAM read paths, the SLVT share, strict equivalence of the final netlist with the copied RTL, the hand-off checks, the pin names, edges and order against release 1.0's (`make compact-check-pin-order`), the floorplan check with the derivative's own outline, die area, channel window and bad case, the derivative's buffer table, the spare check and the spares' power, the hold classes and `ERR_COUNT` saturation on the copied RTL and the final netlist.
 
 Releases 1.0 to 1.4 stay as they are: a fresh clone of commit ab4d5e0, before any script changed, rebuilt all five to the same final files as release-1.4 recorded (run baseline-15), and the shared scripts' changes for the derivative act only where its settings ask for them. `make signoff` now builds and signs off six releases, each to `SIGNOFF PASS`.
+
+To rebuild the six releases and their views from a fresh clone:
+
+```
+git clone <this repository> ramus-fru && cd ramus-fru
+make signoff SIGNOFF_ARGS="-j 8"        # releases 1.0, 1.1 (ECO), 1.2 (grade), 1.3 (spare base), 1.4 (ECO on the spare base) and 1.5 (derivative)
+signoff run signoff/ramus_fru_compact.toml --release
+ls build/compact/handoff                # release 1.5's views (build/eco2, build/spares, build/grade, build/eco and build/flow hold the others')
+```
+
+`make signoff` builds the releases in that order, signs each off as soon as it is built, one sign-off at a time beside the next builds, and then runs each release's own checks. The sign-off command compares the locked limits with a copy of the project's lock beside the clone. The whole run took 185 minutes on 8 threads (release-1.5), and the derivative's `--release` run 31 minutes after it.
 
 ## Release 1.4
 
@@ -89,16 +98,7 @@ The change is made in metal alone on release 1.3's spare base (*ramus-fru block 
 
 Releases 1.0 to 1.3 are rebuilt first by `make signoff`, with the same final files as before (DEF and netlist byte for byte, GDS with the header write times zeroed). `make signoff` requires `SIGNOFF PASS` as the verdict of every release, release 1.4's included, and tb/pending lists nothing.
 
-To rebuild the six releases and their views from a fresh clone:
-
-```
-git clone <this repository> ramus-fru && cd ramus-fru
-make signoff SIGNOFF_ARGS="-j 8"        # releases 1.0, 1.1 (ECO), 1.2 (grade), 1.3 (spare base), 1.4 (ECO on the spare base) and 1.5 (derivative)
-signoff run signoff/ramus_fru_1g25_eco2.toml --release
-ls build/eco2/handoff                   # release 1.4's views (build/compact, build/spares, build/grade, build/eco and build/flow hold the others')
-```
-
-`make signoff` builds the releases in that order, signs each off as soon as it is built, one sign-off at a time beside the next builds, and then runs each release's own checks. The sign-off command compares the locked limits with a copy of the project's lock beside the clone. The whole run took 162 minutes on 8 threads, its first 23 minutes beside the landing check in another clone, and release 1.4's release run 33 minutes after it (release-1.4).
+Release 1.4's release run (release-1.4) took 162 minutes for the five releases on 8 threads and its `--release` run 33 minutes.
 
 ## Release 1.3
 
@@ -147,13 +147,13 @@ Closed:
 
 - specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5, G1 to G7, H1 to H5, J1 to J5, K1 to K4, K4's landing-check time below);
 - the RTL at full size, frozen at commit 418b911 and changed since then only for review findings, a timing report and a failing test, each named in its commit; the changes of releases 1.1 and 1.4 as patches in eco/;
-- a self-checking testbench of twelve runs against a reference model, passing in both simulators and on the netlists of all five releases, with release 1.4's clear cases in its own patch and `ERR_COUNT` saturation as an own check at the ports;
+- a self-checking testbench of twelve runs against a reference model, passing in both simulators and on the netlists of all six releases, with release 1.4's clear cases in its own patch and `ERR_COUNT` saturation as an own check at the ports;
 - constraints for `func` and `scan` at both speeds, synthesis, the fixed floorplan, power grid, scan insertion, placement, clock trees, routing, an ECO stage, GDS and the hand-off views with their checks;
-- release 1.1 as a functional ECO on release 1.0's routed layout, release 1.2 as a 1.25 GHz grade on release 1.0's outline and pins, release 1.3 as the grade with spare cells in its base, and release 1.4 as a metal-only change on that base, each with its own sign-off configuration; release 1.5's derivative flow, its own checks and its sign-off configuration, with its layout signing off in the working build but for the release run's record (compact-full-2);
-- sign-off: SIGNOFF PASS on all five configurations, `--release` on release 1.4's with nothing open, and every own check passing on the five layouts (release-1.4).
+- release 1.1 as a functional ECO on release 1.0's routed layout, release 1.2 as a 1.25 GHz grade on release 1.0's outline and pins, release 1.3 as the grade with spare cells in its base, and release 1.4 as a metal-only change on that base, each with its own sign-off configuration; and release 1.5 as a compact derivative built anew on its own outline and pins, with its own sign-off configuration;
+- sign-off: SIGNOFF PASS on all six configurations, `--release` on release 1.5's with nothing open, and every own check passing on the six layouts (release-1.5).
 - the findings of release 1.4's review: the spare check of release 1.4 at the base's 21 um with its eight named exceptions, scripts without header lines, the run records' tables, the equivalence targets' present names, and the masks of a metal-only change with the trial on M2 to M4 (*ramus-fru integration notes*, "Metal-only changes").
 
-Open: release 1.5's release run, one whole `make signoff SIGNOFF_ARGS="-j 8 --record"` of the six releases from a fresh clone of the release commit and then `signoff run signoff/ramus_fru_compact.toml --release`, with its run record and the derivative's figures from it. Nothing is pending, and tb/pending lists nothing. Known weaknesses, each written down where it belongs:
+Open: Nothing is pending, and tb/pending lists nothing. Known weaknesses, each written down where it belongs:
 
 - setup at SS has 19.8 ps of margin in the grade, on a tile input to `u_ingest.port_beat`; the flow's own extraction puts `pass_need` to `pass_map` first instead (+13.1 ps), and the row start from ingest's row count to the sequencer's state, still a ripple of full adders, at +25.1 ps (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*);
 - the spare base has 19.2 ps of setup margin at SS, on ingest's `mark_count`, and 4.5 ps of hold at FF; its flow extraction is optimistic on the tile inputs (21.0 ps on one layout, 13.0 ps on the grade's), which a fixed 25 ps margin in repair covers, so a layout whose tile wiring parts further from sign-off would show only at sign-off (*Release 1.3 spare base: the first builds and the correlation with sign-off*);
