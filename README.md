@@ -60,7 +60,7 @@ Every row's first word came exactly 13 cycles after its `pix_sync`, and rows wer
 
 Release 1.5 is a compact derivative for a chip that gives the block a shorter channel: release 1.4's function (`POSITION`, and `ERR_COUNT` holding at 0xFFFF and cleared by any write) at 909 and 1,818 ps, in a die of 340.85 x 86.67 um (29,541 um2) against release 1.0's 359.64 x 91.53 um (32,918 um2), still 4:1 with the long edges north and south (*ramus-fru block specification*, "Release 1.5 derivative"). It is a new implementation from synthesis to GDS with the spare base's spare cells, signed off on the locked limits of signoff/ramus_fru_compact.limits.toml (release 1.0's, with the die at most 29,600 um2) by signoff/ramus_fru_compact.toml, which freezes nothing. It is not a drop-in: its outline, pin positions, supply pins and abstract are its own, while the pin names, edges and order are release 1.0's (*ramus-fru integration notes*, "Release 1.5").
 
-**Release 1.5 is commit 07ba0eb.** `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off all six releases in 185 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all six layouts (16, 17, 23, 26, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` and `SIGNOFF PASS ramus_fru_compact: 28 passed` (not applicable: frozen where nothing is frozen, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_compact.toml --release` then ended `SIGNOFF PASS ramus_fru_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the record compared (19 of 19) and nothing open, in 31 minutes. The run is release-1.5, recorded in *Release 1.5: the compact derivative and the sign-off of six releases*. Releases 1.0 to 1.4 came out with the same final files and recorded figures as in release-1.4, and the derivative with the same files as the working build's compact-2.
+**Release 1.5 is commit 07ba0eb.** `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off all six releases in 185 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all six layouts (16, 17, 23, 26, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` and `SIGNOFF PASS ramus_fru_compact: 28 passed` (not applicable: frozen where nothing is frozen, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_compact.toml --release` then ended `SIGNOFF PASS ramus_fru_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the record compared (19 of 19) and nothing open, in 31 minutes. The run is release-1.5, recorded in *Release 1.5: the compact derivative and the sign-off of six releases*. Releases 1.0 to 1.4 came out with the same final files and recorded figures as in release-1.4, and the derivative with the same files as the working build's compact-2. Later commits change only the README, the specification's spare figures, the run records, the recorded figures in runs/signoff.csv and the integration notes, none of which changes a built file.
 
 - `make compact-src` copies release 1.4's patched sources (build/eco2/src, made from rtl/ with release 1.1's and 1.4's patches) into build/compact/src with release 1.0's clocks and constraints. No patch of the derivative's own was needed (eco/compact_*.patch would be taken).
 - `make compact-TARGET` runs any target on the derivative, with flow/settings_compact.tcl and the build folder build/compact. The core is 313 rows by 6,272 sites (338.69 x 84.51 um), the largest at 4:1 inside 29,600 um2, and the first synthesis starts at 62.2% of it, leaving the 53% of releases 1.0 to 1.4 to recover area. The routed layout fills 70.3%.
