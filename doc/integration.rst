@@ -200,9 +200,17 @@ reset               minimum length      effect
 ``rst_n`` takes effect at the ports at the second rising edge of ``clk`` after it falls: a tile
 beat or pixel word can still transfer at the first edge, and none from the second edge on. After
 ``rst_n`` rises, the internal reset falls at the third rising edge of ``clk``, and the fourth edge
-is the first at which the core leaves its reset state. The core then needs a new committed set:
-``tile_ready`` stays low until software has written a set, committed it and set ``CTRL.enable``,
-and the core has copied it at strip start.
+is the first at which the core leaves its reset state.
+
+``rst_n`` leaves ``COMMIT.pending`` as it is. A set not yet copied starts once the core leaves
+reset with ``CTRL.enable`` 1, and the set of the abandoned strip does not run again. A copy at the
+first ``clk`` edge after ``rst_n`` falls is undone when that edge is also an ``axi_aclk`` edge,
+because the core's reset at the next edge clears its two-cycle report of the copy (``set_taken``)
+before the register port samples it. The set then stays pending and runs after the reset. A read of
+``COMMIT.pending`` whose address is taken from the third ``clk`` edge after ``rst_n`` falls until
+the core leaves reset shows which. With no set pending, ``tile_ready`` stays low after the reset
+until software has committed a set with ``CTRL.enable`` 1 and the core has copied it at strip
+start.
 
 During the AXI reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low. A transfer in flight is abandoned without a response, and the first

@@ -40,11 +40,14 @@ Tile input
 ``tile_ready`` is low:
 
 - during the core reset, and from reset until a committed configuration set has been copied at strip start;
+- for 129 ``clk`` cycles after the copy, while the maps of tile rows 0 and 1 are built, so the first beat can be taken at the 130th edge after it;
 - while the slot of the input row being written is still read by the output (ingest two rows ahead);
 - while ingest's write buffer is full because reads of the same pair take priority;
 - between the last beat of a strip and the start of the next strip.
 
 A beat offered while ``tile_ready`` is low waits. No beat is ever lost or reordered.
+
+At ``rst_n`` the tile source must drop the beat that it offers and start again with the first beat of a strip, because a beat held through the reset would be taken as the first beat of the next strip. A strip whose committed set ``axi_aresetn`` clears before the copy does not start until software has set ``CTRL.enable`` again and committed a set, and its beats wait at ``tile_ready`` until then.
 
 Pixel output
 ------------
@@ -68,7 +71,9 @@ offset   name               type   fields
 0x004    ``CTRL``           RW     0 ``enable``: strips may start
 0x008    ``STATUS``         RO     0 ``active`` (a strip is in flight), 1 ``pending`` (a committed
                                    set waits), 2 ``ingest_done`` (every pass of the strip in flight
-                                   has arrived)
+                                   has arrived). ``ingest_done`` falls one ``clk`` edge after
+                                   ``active`` and is 0 from then until every pass of the next strip
+                                   has arrived
 0x00C    ``IRQ_STATUS``     W1C    0 ``tile_error``, 1 ``strip_done``; sticky, in the core domain
 0x010    ``IRQ_ENABLE``     RW     0 ``tile_error``, 1 ``strip_done``
 0x014    ``ERR_COUNT``      RO     15:0 tiles dropped or with discarded beats, wraps; from release
@@ -117,6 +122,34 @@ Strip sequence
 3. While the strip runs, software may write the next strip's registers and commit them. Writes after a commit change only the registers, never the committed set, so a set that is half written when a strip starts is never used.
 4. When the strip's last word has been taken at ``pix_ready``, ``STATUS.active`` falls, ``STRIP_COUNT`` counts and ``IRQ_STATUS.strip_done`` is set.
 
+Event timing
+~~~~~~~~~~~~
+
+Each event that a register read or ``irq`` shows acts at a ``clk`` edge. A read sees the event if its address is taken at a later edge, and ``irq`` follows a change of ``IRQ_STATUS`` from the first ``axi_aclk`` edge after it.
+
+============  ================================================  ========================================================================
+event         seen as                                           acts at
+============  ================================================  ========================================================================
+copy          ``STATUS.active`` rises                           the first ``clk`` edge after the AXI edge that accepts the ``COMMIT`` or
+                                                                ``CTRL`` write completing the condition of step 2, the second edge after
+                                                                the edge that takes the last word of the strip before, or the fourth
+                                                                edge after ``rst_n`` rises. A ``CTRL.enable`` clear accepted before that
+                                                                edge stops the copy, and one accepted at it or later does not.
+strip end     ``STATUS.active`` falls, ``STRIP_COUNT`` counts,  the first edge after the edge that takes the strip's last word
+              ``IRQ_STATUS.strip_done`` is set
+status clear  ``IRQ_STATUS`` bits or, from release 1.4,         the first ``clk`` edge after the AXI edge that accepts the write
+              ``ERR_COUNT`` cleared
+tile error    ``ERR_COUNT`` counts, ``IRQ_STATUS.tile_error``   D+2 for a tile with discarded beats or beyond the 64th, with D the edge
+              is set                                            before ingest decodes its first such beat, and D+3 for a dropped tile,
+                                                                with D the edge before ingest decodes the beat that ends it. A further
+                                                                tile that a start-of-pass beat drops counts as many edges after the tile
+                                                                before it as that tile has zero words (one for an empty tile), and the
+                                                                zero fill waits while ingest's write buffer is full.
+responses     ``axi_bvalid`` or ``axi_rvalid`` rises            the AXI edge that accepts the write, or the read address
+============  ================================================  ========================================================================
+
+Ingest decodes a beat in the cycle after the edge that takes it, so D is normally that edge. A beat that waits in ingest, behind a zero fill, for room in ingest's write buffer or for its pass to start, is decoded later. A start-of-pass beat that ends a pass short is one of these, so an error in the first tile of its own pass counts only once that pass may start.
+
 Strip position
 ~~~~~~~~~~~~~~
 
@@ -130,7 +163,7 @@ A read returns the counts as they stand at the ``axi_aclk`` edge that takes its 
 
 - ``out_rows`` includes every ``pix_sync`` pulse sampled high at a ``clk`` edge up to and including that edge.
 - ``in_rows`` includes a row once ingest has decoded its last beat. A beat taken at ``clk`` edge T is decoded in the cycle after T, so the row is seen by a read whose address is taken at edge T+2 or later. While ingest's write buffer is full the decode waits, and ``tile_ready`` is low until it is done: the row is then seen from the edge after the first edge after T at which ``tile_ready`` is sampled high. Only for the strip's last row does ``tile_ready`` stay low after its last beat, so a late decode of that row is not seen at the ports.
-- A pass that ingest ends with a zero fill (see *ramus-fru block specification*, "Tile checks and dropped tiles") counts when its fill ends.
+- A pass ends with a zero fill (see *ramus-fru block specification*, "Tile checks and dropped tiles") when a start-of-pass beat ends it short or when its last tile is dropped, and it counts when the fill has written its last zero word. The fill starts after the decode of the beat that ends the pass and takes one cycle for each zero word or empty tile, and longer while ingest's write buffer is full, so a read in those cycles may return either count.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -151,7 +184,12 @@ set registers written after ``COMMIT``             the committed set is unchange
 ``CTRL.enable`` cleared during a strip             the strip runs to its end; no new strip starts
 ``pix_ready`` low at a row start                   the reference read waits for room for 11 words
 ``rst_n`` during a strip                           the strip is abandoned; ``tile_ready`` and ``pix_valid`` low from the
-                                                   second ``clk`` edge; after reset a new committed set is needed
+                                                   second ``clk`` edge. ``rst_n`` leaves ``COMMIT.pending`` as it is. A
+                                                   set not yet copied starts once the core leaves reset with
+                                                   ``CTRL.enable`` 1, and the set of the abandoned strip does not run
+                                                   again. A copy at the first ``clk`` edge after ``rst_n`` falls may be
+                                                   undone, and ``COMMIT.pending`` read from the third edge until the core
+                                                   leaves reset shows which (*ramus-fru integration notes*, "Resets")
 ``axi_aresetn`` during a strip                     the strip runs on; channels, register file and ``pending`` reset
 ``axi_aresetn`` during an AXI transfer             the transfer is abandoned with no response; the first access after
                                                    the reset ends is served normally

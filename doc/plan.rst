@@ -95,8 +95,9 @@ Ingest counts passes and tile columns itself and expects, for each tile of each 
 
 - A beat whose level code differs from ``e``, or whose row field differs from the expected row, marks the tile bad.
 - A tile ends with its ``n``-th beat. A good tile's data is written to the row buffers. A bad tile is dropped: zero samples are written in place of all the data that the pass expected from it, with the dropped flag set (see `Row buffers`_).
-- A start-of-tile beat that arrives before the current tile has ``n`` beats ends that tile short, and it is dropped. A start-of-pass beat does the same and also drops every later tile of the pass, which then ends. The beat then starts the next tile, or the next pass.
+- A start-of-tile beat that arrives before the current tile has ``n`` beats ends that tile short, and it is dropped. A start-of-pass beat does the same and also drops every later tile of the pass, which then ends. The beat then starts the next tile, or the next pass. A start-of-pass beat starts tile 0 of its pass, whatever its start-of-tile bit.
 - A beat after the ``n``-th that is not a start-of-tile or start-of-pass beat is discarded. So is a tile beyond the 64th. Each such tile counts one error, and the data already written stays.
+- Beats that follow a strip's last tile wait for the next strip, which discards every beat before its first start-of-pass beat. Each tile beyond the 64th counts one error there, and beats without flags count one for the last tile of the strip before.
 - Every dropped tile and every tile with discarded beats adds one to the error count and sets the error status bit (see the interface document).
 
 Because ingest counts tiles from the start-of-tile flags and passes from its own sequence, one bad tile never shifts the tiles after it. A pass that is short of its last tile is closed only by the next start-of-pass beat, so the tile cache must always send the strip complete.
