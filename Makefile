@@ -1004,14 +1004,15 @@ ECO2_CHECKS    := equivalence-final check-scan check-scan-bad check-reset-x chec
 # RELEASE 1.5: THE COMPACT DERIVATIVE
 # Release 1.4's function at release 1.0's clocks, built anew from synthesis to GDS with the spare
 # base's spares in a die 10% smaller, on its own outline and pin positions. Its sources are release
-# 1.4's patched copy with release 1.0's clocks and constraints, and with the derivative's own
-# patches (eco/compact_*.patch) where a report of its layout asks for one. Every target of this
-# file runs on it as compact-TARGET.
+# 1.4's patched copy with release 1.0's clocks and the derivative's own patches (eco/compact_*.patch).
+# Its constraints are release 1.0's with a skew budget between the two clocks and scan_en timed in
+# the shift mode. Every target of this file runs on it as compact-TARGET.
 COMPACT_DIR     ?= build/compact
 COMPACT_SRC     := $(COMPACT_DIR)/src
 COMPACT_DESIGN  := $(COMPACT_SRC)/design.json
 COMPACT_PATCHES := $(sort $(wildcard eco/compact_*.patch))
 COMPACT_CLOCKS  := clk=0.909 axi_aclk=1.818
+COMPACT_FUNC_SDC := constraints/$(TOP)_compact.func.sdc
 COMPACT_VARS     = FLOW_DIR=$(COMPACT_DIR) DESIGN=$(COMPACT_DESIGN) CHECK_DIR=build/checks-compact \
                    SETTINGS=flow/settings_compact.tcl FLOORPLAN_TARGETS=compact \
                    FLOORPLAN_BAD_EXPECTED=tests/cases/floorplan_bad/expected_compact.txt \
@@ -1019,7 +1020,9 @@ COMPACT_VARS     = FLOW_DIR=$(COMPACT_DIR) DESIGN=$(COMPACT_DESIGN) CHECK_DIR=bu
                    ABSTRACT_BAD_EXPECTED=tests/cases/handoff_abstract_bad/expected_compact.txt \
                    SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml BUFFER_TABLE=doc/buffer_table_compact.rst \
                    PICTURE=runs/layout_compact.png SPARE_TABLE=doc/spare_table_compact.rst \
-                   ERR_COUNT_NETLIST=$(COMPACT_DIR)/final/$(TOP).v FINAL_CHECKS="$(COMPACT_CHECKS)"
+                   ERR_COUNT_NETLIST=$(COMPACT_DIR)/final/$(TOP).v FINAL_CHECKS="$(COMPACT_CHECKS)" \
+                   FUNC_SDC=$(COMPACT_FUNC_SDC) SCAN_SDC=constraints/$(TOP)_compact.scan.sdc \
+                   SDC_FILES="$(COMPACT_FUNC_SDC) constraints/$(TOP).ports.sdc constraints/$(TOP)_compact.scan.sdc"
 
 # Release 1.0's checks, the strict equivalence of the final netlist with the copied RTL, the pin
 # names, edges and order against release 1.0's, the derivative's buffer table, the spare check to
@@ -1031,14 +1034,14 @@ COMPACT_CHECKS  := $(FINAL_CHECKS) equivalence-final check-pin-order check-pin-o
 
 ifeq ($(DESIGN),design.json)
 $(COMPACT_SRC)/inputs.key: $(ECO2_DESIGN) FORCE
-	$(call key,$(ECO2_DESIGN) $(shell find $(ECO2_SRC)/rtl $(ECO2_SRC)/tb -type f 2>/dev/null | sort) $(COMPACT_PATCHES),$(COMPACT_CLOCKS))
+	$(call key,$(ECO2_DESIGN) $(shell find $(ECO2_SRC)/rtl $(ECO2_SRC)/tb -type f 2>/dev/null | sort) $(COMPACT_PATCHES),$(COMPACT_CLOCKS) $(COMPACT_FUNC_SDC))
 
 $(COMPACT_DESIGN): $(COMPACT_SRC)/inputs.key
 	rm -rf $(COMPACT_SRC)/rtl $(COMPACT_SRC)/tb $(COMPACT_DESIGN)
 	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(COMPACT_SRC)/
 	sed 's#"$(ECO2_SRC)/#"#' $(ECO2_DESIGN) > $(COMPACT_DESIGN)
 	for patch in $(COMPACT_PATCHES); do patch -s -p1 -d $(COMPACT_SRC) < $$patch || exit 1; done
-	python3 flow/grade_design.py $(COMPACT_DESIGN) $(COMPACT_SRC) flow/settings_compact.tcl $(FUNC_SDC) $(COMPACT_CLOCKS)
+	python3 flow/grade_design.py $(COMPACT_DESIGN) $(COMPACT_SRC) flow/settings_compact.tcl $(COMPACT_FUNC_SDC) $(COMPACT_CLOCKS)
 endif
 
 .PHONY: compact-src

@@ -22,11 +22,11 @@ load_ff = 4
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ramus_fru.func.sdc"]
+sdc = ["constraints/ramus_fru_compact.func.sdc"]
 
 [[mode]]
 name = "scan"
-sdc = ["constraints/ramus_fru.scan.sdc"]
+sdc = ["constraints/ramus_fru_compact.scan.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
