@@ -585,6 +585,32 @@ signoff-checks:
 	echo "checks: $$(( $(words $(FINAL_CHECKS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# CLOCK PIN SKEW
+# How far axi_aclk may arrive early or late against clk at the pins, from the worst paths between
+# the two clocks on the final layout, at SS and FF, on a sign-off run's parasitics of the same layout
+# (SKEW_SPEF_DIR). One session a corner. SKEW_SDC is the functional constraints with each clock's
+# own uncertainty, without any skew budget between the clocks.
+SKEW_SPEF_DIR ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/parasitics
+SKEW_SDC      ?= $(FUNC_SDC)
+SKEW_CORNERS  := SS FF
+.PHONY: report-clock-skew
+report-clock-skew: $(foreach corner,$(SKEW_CORNERS),$(CHECK_DIR)/skew/$(corner).rpt)
+	@cat $^
+	@awk '/^[A-Z]+ skew / { value = $$(NF-1) + 0; key = ($$0 ~ / late /) ? "late" : "early"; \
+	    if (!(key in worst) || value < worst[key]) worst[key] = value } \
+	  END { if (!("late" in worst) || !("early" in worst)) exit 1; \
+	    printf "axi_aclk against clk at the pins: %.1f ps late, %.1f ps early\n", worst["late"], worst["early"] }' $^
+
+# The layout and the parasitics are read as they are, so that a report never starts a build.
+$(CHECK_DIR)/skew/%.rpt: $(SKEW_SDC) checks/clock_skew.tcl checks/load_design.tcl FORCE
+	@mkdir -p $(@D)
+	@test -f $(FINAL_DIR)/$(TOP).def -a -f $(SKEW_SPEF_DIR)/$*.spef \
+	  || { echo "FAIL no $(FINAL_DIR)/$(TOP).def or $(SKEW_SPEF_DIR)/$*.spef"; exit 1; }
+	DEF=$(FINAL_DIR)/$(TOP).def SPEF=$(SKEW_SPEF_DIR)/$*.spef CORNERS=$* CLOCKS="$(CLOCKS)" FUNC_SDC=$(SKEW_SDC) \
+	  $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit checks/clock_skew.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	grep -E '^(crossing|skew) ' $(@D)/$*.log | sed 's/^/$* /' > $@.new
+	test $$(grep -c '^$* skew ' $@.new) -eq 2 && mv $@.new $@
+
 # RELEASE 1.1: THE POSITION REGISTER AS AN ECO
 # Release 1.1 is release 1.0's routed layout with the POSITION register spliced in. The patches in
 # eco/ apply to a copy of the sources, whose synthesis is the reference of the change. The ECO's
@@ -1022,7 +1048,8 @@ COMPACT_VARS     = FLOW_DIR=$(COMPACT_DIR) DESIGN=$(COMPACT_DESIGN) CHECK_DIR=bu
                    PICTURE=runs/layout_compact.png SPARE_TABLE=doc/spare_table_compact.rst \
                    ERR_COUNT_NETLIST=$(COMPACT_DIR)/final/$(TOP).v FINAL_CHECKS="$(COMPACT_CHECKS)" \
                    FUNC_SDC=$(COMPACT_FUNC_SDC) SCAN_SDC=constraints/$(TOP)_compact.scan.sdc \
-                   SDC_FILES="$(COMPACT_FUNC_SDC) constraints/$(TOP).ports.sdc constraints/$(TOP)_compact.scan.sdc"
+                   SDC_FILES="$(COMPACT_FUNC_SDC) constraints/$(TOP).ports.sdc constraints/$(TOP)_compact.scan.sdc" \
+                   SKEW_SDC=constraints/$(TOP).func.sdc
 
 # Release 1.0's checks, the strict equivalence of the final netlist with the copied RTL, the pin
 # names, edges and order against release 1.0's, the derivative's buffer table, the spare check to
