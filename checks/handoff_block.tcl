@@ -52,15 +52,15 @@ foreach port $data_inputs {
   dict for {clock clock_port} $clock_ports {
     foreach check {setup hold} side {max min} {
       foreach edge {rise fall} {
-        set ends [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side]
+        set ends [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side \
+                    -group_path_count 64 -endpoint_path_count 1]
+        set ends [lsearch -all -inline -not -exact [lmap end $ends { expr {[$end is_output_delay] ? "" : $end} }] ""]
         if {![llength $ends]} continue
         set end [lindex $ends 0]
         set endpoint [get_full_name [$end pin]]
         if {[$end is_path_delay]} {
           set internal [expr {[arrival_at $end $endpoint] - [arrival_at $end $name]}]
           emit bound $name - max_delay $edge [format %.2f [expr {[ps [$end data_required_time]] - $internal}]] $endpoint
-        } elseif {[$end is_output_delay]} {
-          emit through $name $clock_port $check $edge [format %.2f [expr {[arrival_at $end $endpoint] - [arrival_at $end $name]}]] $endpoint
         } else {
           set data [expr {[arrival_at $end $endpoint] - [arrival_at $end $name]}]
           set insertion [ps [$end target_clk_delay]]
@@ -75,18 +75,38 @@ foreach port $data_inputs {
 
 # OUTPUTS
 # A path's arrivals count from its launching edge, so the arrival at the port is the clock to
-# output, insertion included.
+# output, insertion included. Paths that start at an input port are the feedthroughs below.
+proc start_pin {end} { get_full_name [get_property [lindex [get_property $end points] 0] pin] }
+
 foreach port [all_outputs] {
   set name [get_full_name $port]
   dict for {clock clock_port} $clock_ports {
     foreach check {output_max output_min} side {max min} {
       foreach edge {rise fall} {
-        set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+        set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side \
+                    -group_path_count 64 -endpoint_path_count 64]
+        set ends [lsearch -all -inline -not -exact [lmap end $ends {
+          expr {[llength [get_ports -quiet [start_pin $end]]] ? "" : $end}
+        }] ""]
         if {![llength $ends]} continue
         set end [lindex $ends 0]
-        set start [get_full_name [get_property [lindex [get_property $end points] 0] pin]]
-        set kind [expr {[llength [get_ports -quiet $start]] ? "through" : "arc"}]
-        emit $kind $name $clock_port $check $edge [format %.2f [arrival_at $end $name]] $start
+        emit arc $name $clock_port $check $edge [format %.2f [arrival_at $end $name]] [start_pin $end]
+      }
+    }
+  }
+}
+
+# FEEDTHROUGHS
+# An input that reaches an output through gates alone (scan_en through the scan output gates) is
+# an arc of its own, the delay from pin to pin, keyed by the output and the input.
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      foreach end [find_timing_paths -from $port -${edge}_to [all_outputs] -path_delay $side \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        set output [get_full_name [$end pin]]
+        emit arc $output $name comb_$side $edge [format %.2f [expr {[arrival_at $end $output] - [arrival_at $end $name]}]] -
       }
     }
   }

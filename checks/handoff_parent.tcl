@@ -95,6 +95,28 @@ foreach pin $inputs {
   }
 }
 
+# FEEDTHROUGHS
+# The model's combinational arcs, from an input pin of the block to an output pin.
+set output_names [dict create]
+foreach pin $outputs { dict set output_names [get_full_name $pin] [get_property $pin lib_pin_name] }
+foreach pin $inputs {
+  set name [get_property $pin lib_pin_name]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      foreach end [find_timing_paths -through $pin -${edge}_through $outputs -path_delay $side \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $end points] {
+          set point_name [get_full_name [get_property $point pin]]
+          if {[dict exists $output_names $point_name]} {
+            set delay [expr {[get_property $point arrival] - [arrival_at $end [get_full_name $pin]]}]
+            emit arc [dict get $output_names $point_name] $name comb_$side $edge [format %.2f $delay] model
+          }
+        }
+      }
+    }
+  }
+}
+
 # OUTPUTS
 foreach pin $outputs {
   set name [get_property $pin lib_pin_name]
