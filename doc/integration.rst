@@ -102,8 +102,10 @@ own grid to it or keep its signals off it.
 
 Each model is written in a session of its own from the routed layout's extracted wires and the
 mode's written SDC without its ``set_driving_cell`` lines, so the arcs start at the pins and the
-level above adds its own drivers. The scan models carry the shift ports (``scan_in``,
-``scan_out``, ``scan_en`` and ``test_mode``) at the 10 ns shift clocks. The models carry the
+level above adds its own drivers. The scan models carry ``scan_in`` and ``scan_out`` at the 10 ns
+shift clocks, and from release 1.5 ``scan_en`` too. ``test_mode``, and in releases 1.0 to 1.4
+``scan_en``, have no arc in any model, because the constraints hold them constant (see *Scan*).
+The models carry the
 block's derates in their setup and hold arcs, but their clock-to-output arcs carry none, so the
 level above must apply its own cell derate (5% on each side at sign-off) to them.
 
@@ -145,7 +147,9 @@ AXI4-Lite, ``irq``             ``axi_clk``     900 ps in and out
 ``rst_n``                      asynchronous    at most 408.9 ps (SS), 424.2 ps (TT) and 430.3 ps
                                                (FF) from the parent's source to the pin, no hold
                                                check
-scan (``scan`` mode)           shift clocks    900 ps in and out, every port
+scan (``scan`` mode)           shift clocks    900 ps in and out, every port but the static
+                                               controls (``test_mode``, and ``scan_en`` in releases
+                                               1.0 to 1.4)
 =============================  ==============  ====================================================
 
 Each input is assumed driven by a ``BUFx4`` and each output to see 4 fF (a ``BUFx4`` input behind
@@ -157,7 +161,37 @@ Clocks
 
 ``axi_aclk`` must be ``clk`` divided by two, rising with every other ``clk`` edge and in phase with
 it. Every path between the two clocks is timed as a single-cycle path, and no synchronizer stands
-between them, so the level above must balance the two clock pins within its own skew budget.
+between them. These paths lie inside the block (the copy handshake, the status clears, ``irq``, and
+the reads of the counters and ``POSITION``), and the models give the two clock pins no arc between
+them, so the level above cannot time them. It must deliver ``axi_aclk`` at its pin within the skew
+below of ``clk`` at its pin.
+
+=========  ==============  ==============  ====================================================
+release    ``axi_aclk``    ``axi_aclk``    bound by
+           late            early
+=========  ==============  ==============  ====================================================
+1.0        44.7 ps         19.8 ps         hold at FF of the counter reads and of the copy
+1.1        45.1 ps         20.2 ps         hold at FF of the counter reads and of the copy
+1.2        28.5 ps         16.3 ps         setup at SS of ``cfg_pending`` into the copy, hold
+                                           at FF of the copy
+1.3        46.1 ps         15.8 ps         hold at FF of the ``POSITION`` reads and of the copy
+1.4        46.1 ps         10.1 ps         hold at FF of the ``POSITION`` reads and of the
+                                           ``ERR_COUNT`` clear's sample
+1.5        40 ps           40 ps           the budget in the constraints, signed off; the
+           (65.3 ps)       (58.2 ps)       layout holds the figures in parentheses
+=========  ==============  ==============  ====================================================
+
+Late means that the ``axi_aclk`` edge reaches its pin after the ``clk`` edge that it belongs to.
+Each figure is the skew beyond the clocks' own uncertainties (setup 27 ps on ``core_clk`` and 55 ps
+on ``axi_clk``, hold 8 ps) that leaves every path between the clocks met, at SS and FF on sign-off's
+parasitics of the release's final layout (``make report-clock-skew``, runs skew-16 and compact-3).
+A late ``axi_aclk`` takes hold time from the paths that it captures and setup time from those that
+it launches, and an early one the other way round. Releases 1.0 to 1.4 were built without a skew
+budget, so their figures are what their layouts happen to hold. From release 1.5 the functional
+constraints give the paths between the two clocks 40 ps more setup and hold uncertainty than each
+clock's own, so every layout of the release is built and signed off to tolerate 40 ps either way.
+A level above that makes ``axi_aclk`` with a divide-by-two flop on ``clk`` must balance that flop's
+clock-to-output delay into the budget.
 
 ==============  ==============  =========  ==========================  ==========================
 clock           port            period     mean insertion, SS TT FF    range at the flops, SS
@@ -222,8 +256,18 @@ Scan
 
 Every flop except the reset synchronizer's two is a scan flop. ``scan_en`` high shifts the chains,
 and ``test_mode`` high holds every clock gate open, so the gated flops shift too. Both must be low
-in functional operation, and both are timed as ports of the shift mode. The chains never mix the
-two clocks, and shift runs at 100 MHz on both clock ports.
+in functional operation. The chains never mix the two clocks, and shift runs at 100 MHz on both
+clock ports.
+
+``test_mode`` is a static control in every release. The constraints hold it by case analysis, at 0
+in the functional mode and at 1 in the shift mode, so no path from it is timed and the
+specification's 900 ps in the shift mode binds nothing there. The test program must set it at
+least one shift period (10 ns) before the first shift clock edge, with the clocks running or not,
+and hold it until the test ends. In releases 1.0 to 1.4 the shift constraints hold ``scan_en`` at 1
+in the same way, so it is static too: it must settle for one shift period before each edge that
+uses its new value, the first shift edge after it rises and the capture edge after it falls. From
+release 1.5 ``scan_en`` is timed as a port of the shift mode, at 900 ps against both shift clocks,
+in both its values, and its hold into every SE pin is repaired and signed off.
 
 ==========  ==============  ========  ==============================
 chains      clock           length    ports

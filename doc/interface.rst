@@ -122,6 +122,15 @@ Strip sequence
 3. While the strip runs, software may write the next strip's registers and commit them. Writes after a commit change only the registers, never the committed set, so a set that is half written when a strip starts is never used.
 4. When the strip's last word has been taken at ``pix_ready``, ``STATUS.active`` falls, ``STRIP_COUNT`` counts and ``IRQ_STATUS.strip_done`` is set.
 
+From release 1.5 ``STATUS.pending`` and ``COMMIT.pending`` read 0 from the ``clk`` edge of the copy, the edge at which ``STATUS.active`` rises, unless a newer set was committed. In releases 1.0 to 1.4 they fall only at the first ``axi_aclk`` edge after the copy. When the copy falls between two ``axi_aclk`` edges, a read whose address is taken at the next one then sees the strip active and its own set still pending.
+
+===========  ====================================================================
+release      read taken at the first ``axi_aclk`` edge after a copy between edges
+===========  ====================================================================
+1.0 to 1.4   ``STATUS`` = 0x3 (``active`` and ``pending``), ``COMMIT`` = 1
+1.5          ``STATUS`` = 0x1, ``COMMIT`` = 0
+===========  ====================================================================
+
 Event timing
 ~~~~~~~~~~~~
 
@@ -130,8 +139,8 @@ Each event that a register read or ``irq`` shows acts at a ``clk`` edge. A read 
 ============  ================================================  ========================================================================
 event         seen as                                           acts at
 ============  ================================================  ========================================================================
-copy          ``STATUS.active`` rises                           the first ``clk`` edge after the AXI edge that accepts the ``COMMIT`` or
-                                                                ``CTRL`` write completing the condition of step 2, the second edge after
+copy          ``STATUS.active`` rises, and from release 1.5     the first ``clk`` edge after the AXI edge that accepts the ``COMMIT`` or
+              ``pending`` reads 0                               ``CTRL`` write completing the condition of step 2, the second edge after
                                                                 the edge that takes the last word of the strip before, or the fourth
                                                                 edge after ``rst_n`` rises. A ``CTRL.enable`` clear accepted before that
                                                                 edge stops the copy, and one accepted at it or later does not.
@@ -155,7 +164,7 @@ Strip position
 
 ``POSITION`` tells software where a strip that has stopped stands. Output row y starts only when input rows up to y+1 have arrived (the whole strip for the last row), so a strip that stops with ``in_rows`` below ``out_rows`` + 2 and below the strip's height waits for the tile source, and one that stops with more input rows waits for the warp to take words. Release 1.0 has no ``POSITION`` and answers 0x01C with SLVERR. Both fields are 13 bits, so a strip of 4,096 rows reads 4,096 at its end.
 
-Both fields count events at the ports from the copy of a committed set, that is from the ``clk`` edge at which ``STATUS.active`` rises. From that edge they read 0 until their first event, and after the strip ends they keep their values until the next copy. ``rst_n`` clears them, and ``axi_aresetn`` leaves them unchanged. A write to 0x01C changes nothing and returns OKAY, like a write to the other read-only registers.
+Both fields count events at the ports from the copy of a committed set, that is from the ``clk`` edge at which ``STATUS.active`` rises. From that edge they read 0 until their first event, and after the strip ends they keep their values until the next copy. ``rst_n`` clears them, and ``axi_aresetn`` leaves them unchanged. From release 1.5 a read whose address is taken while the core is in reset, from the second ``clk`` edge after ``rst_n`` falls (the edge from which the ports transfer nothing), returns 0 in both fields. In releases 1.1 to 1.4 a read taken at the second or third edge can still count, in ``out_rows``, a row whose ``pix_sync`` pulse the reset kept from the port. A write to 0x01C changes nothing and returns OKAY, like a write to the other read-only registers.
 
 Input row y is the main pass of row y. For y = 16t+14 with a tile row t+1 in the strip, it also takes the early pass that follows that main pass, so its last beat is the last beat of the early pass. The early pass of tile row 0 comes before the main pass of row 0 and counts with row 0.
 

@@ -723,10 +723,15 @@ own, while the pin names, their edges and their order along each edge stay relea
 limit other than the die is release 1.0's. Releases 1.0 to 1.4 are not changed by it.
 
 ``make compact-src`` copies release 1.4's patched sources (``rtl/`` and ``tb/`` with release 1.1's
-and release 1.4's patches) into ``build/compact/src``, with release 1.0's clocks and constraints.
-A patch of the derivative's own (``eco/compact_*.patch``, taken by the copy) is written only for a
-path or a congestion spot that a report of the derivative shows, and may not change the interface's
-function. None was needed, so the derivative's RTL is release 1.4's.
+and release 1.4's patches) into ``build/compact/src``, with release 1.0's clocks, and applies the
+derivative's own patches (``eco/compact_*.patch``). ``eco/compact_1_rtl.patch`` repairs two register
+reads that every earlier release gets wrong for a cycle. ``STATUS.pending`` and ``COMMIT`` read the
+committed set through a mask with the sequencer's report of the copy (``set_taken`` of the same
+generation), so the set shows as taken from the ``clk`` edge at which its strip shows as active.
+``POSITION`` reads 0 in both fields from the edge at which the distributed reset rises, since the
+sequencer's counts move on for one edge after it while the ports already show nothing (*ramus-fru
+interface*, "Strip sequence" and "Strip position"). Both are combinational terms in the read
+multiplexer, with no register added. ``eco/compact_2_bench.patch`` adds their tests to the bench.
 
 Outline
 ^^^^^^^
@@ -738,7 +743,7 @@ has 17,790 um2 of cells and macros (8,427 um2 of SRAM), so it starts at 62.2% of
 
 The derivative therefore leaves the 53% starting utilization of releases 1.0 to 1.4 to recover
 area. The spares add 136 um2, and the taps, the tree, repair and hold buffers bring the routed
-layout to about 70% (run compact-2). The floorplan check holds the layout to this core and die, to
+layout to about 70% (run compact-3). The floorplan check holds the layout to this core and die, to
 at most 29,600 um2 and 4:1, and reports the starting utilization against 62.2%.
 
 Macro row
@@ -799,11 +804,11 @@ six pair channels        15.6 x 44.1 um   1 x 3 each         15.6 x 14.7 um  18
 The cluster nearest each placed cell of the register port also holds an ``SDFHx1`` on
 ``axi_aclk``, wherever placement put the port, so every register-port cell has an AXI spare flop in
 its nearest cluster. That gives 73 clusters and 1,026 cells (135.6 um2) with 4 AXI flops, in
-``spare_00``, ``spare_18``, ``spare_37`` and ``spare_56`` (run compact-2). Along the band's edges a
+``spare_00``, ``spare_18``, ``spare_37`` and ``spare_56`` (run compact-3). Along the band's edges a
 cell is at most 9.4 + 6.7 = 16.1 um from a cluster's point, and legalization moved the farthest
-spare 2.5 um from its cluster's point. As built, every cell is within 17.7 um of a spare of each
-kind (the OAI22 the farthest) and every one of the register port's 171 cells within 14.2 um of an
-AXI spare flop. The spare check holds the layout to the spare base's rules: every cell within 21 um
+spare 2.65 um from its cluster's point. As built, every cell is within 17.6 um of a spare of each
+kind (the OAI22 the farthest, at 17.52 um) and every one of the register port's 171 cells within
+13.3 um of an AXI spare flop. The spare check holds the layout to the spare base's rules: every cell within 21 um
 of a spare of each kind, and every register-port cell within 21 um of an AXI spare flop.
 
 Timing
@@ -811,7 +816,13 @@ Timing
 
 The limits are release 1.0's: 909 and 1,818 ps, setup uncertainty 27 and 55 ps, hold 8 ps, port
 delays of 410, 365 and 900 ps, 5% OCV and 10% on the SRAMs, setup and hold in both modes at SS and
-hold at FF too. The SRAM clock branch leads the register tree as in release 1.0, with its offset
+hold at FF too. The derivative's constraints (``constraints/ramus_fru_compact.*.sdc``) are release
+1.0's with two additions. The paths between ``core_clk`` and ``axi_clk`` get 40 ps more setup and
+hold uncertainty than each clock's own (95 and 48 ps from ``core_clk`` to ``axi_clk``, 67 and 48 ps
+back), so the block tolerates ``axi_aclk`` up to 40 ps early or late against ``clk`` at the pins
+(*ramus-fru integration notes*, "Clocks"). The shift constraints hold only ``test_mode`` by case
+analysis, so ``scan_en`` is timed as a port of the shift mode at 900 ps into every SE pin and its
+hold is repaired, and the shift mode also times the capture paths at the 10 ns shift clocks. The SRAM clock branch leads the register tree as in release 1.0, with its offset
 derived again by the flow on the derivative's tree, and the SRAM read paths keep the four-gate
 column-select limit.
 
