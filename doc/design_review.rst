@@ -1,7 +1,7 @@
 ramus-fru design review
 =======================
 
-The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. The plan of release 1.3, the grade rebuilt with spare cells in its base, was reviewed once in the same way, which added H1 to H5. The plan of release 1.4, ``ERR_COUNT`` saturating and cleared by a write as a metal-only change on that base, was reviewed once in the same way, from the requirements, the plan, the released project and a built copy of release 1.0, which added J1 to J5. The plan of release 1.5, a compact derivative with release 1.4's function at 1.1 GHz in a die 10% smaller, was reviewed once in the same way, which added K1 to K4. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
+The plan was reviewed against the requirements before design work, once for ordinary operation, once for limits, errors and mode changes, and once for budgets. A second reading of the plan and requirements later added cases S1 to S4. A review of the first signed-off release (README, documents, run records, constraints, flow and layout picture) added T1 to T6, and the change that T1 brought to the architecture was reviewed like the plan, from the requirements and the changed specification alone, which added V1 to V14. A review of release 1.0 added F1 to F4, and the plan of release 1.1's change (the ``POSITION`` register as an ECO) was reviewed once before work, from the requirements, the plan and the released documents and RTL, which added E1 to E5. The plan of release 1.2, a 1.25 GHz grade of release 1.1 built anew on release 1.0's outline and pins, was reviewed once in the same way, by two independent readings, which added G1 to G7. The plan of release 1.3, the grade rebuilt with spare cells in its base, was reviewed once in the same way, which added H1 to H5. The plan of release 1.4, ``ERR_COUNT`` saturating and cleared by a write as a metal-only change on that base, was reviewed once in the same way, from the requirements, the plan, the released project and a built copy of release 1.0, which added J1 to J5. The plan of release 1.5, a compact derivative with release 1.4's function at 1.1 GHz in a die 10% smaller, was reviewed once in the same way, which added K1 to K4, and a review of release 1.5 as delivered added L1 to L4. Each row gives the failing case, its severity, the fix now in *ramus-fru block specification*, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the testbench plan).
 
 Findings
 --------
@@ -370,3 +370,23 @@ Findings
      - moderate
      - The derivative's own function group (lock, design, bench, coverage and mutants) replaces release 1.4's, on eight threads, while releases 1.0 to 1.4 run lock and design only. The derivative's sources are copied from ``rtl/`` and every patch, so its bench runs all of them.
      - the landing check's time in the README
+   * - L1
+     - With one set committed and the core idle, a write of 1 to ``CTRL`` accepted at AXI edge A makes the core copy the set at the ``clk`` edge A+1, where ``STATUS.active`` rises, while ``cfg_pending`` falls only at A+2, when it samples the sequencer's ``set_taken``. A ``STATUS`` read taken at A+2 returns 0x3 and a ``COMMIT`` read 1, a set shown both running and waiting. The same happens at every copy that falls between AXI edges, in every release.
+     - moderate
+     - From release 1.5 both reads mask ``cfg_pending`` with ``set_taken`` of the same generation, so the set shows as taken from the copy edge and a commit in the copy's cycle still leaves the newer set pending (*ramus-fru block specification*, "Release 1.5 derivative"). The interface gives what releases 1.0 to 1.4 show.
+     - the ``commit`` run of release 1.5's bench patch, which fails on release 1.4's RTL in both simulators, and its trials that commit a newer set around the copy after a core reset
+   * - L2
+     - ``rst_n`` falls in the cycle before the edge E at which the next row's ``pix_sync`` register rises. The port's ``pix_sync`` is masked by the distributed reset from E, but the sequencer sees the reset only at E+1, so a ``POSITION`` read taken at E+1 returns ``out_rows`` one above the pulses that the port showed.
+     - minor
+     - From release 1.5 both ``POSITION`` fields read 0 from the edge at which the distributed reset rises.
+     - the ``resets`` run of release 1.5's bench patch, which fails on release 1.4's RTL with ``out_rows`` 5
+   * - L3
+     - The shift constraints hold ``scan_en`` and ``test_mode`` at 1 by case analysis, so neither starts a timed path. The 900 ps that they are given binds nothing, the ``scan_en`` tree into every SE pin is checked for neither setup nor hold, the scan models have no arc on either pin, and the integration notes called both timed.
+     - serious
+     - From release 1.5 the shift constraints hold only ``test_mode``, so ``scan_en`` is timed in both its values at 900 ps against both shift clocks and its hold repaired, and the scan models carry its arcs, ``scan_en`` to ``scan_out`` through the scan output gates included. ``test_mode`` stays a static control, and in releases 1.0 to 1.4 ``scan_en`` too, with the settle time that the integration notes give. The model check compares combinational arcs.
+     - sign-off's slack, port and constrained checks on release 1.5's layout in the shift mode, and ``compact-check-handoff-model`` over the shift models at SS, TT and FF
+   * - L4
+     - Every path between ``core_clk`` and ``axi_clk`` lies inside the block and the models give the two clock pins no arc between them, so chip-level timing cannot see them, and no document gave the skew between the pins that the block tolerates. Release 1.4's final layout holds only 10.1 ps of ``axi_aclk`` arriving early at FF.
+     - serious
+     - The integration notes give the skew that each release's final layout tolerates, early and late, from ``make report-clock-skew`` on sign-off's parasitics at SS and FF. From release 1.5 the functional constraints give the paths between the clocks 40 ps more setup and hold uncertainty, so the layout is built and signed off to tolerate 40 ps either way.
+     - sign-off's slack check on release 1.5's layout with the budget in its constraints, and ``make report-clock-skew`` on every release's final layout (runs skew-16 and compact-3)
