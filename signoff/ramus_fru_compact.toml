@@ -2,8 +2,9 @@ include = "signoff/ramus_fru_compact.limits.toml"
 name = "ramus_fru_compact"
 design = "build/compact/src/design.json"
 
-# axi_aclk is clk divided by two outside the block, so the two clocks have a fixed phase.
-related_clocks = [["core_clk", "axi_clk"]]
+# axi_aclk is clk divided by two outside the block, so the two clocks have a fixed phase. In the
+# shift mode both clock ports run at 10 ns from the tester, rising together.
+related_clocks = [["core_clk", "axi_clk"], ["scan_axi_clk", "scan_clk"]]
 
 # The derivative is release 1.4's function at release 1.0's clocks, synthesized from release 1.4's
 # patched sources and laid out anew, with the spare base's spare cells, in a die 10% smaller. Its
@@ -49,3 +50,11 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous at the pin and reaches only the reset synchronizer"
+
+# The shift mode times scan_en, so its capture paths are searched too, and no scan mux bypasses the
+# reset synchronizer there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["scan"]
+reason = "in the shift mode too the core reset reaches only the reset synchronizer, whose two flops are not scan flops"
