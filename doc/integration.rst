@@ -261,13 +261,13 @@ clock ports.
 
 ``test_mode`` is a static control in every release. The constraints hold it by case analysis, at 0
 in the functional mode and at 1 in the shift mode, so no path from it is timed and the
-specification's 900 ps in the shift mode binds nothing there. The test program must set it at
-least one shift period (10 ns) before the first shift clock edge, with the clocks running or not,
-and hold it until the test ends. In releases 1.0 to 1.4 the shift constraints hold ``scan_en`` at 1
-in the same way, so it is static too: it must settle for one shift period before each edge that
-uses its new value, the first shift edge after it rises and the capture edge after it falls. From
-release 1.5 ``scan_en`` is timed as a port of the shift mode, at 900 ps against both shift clocks,
-in both its values, and its hold into every SE pin is repaired and signed off.
+specification's 900 ps in the shift mode binds nothing there. The test program must set it at least
+one shift period (10 ns) before the first shift clock edge and hold it until the test ends. In
+releases 1.0 to 1.4 the shift constraints hold ``scan_en`` at 1 in the same way, so it is static
+too: it must settle for one shift period before each edge that uses its new value, the first shift
+edge after it rises and the capture edge after it falls. From release 1.5 ``scan_en`` is timed as a
+port of the shift mode, at 900 ps against both shift clocks, in both its values, and its hold into
+every SE pin is repaired and signed off.
 
 ==========  ==============  ========  ==============================
 chains      clock           length    ports
@@ -470,24 +470,25 @@ The derivative holds 73 clusters of spares (55 in the band and 3 in each pair ch
 cells with 4 AXI spare flops in the clusters nearest the register port. ``make compact-spare-table``
 lists them as built. A later metal-only change takes them as described for the spare base.
 
-Figures below are from release-1.5, the sign-off run of the six releases (*Runs*), whose
-derivative equals the working build's compact-2 byte for byte.
+Figures below are from release-1.5b, the release run of the repaired derivative (*Runs*), whose
+layout equals the working build's compact-3 byte for byte.
 
 =======================================  =============================  ============================
 item                                     derivative                     release 1.1
 =======================================  =============================  ============================
-``core_clk`` mean insertion, SS TT FF    310.9, 236.8, 195.1 ps         342.9, 258.0, 209.9 ps
-``axi_clk`` mean insertion, SS TT FF     311.1, 230.1, 182.1 ps         344.9, 254.6, 201.1 ps
-``core_clk`` range at the flops, SS      291.4 to 331.1 ps              330.5 to 354.9 ps
-SRAM clock lead on the flops' mean, FF   31.9 to 38.2 ps                15.6 to 27.2 ps
-``rst_n`` bound, SS TT FF                441.3, 446.2, 445.8 ps         408.9, 424.2, 430.3 ps
-widest gap, models against the block     2.0 ps                         3.0 ps
-hold buffers                             429                            303
-static IR drop, worse rail               1.78% (12.5 mV)                2.11% (14.8 mV)
-power on the workload, TT                112.4 mW, 79.5 mW in SRAMs     112.6 mW, 79.5 mW in SRAMs
+``core_clk`` mean insertion, SS TT FF    305.7, 230.3, 187.6 ps         342.9, 258.0, 209.9 ps
+``axi_clk`` mean insertion, SS TT FF     290.5, 215.0, 170.2 ps         344.9, 254.6, 201.1 ps
+``core_clk`` range at the flops, SS      294.8 to 315.9 ps              330.5 to 354.9 ps
+SRAM clock lead on the flops' mean, FF   17.3 to 34.1 ps                15.6 to 27.2 ps
+``rst_n`` bound, SS TT FF                399.4, 418.5, 426.2 ps         408.9, 424.2, 430.3 ps
+widest gap, models against the block     2.2 ps                         3.0 ps
+hold buffers                             771                            303
+static IR drop, worse rail               1.81% (12.7 mV)                2.11% (14.8 mV)
+power on the workload, TT                112.2 mW, 79.5 mW in SRAMs     112.6 mW, 79.5 mW in SRAMs
 =======================================  =============================  ============================
 
-The derivative has 126 more hold buffers than release 1.1. 217 of its 429 lie on paths from the
-input ports, most of them on the tile inputs, where repair keeps 8 ps more hold (*ramus-fru block
+The derivative has 468 more hold buffers than release 1.1. 340 of its 771 lie on the paths between
+the two clocks, which keep the 40 ps skew budget (see *Clocks*), and 237 on paths from the input
+ports, most of them on the tile inputs, where repair keeps 8 ps more hold (*ramus-fru block
 specification*, "Release 1.5 derivative").
 
