@@ -786,7 +786,7 @@ Power grid
 The grid is release 1.0's: M1 rails, M5, M6 and M7 straps, an M8 and M9 mesh, M5 straps over the
 macros to their M4 supply pins, and the supply pins on the M9 straps. The plan expected the same
 current in 10% less area to raise the static drop from release 1.1's 2.11% to about 2.4%, against
-3% per rail. Sign-off read 1.78% (run compact-full-2), fed over the derivative's own M9 pins.
+3% per rail. Sign-off read 1.81% (run release-1.5b), fed over the derivative's own M9 pins.
 
 Spares
 ^^^^^^
