@@ -1,7 +1,7 @@
 ramus-fru interface
 ===================
 
-This document gives what is seen at the ports and registers of ``ramus_fru``. The function behind them (stream order, reconstruction, pipeline) is in *ramus-fru block specification*. All transfers are on the rising edge of their clock. Release 1.5, the compact derivative, has release 1.4's ports, registers and cycle behaviour at 1.1 GHz, so everything said here of release 1.4 holds for it. Its pins keep release 1.0's names, edges and order at positions of its own (*ramus-fru integration notes*, "Release 1.5").
+This document gives what is seen at the ports and registers of ``ramus_fru``. The function behind them (stream order, reconstruction, pipeline) is in *ramus-fru block specification*. All transfers are on the rising edge of their clock. Release 1.5, the compact derivative, has release 1.4's ports, registers and cycle behaviour at 1.1 GHz, so everything said here of release 1.4 holds for it, except two reads that release 1.5 repairs: ``pending`` at the copy (`Strip sequence`_) and ``POSITION`` during a core reset (`Strip position`_). Its pins keep release 1.0's names, edges and order at positions of its own (*ramus-fru integration notes*, "Release 1.5").
 
 Ports
 -----
