@@ -11,7 +11,9 @@ GHz grade at 800 ps, survey-1 being release 1.1's layout timed at that period. F
 they are the spare base's (rt: area at routing), whose ECO-stage WNS counts the 25 ps margin on
 the tile inputs from spares-2 on. From baseline-14 on, they are release 1.4's metal-only change on
 the spare base, whose cells and area are the base's. From baseline-15 on, they are release 1.5's
-derivative at 909 ps in its smaller die.
+derivative at 909 ps in its smaller die, and from compact-3 on the derivative with its repair and
+its own constraints, whose setup figures count the 40 ps skew budget on the paths between the
+clocks.
 
 ========================  ===========  ===========  =========  ========  ========  =====  ===========  =================================
 Run                       Stage        WNS (ps)     TNS (ns)   Hold      Overflow  DRC    Area (um2)   Record
@@ -66,6 +68,11 @@ compact-2                 GDS (ECO)    +50.0        0.0        +5.5      0      
 compact-full-2            sign-off     +58.7        0.0        +5.7      0         0      20,107       `compact_first.rst`_
 power-ss-15               power at SS  n/a          n/a        n/a       n/a       n/a    20,107       `signoff_release_1_5.rst`_
 release-1.5               sign-off     +58.7        0.0        +5.7      0         0      20,107       `signoff_release_1_5.rst`_
+baseline-16               GDS          n/a          n/a        n/a       n/a       n/a    n/a          `compact_repair.rst`_
+compact-3                 GDS (ECO)    +11.4        0.0        +6.4      0         0      20,135       `compact_repair.rst`_
+compact-timing-3          sign-off     +17.3        0.0        +6.2      n/a       n/a    20,135       `compact_repair.rst`_
+skew-16                   clock skew   n/a          n/a        n/a       n/a       n/a    n/a          `compact_repair.rst`_
+release-1.5b              sign-off     +17.3        0.0        +6.2      0         0      20,135       `compact_repair.rst`_
 ========================  ===========  ===========  =========  ========  ========  =====  ===========  =================================
 
 .. _synthesis_lane_counts.rst: synthesis_lane_counts.rst
@@ -87,3 +94,4 @@ release-1.5               sign-off     +58.7        0.0        +5.7      0      
 .. _errcount_layers_trial.rst: errcount_layers_trial.rst
 .. _compact_first.rst: compact_first.rst
 .. _signoff_release_1_5.rst: signoff_release_1_5.rst
+.. _compact_repair.rst: compact_repair.rst

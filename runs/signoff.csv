@@ -70,20 +70,20 @@ ramus_fru_1g25_spares,wire_length_um,642076
 ramus_fru_compact,bench_pixels_per_cycle,2.96
 ramus_fru_compact,bench_read_to_output_cycles,13
 ramus_fru_compact,bench_strip_pixels_per_cycle,2.927
-ramus_fru_compact,cell_area_um2,11585.9
+ramus_fru_compact,cell_area_um2,11613.2
 ramus_fru_compact,core_area_um2,28622.5
 ramus_fru_compact,die_area_um2,29541.3
 ramus_fru_compact,excepted_endpoints,8
-ramus_fru_compact,exceptions,8
-ramus_fru_compact,hold_slack_ns,0.005692
+ramus_fru_compact,exceptions,7
+ramus_fru_compact,hold_slack_ns,0.006168
 ramus_fru_compact,max_delays_ns,0.45
 ramus_fru_compact,period_ns,0.909
 ramus_fru_compact,pixel_rate_gpix_s,3.25633
-ramus_fru_compact,power_mw,112.376
-ramus_fru_compact,setup_slack_ns,0.05869
-ramus_fru_compact,synth_cells,54762
-ramus_fru_compact,timed_endpoints,80418
-ramus_fru_compact,wire_length_um,632697
+ramus_fru_compact,power_mw,112.16
+ramus_fru_compact,setup_slack_ns,0.017284
+ramus_fru_compact,synth_cells,55181
+ramus_fru_compact,timed_endpoints,100106
+ramus_fru_compact,wire_length_um,633384
 ramus_fru_eco1,bench_pixels_per_cycle,2.96
 ramus_fru_eco1,bench_read_to_output_cycles,13
 ramus_fru_eco1,bench_strip_pixels_per_cycle,2.927

@@ -1,12 +1,12 @@
 # ramus-fru
 
-ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle: 3.26 Gpixel/s at 1.1 GHz, and 3.70 Gpixel/s in the 1.25 GHz grade of release 1.2. Release 1.3 is that grade built again with spare cells in its base, so that later changes of a few gates can be made in metal layers alone, and release 1.4 is the first such change: `ERR_COUNT` holds at 0xFFFF and any write clears it. Release 1.5 is a compact derivative with release 1.4's function at 1.1 GHz in a die 10% smaller, built anew with the same spare cells. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
+ramus-fru is the foveated reconstruction unit of a headset display processor. It takes the GPU's tile samples of one 1,024-pixel strip, shaded at full, half or quarter rate by distance from the gaze point, keeps the rows it needs in six row buffers (twelve 256x64 SRAMs), classifies the edge direction at every pixel and interpolates the missing pixels along it. Three lanes compute three pixels a cycle, and rows follow each other 346 cycles apart, so the block sustains 2.960 pixels a cycle: 3.26 Gpixel/s at 1.1 GHz, and 3.70 Gpixel/s in the 1.25 GHz grade of release 1.2. Release 1.3 is that grade built again with spare cells in its base, so that later changes of a few gates can be made in metal layers alone, and release 1.4 is the first such change: `ERR_COUNT` holds at 0xFFFF and any write clears it. Release 1.5 is a compact derivative with release 1.4's function at 1.1 GHz in a die 10% smaller, built anew with the same spare cells, with two register reads repaired, the scan enable timed in the shift mode and a 40 ps skew budget between its two clock pins. A `POSITION` register tells software where a stopped strip stands. It is one flat block, `ramus_fru`, on ASAP7, with a 128-bit tile input on the north edge, a 128-bit pixel output on the south edge and an AXI4-Lite register port on the west edge.
 
 ![layout](runs/layout_compact.png)
 
-*The routed layout of release 1.5, the compact derivative (run release-1.5, equal to compact-2): the macro row from edge to edge with 19.62 um pair channels, the register port and sequencer at the west end of the band, 73 spare clusters in red, and the west pins in two groups, those beside the first macro on M6. Drawn by `make compact-picture`. Release 1.4's picture, with the spares that its change took, is runs/layout_1g25_eco2.png, the spare base's runs/layout_1g25_spares.png, the grade's runs/layout_1g25.png and release 1.1's runs/layout.png.*
+*The routed layout of release 1.5, the compact derivative (run release-1.5b, equal to compact-3): the macro row from edge to edge with 19.62 um pair channels, the register port and sequencer at the west end of the band, 73 spare clusters in red, and the west pins in two groups, those beside the first macro on M6. Drawn by `make compact-picture`. Release 1.4's picture, with the spares that its change took, is runs/layout_1g25_eco2.png, the spare base's runs/layout_1g25_spares.png, the grade's runs/layout_1g25.png and release 1.1's runs/layout.png.*
 
-**Release 1.5 is commit 07ba0eb**, a compact derivative signed off with all six releases in run release-1.5 (section *Release 1.5* below).
+**Release 1.5 is commit 51bc4f2**, the compact derivative with its repair, signed off in run release-1.5b (section *Release 1.5* below). It replaces the derivative of commit 07ba0eb, which was signed off with all six releases in run release-1.5.
 
 **Release 1.4 is commit 708a2ba.** It is release 1.3's spare base with `ERR_COUNT` holding at 0xFFFF and cleared by any write to 0x014, wired in metal alone with 12 of the base's spare cells and no cell added, removed, resized or moved. `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off release 1.0, the ECO of release 1.1, the grade, the spare base and release 1.4 in 162 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all five layouts (16, 17, 23, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed` and `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` (not applicable: frozen on release 1.0, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_1g25_eco2.toml --release` then ended `SIGNOFF PASS ramus_fru_1g25_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the record compared and nothing open, in 33 minutes. The run is release-1.4, recorded in *Release 1.4: the ERR_COUNT change and the sign-off of five releases*. Releases 1.0 to 1.3 came out with the same final files and figures as in release-1.3. The commits after it up to 38e292f change only documents, run records, the spare table and picture of the run, the layer report and the spare table's generator, the SS power configuration, the tools' log excerpts, a Makefile comment and the landing check's thread split, none of which changes a built file. The work on release 1.5 since then changed shared scripts in ways that act only where the derivative's settings ask for them, and release 1.4's spare check now keeps 21 um with named exceptions (*Release 1.5 derivative: the first layouts*).
 
@@ -14,35 +14,36 @@ Release 1.3, the spare base, is commit da74ea3, signed off in run release-1.3 (*
 
 ## Targets and results
 
-Release 1.5's figures are from run release-1.5 on commit 07ba0eb, whose derivative equals the working build's compact-2 (power at SS from power-ss-15 on that layout). Release 1.4's are from run release-1.4 on commit 708a2ba, and release 1.1's from run release-1.2, which release-1.4 repeated. Releases 1.2 and 1.3 have the same function as release 1.1 and 1.4 at 800 ps; their figures stand in their run records (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*, *Release 1.3: the spare base and the sign-off of four releases*). Figures that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
+Release 1.5's figures are from run release-1.5b on commit 51bc4f2, whose derivative equals the working build's compact-3 (power at SS from the same run). Release 1.4's are from run release-1.4 on commit 708a2ba, and release 1.1's from run release-1.2, which release-1.4 repeated. Releases 1.2 and 1.3 have the same function as release 1.1 and 1.4 at 800 ps; their figures stand in their run records (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*, *Release 1.3: the spare base and the sign-off of four releases*). Figures that involve the SRAMs rest on their typical-only Liberty and are estimates. Release 1.0's figures are those of release-1.1 and stand in *Release 1.1: the POSITION register as an ECO, and the sign-off of both releases*.
 
 | target | limit | release 1.5 (derivative) | release 1.4 (ECO on the spare base) | release 1.1 (1.1 GHz) |
 |---|---|---|---|---|
 | clocks | 909 / 1,818 ps; 800 / 1,600 ps in releases 1.2 to 1.4 | 909 / 1,818 ps | 800 / 1,600 ps | 909 / 1,818 ps |
-| setup, func, SS / TT / FF, 5% OCV | at least 0 | +58.7 / +201.7 / +253.1 ps | +19.2 / +129.8 / +174.3 ps | +18.2 / +176.3 / +230.6 ps |
-| setup, scan, SS | at least 0 | +440.8 ps | +421.1 ps | +407.1 ps |
-| hold, both modes, SS / TT / FF | at least 0 | +21.4 / +13.1 / +5.7 ps | +13.8 / +8.6 / +4.5 ps | +19.1 / +12.1 / +6.2 ps |
+| setup, func, SS / TT / FF, 5% OCV | at least 0 | +17.3 / +187.9 / +256.3 ps | +19.2 / +129.8 / +174.3 ps | +18.2 / +176.3 / +230.6 ps |
+| setup, scan, SS | at least 0 | +399.0 ps, `scan_en` and capture paths timed | +421.1 ps | +407.1 ps |
+| hold, both modes, SS / TT / FF | at least 0 | +20.6 / +12.0 / +6.2 ps | +13.8 / +8.6 / +4.5 ps | +19.1 / +12.1 / +6.2 ps |
 | sustained rate at 3 lanes (whole rows from row 2 on) | at least 2.95 pixels a cycle | 2.960 | 2.960 | 2.960 |
 | rate over the whole strip, start included | none | 2.927 | 2.927 | 2.927 |
 | pixel rate | at least 2.1 Gpixel/s | 3.26 Gpixel/s | 3.70 Gpixel/s | 3.26 Gpixel/s |
 | row-buffer read to output | exactly 13 cycles | 13 on every row | 13 on every row | 13 on every row |
 | die area | at most 29,600 um2 in release 1.5, 32,918 um2 before | 29,541 um2 (340.85 x 86.67 um) | the spare base's, 32,918 um2 (frozen) | 32,918 um2 (359.64 x 91.53 um) |
 | pins and pin order | release 1.0's | names, edges and order equal (`compact-check-pin-order`), own positions | equal (frozen check, abstract's pins) | equal |
-| static IR drop | at most 3% per rail | 1.78% (12.5 mV) | 2.07% (14.5 mV) | 2.11% (14.8 mV) |
-| power on the workload, TT / SS | none | 112.4 / 105.8 mW, of which 79.5 mW in the SRAMs at TT | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
-| leakage, TT / SS | none | 1.58 / 1.82 mW | 1.59 / 1.93 mW | 1.58 / 1.85 mW |
-| cells | about 50,000 planned (100,000 in the limits) | 54,762 from synthesis, 65,171 instances | 54,979 from synthesis of the patched RTL, 65,946 instances (the spare base's) | 54,858 reference synthesis, 65,404 instances |
-| spare cells | none | 1,026 in 73 clusters, 135.6 um2, every cell within 17.7 um of each kind (check at 21 um) | 12 of the 1,130 taken (10 gates, 2 flops), every cell within 21 um of a free spare of each kind but eight named exceptions, up to 22.22 um | none |
-| SLVT share | at most 28% of instances | 1.4% (final layout) | 2.7% (final layout) | 1.9% |
+| static IR drop | at most 3% per rail | 1.81% (12.7 mV) | 2.07% (14.5 mV) | 2.11% (14.8 mV) |
+| power on the workload, TT / SS | none | 112.2 / 105.6 mW, of which 79.5 mW in the SRAMs at TT | 128.0 / 120.5 mW, of which 90.2 mW in the SRAMs at TT | 112.6 / 106.1 mW, 79.5 mW in the SRAMs at TT |
+| leakage, TT / SS | none | 1.58 / 1.84 mW | 1.59 / 1.93 mW | 1.58 / 1.85 mW |
+| cells | about 50,000 planned (100,000 in the limits) | 55,181 from synthesis, 65,858 instances | 54,979 from synthesis of the patched RTL, 65,946 instances (the spare base's) | 54,858 reference synthesis, 65,404 instances |
+| spare cells | none | 1,026 in 73 clusters, 135.6 um2, every cell within 17.6 um of each kind (check at 21 um) | 12 of the 1,130 taken (10 gates, 2 flops), every cell within 21 um of a free spare of each kind but eight named exceptions, up to 22.22 um | none |
+| SLVT share | at most 28% of instances | 1.5% (final layout) | 2.7% (final layout) | 1.9% |
 | utilization | 53% at the start in releases 1.0 to 1.4 | 62.2% at the start, 70.3% routed | 63.0% routed | 62.7% routed |
-| hold buffers | none | 429 | 261 (none added) | 303 |
+| hold buffers | none | 771, 340 of them on the paths between the clocks for the skew budget | 261 (none added) | 303 |
 | DRC, routing, LVS | clean | 0 violations, 0 router markers, LVS passes | 0 violations, 0 router markers, LVS passes; 27 nets rerouted, M1 to M6 and V1 to V5 changed | the same |
 | coverage | 90% lines and branches | 99.8% and 99.5% | 99.8% and 99.5% | 99.8% and 99.5% |
 | mutants | 85% of all, 70% of control | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
-| hand-off models against the block | within 5 ps or 2% | widest gap 2.0 ps, both modes at SS, TT and FF; `rst_n` bound within 4.8 ps | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 3.0 ps |
+| hand-off models against the block | within 5 ps or 2% | widest gap 2.2 ps over 1,396 functional and 1,596 shift arcs at SS, TT and FF; `rst_n` bound within 4.8 ps | widest gap 1.1 ps, both modes at SS, TT and FF; `rst_n` bound within 3.7 ps | widest gap 3.0 ps |
+| clock pin skew, `axi_aclk` against `clk` | none | 40 ps early or late in the constraints, signed off; the layout holds 58.2 early and 65.3 late | 10.1 ps early, 46.1 ps late (measured) | 20.2 ps early, 45.1 ps late (measured) |
 | write-back queue fill | at most 16 words | the same design | the same design | 8 words at most over every producible map (`doc/writeback_bound.py`) |
 
-Power at SS comes from the sign-off command's power check with its corner set to SS (signoff/ramus_fru_compact_power_ss.toml, run power-ss-15; signoff/ramus_fru_1g25_eco2_power_ss.toml, run power-ss-14; signoff/ramus_fru_1g25_spares_power_ss.toml, run power-ss-13; signoff/ramus_fru_1g25_power_ss.toml and signoff/ramus_fru_eco1_power_ss.toml, run power-ss-1), on layouts equal to the release runs'. The workload takes the same cycles in all of them, so its energy at SS is about the same (2,183 nJ, and 2,177 nJ in the derivative) and the 1.25 GHz releases' power is higher by the clock ratio. The spares' own cost is small: their 1,130 cells leak 1.3 uW of the standard cells' 44.1 uW at TT (11.0 of 358.1 uW at SS), the 90 spare flops take 116 uW of clock power at TT, and 2 of the 261 hold buffers sit on their shift paths (`make spares-report-spare-power`, with every input held and only the clocks toggling). The derivative's 1,026 spare cells leak 1.16 of the standard cells' 26.7 uW at TT (10.0 of 252.6 uW at SS), and none of its 429 hold buffers sits on a spare flop's shift path.
+Power at SS comes from the sign-off command's power check with its corner set to SS (signoff/ramus_fru_compact_power_ss.toml, in run release-1.5b; signoff/ramus_fru_1g25_eco2_power_ss.toml, run power-ss-14; signoff/ramus_fru_1g25_spares_power_ss.toml, run power-ss-13; signoff/ramus_fru_1g25_power_ss.toml and signoff/ramus_fru_eco1_power_ss.toml, run power-ss-1), on layouts equal to the release runs'. The workload takes the same cycles in all of them, so its energy at SS is about the same (2,183 nJ, and 2,174 nJ in the derivative) and the 1.25 GHz releases' power is higher by the clock ratio. The spares' own cost is small: their 1,130 cells leak 1.3 uW of the standard cells' 44.1 uW at TT (11.0 of 358.1 uW at SS), the 90 spare flops take 116 uW of clock power at TT, and 2 of the 261 hold buffers sit on their shift paths (`make spares-report-spare-power`, with every input held and only the clocks toggling). The derivative's 1,026 spare cells leak 1.16 of the standard cells' 29.9 uW at TT (10.0 of 270.8 uW at SS), and one of its 771 hold buffers sits on a spare flop's shift path.
 
 ## What the hand-off rests on
 
@@ -60,16 +61,17 @@ Every row's first word came exactly 13 cycles after its `pix_sync`, and rows wer
 
 Release 1.5 is a compact derivative for a chip that gives the block a shorter channel: release 1.4's function (`POSITION`, and `ERR_COUNT` holding at 0xFFFF and cleared by any write) at 909 and 1,818 ps, in a die of 340.85 x 86.67 um (29,541 um2) against release 1.0's 359.64 x 91.53 um (32,918 um2), still 4:1 with the long edges north and south (*ramus-fru block specification*, "Release 1.5 derivative"). It is a new implementation from synthesis to GDS with the spare base's spare cells, signed off on the locked limits of signoff/ramus_fru_compact.limits.toml (release 1.0's, with the die at most 29,600 um2) by signoff/ramus_fru_compact.toml, which freezes nothing. It is not a drop-in: its outline, pin positions, supply pins and abstract are its own, while the pin names, edges and order are release 1.0's (*ramus-fru integration notes*, "Release 1.5").
 
-**Release 1.5 is commit 07ba0eb.** `make signoff SIGNOFF_ARGS="-j 8 --record"` in a fresh clone of it, with build/ empty, built and signed off all six releases in 185 minutes, each signed off as soon as it was built beside the next builds, with every own check passing on all six layouts (16, 17, 23, 26, 26 and 26 checks). The verdicts were `SIGNOFF PASS ramus_fru: 28 passed`, `SIGNOFF PASS ramus_fru_eco1: 29 passed`, `SIGNOFF PASS ramus_fru_1g25: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_spares: 29 passed`, `SIGNOFF PASS ramus_fru_1g25_eco2: 29 passed` and `SIGNOFF PASS ramus_fru_compact: 28 passed` (not applicable: frozen where nothing is frozen, antenna, rebuilt, levels, faults, record). `signoff run signoff/ramus_fru_compact.toml --release` then ended `SIGNOFF PASS ramus_fru_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the record compared (19 of 19) and nothing open, in 31 minutes. The run is release-1.5, recorded in *Release 1.5: the compact derivative and the sign-off of six releases*. Releases 1.0 to 1.4 came out with the same final files and recorded figures as in release-1.4, and the derivative with the same files as the working build's compact-2. Later commits change only the README, the specification's spare figures, the run records, the recorded figures in runs/signoff.csv and the integration notes, none of which changes a built file.
+**Release 1.5 is commit 51bc4f2.** It repairs the derivative first delivered in commit 07ba0eb (run release-1.5) in one new run from synthesis, with no ECO or metal change tried on the first layout and so no such script left in the tree: `STATUS.pending` and `COMMIT` no longer read a set as pending for one AXI cycle after the core took it, `POSITION` no longer counts a row whose `pix_sync` a core reset kept from the port, `scan_en` is timed in the shift mode, and the paths between the two clocks keep a 40 ps skew budget (*Release 1.5 repair: register reads, the shift-mode scan enable and the clock pin skew*). In a clone of 51bc4f2 with build/ empty, `make compact-signoff-build`, `make compact-signoff-run SIGNOFF_ARGS="-j 8 --record"` and `make compact-signoff-checks` built the derivative in 6 minutes and ended `SIGNOFF PASS ramus_fru_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` after 28 minutes, with all 26 own checks passing. `signoff run signoff/ramus_fru_compact.toml --release` then ended `SIGNOFF PASS ramus_fru_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the record compared and nothing open, in 28 minutes. The same clone rebuilt releases 1.0 to 1.4 to the same final DEF, netlist and GDS digest as release-1.5 and baseline-16, but their sign-off and own checks were not run again. The run is release-1.5b. The derivative's final files equal those of the working build's compact-3. Later commits change only documents, run records and the recorded figures in runs/signoff.csv, none of which changes a built file.
 
-- `make compact-src` copies release 1.4's patched sources (build/eco2/src, made from rtl/ with release 1.1's and 1.4's patches) into build/compact/src with release 1.0's clocks and constraints. No patch of the derivative's own was needed (eco/compact_*.patch would be taken).
+- `make compact-src` copies release 1.4's patched sources (build/eco2/src, made from rtl/ with release 1.1's and 1.4's patches) into build/compact/src with release 1.0's clocks, and applies the derivative's own patches: eco/compact_1_rtl.patch, the two register reads, and eco/compact_2_bench.patch, their tests in the `commit` and `resets` runs, which fail on release 1.4's RTL. The interface says what releases 1.0 to 1.4 show instead (*ramus-fru interface*, "Strip sequence" and "Strip position").
+- The derivative's constraints are its own (constraints/ramus_fru_compact.*.sdc): release 1.0's with 40 ps more setup and hold uncertainty on the paths between `core_clk` and `axi_clk`, and with only `test_mode` held by case analysis in the shift mode, so `scan_en` is timed at 900 ps into every SE pin. `test_mode` stays a static control (*ramus-fru integration notes*, "Scan" and "Clocks").
 - `make compact-TARGET` runs any target on the derivative, with flow/settings_compact.tcl and the build folder build/compact. The core is 313 rows by 6,272 sites (338.69 x 84.51 um), the largest at 4:1 inside 29,600 um2, and the first synthesis starts at 62.2% of it, leaving the 53% of releases 1.0 to 1.4 to recover area. The routed layout fills 70.3%.
 - The macro row runs from the west to the east edge of the core, because 7.7 um of rows beside release 1.0's row would get no taps, and the six pair channels take the slack (19.62 um between pin edges). The register port and the sequencer sit in the band under the row's west end. The west pins keep release 1.0's order in two groups: clocks, resets and the AXI write and read address over the band on M4 and M6, and the AXI read data, `irq` and scan beside the first macro on M6 alone, with their port buffers in the band.
-- 73 spare clusters (1,026 cells) stand on the base's grid redrawn for the band and the six channels, and the clusters nearest the register port's cells hold its 4 AXI spare flops. Every cell is within 17.7 um of a spare of each kind and every register-port cell within 14.2 um of an AXI spare flop (check at 21 um).
-- The first layout missed hold at FF by 1.7 ps in sign-off on a tile input, which the flow saw at +5.3 ps, because sign-off takes each port's reference register for one corner at a time. The correlation by class found that gap on the tile inputs alone, so the derivative's settings give the tile input registers 8 ps more hold margin in repair. The layout then met SS setup by +58.7 ps and FF hold by +5.7 ps in sign-off (*Release 1.5 derivative: the first layouts*).
+- 73 spare clusters (1,026 cells) stand on the base's grid redrawn for the band and the six channels, and the clusters nearest the register port's cells hold its 4 AXI spare flops. Every cell is within 17.6 um of a spare of each kind and every register-port cell within 13.3 um of an AXI spare flop (check at 21 um).
+- The first layout missed hold at FF by 1.7 ps in sign-off on a tile input, which the flow saw at +5.3 ps, because sign-off takes each port's reference register for one corner at a time. The correlation by class found that gap on the tile inputs alone, so the derivative's settings give the tile input registers 8 ps more hold margin in repair. The repaired layout meets SS setup by +17.3 ps, on ingest's `pass_map`, and FF hold by +6.2 ps in sign-off.
 - The derivative's own checks on its final layout (26) are release 1.4's: scan shift with the spare flops in their chains, reset, the SRAM read paths, the SLVT share, strict equivalence of the final netlist with the copied RTL, the hand-off checks, the pin names, edges and order against release 1.0's (`make compact-check-pin-order`), the floorplan check with the derivative's own outline, die area, channel window and bad case, the derivative's buffer table, the spare check and the spares' power, the hold classes and `ERR_COUNT` saturation on the copied RTL and the final netlist.
 
-Releases 1.0 to 1.4 stay as they are: a fresh clone of commit ab4d5e0, before any script changed, rebuilt all five to the same final files as release-1.4 recorded (run baseline-15), and the shared scripts' changes for the derivative act only where its settings ask for them. `make signoff` now builds and signs off six releases, each to `SIGNOFF PASS`.
+Releases 1.0 to 1.4 stay as they are: on a new machine, before any change, the scripts of commit 4c392eb rebuilt all five to the same final files as release-1.4 recorded (run baseline-16), and so did the release clone. The shared scripts' changes for the derivative act only where its settings ask for them, and the hand-off model check, changed for combinational arcs, gives release 1.0's models the same figures as before. `make signoff` builds and signs off six releases, each to `SIGNOFF PASS`.
 
 To rebuild the six releases and their views from a fresh clone:
 
@@ -145,16 +147,21 @@ Release 1.1 is commit ecc057f, signed off in run release-1.1, and `make signoff`
 
 Closed:
 
-- specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5, G1 to G7, H1 to H5, J1 to J5, K1 to K4, K4's landing-check time below);
-- the RTL at full size, frozen at commit 418b911 and changed since then only for review findings, a timing report and a failing test, each named in its commit; the changes of releases 1.1 and 1.4 as patches in eco/;
+- specification, interface, integration notes and design review, with every review finding fixed and covered (R1 to R9, M1 to M8, S1 to S4, T1 to T6, V1 to V14, F1 to F4, E1 to E5, G1 to G7, H1 to H5, J1 to J5, K1 to K4, K4's landing-check time below, L1 to L4);
+- the RTL at full size, frozen at commit 418b911 and changed since then only for review findings, a timing report and a failing test, each named in its commit; the changes of releases 1.1 and 1.4 and release 1.5's repair as patches in eco/;
 - a self-checking testbench of twelve runs against a reference model, passing in both simulators and on the netlists of all six releases, with release 1.4's clear cases in its own patch and `ERR_COUNT` saturation as an own check at the ports;
 - constraints for `func` and `scan` at both speeds, synthesis, the fixed floorplan, power grid, scan insertion, placement, clock trees, routing, an ECO stage, GDS and the hand-off views with their checks;
 - release 1.1 as a functional ECO on release 1.0's routed layout, release 1.2 as a 1.25 GHz grade on release 1.0's outline and pins, release 1.3 as the grade with spare cells in its base, and release 1.4 as a metal-only change on that base, each with its own sign-off configuration; and release 1.5 as a compact derivative built anew on its own outline and pins, with its own sign-off configuration;
-- sign-off: SIGNOFF PASS on all six configurations, `--release` on release 1.5's with nothing open, and every own check passing on the six layouts (release-1.5).
+- sign-off: SIGNOFF PASS on all six configurations and every own check passing on the six layouts (release-1.5), and SIGNOFF PASS, `--release` with nothing open and all 26 own checks on release 1.5's repaired layout (release-1.5b);
+- the findings of the review of release 1.5 as delivered: the two register reads, `scan_en` timed in the shift mode with the scan models' arcs, and the skew between the clock pins that each release tolerates, with a 40 ps budget from release 1.5 (*ramus-fru integration notes*, "Clocks" and "Scan");
 - the findings of release 1.4's review: the spare check of release 1.4 at the base's 21 um with its eight named exceptions, scripts without header lines, the run records' tables, the equivalence targets' present names, and the masks of a metal-only change with the trial on M2 to M4 (*ramus-fru integration notes*, "Metal-only changes").
 
 Open: Nothing is pending, and tb/pending lists nothing. Known weaknesses, each written down where it belongs:
 
+- `test_mode` is held by case analysis in both modes of every release, and `scan_en` in releases 1.0 to 1.4, so the specification's 900 ps in the shift mode binds no path from them: they are static controls, and the integration notes give the settle time that a test program must leave them (*ramus-fru integration notes*, "Scan");
+- releases 1.0 to 1.4 have no skew budget between their clock pins and tolerate as little as 10.1 ps (release 1.4) of `axi_aclk` arriving early, and 28.5 ps (release 1.2) late (*ramus-fru integration notes*, "Clocks");
+- release-1.5b signed off release 1.5 alone: releases 1.0 to 1.4 were rebuilt there to the same files, and their last sign-off is release-1.5's on commit 07ba0eb;
+- the skew budget costs release 1.5 340 hold buffers on the paths between the clocks (771 in all, against 429 in the first delivery), and its setup margin at SS is +17.3 ps, on ingest's `pass_map`, where the first delivery had +58.7 ps;
 - setup at SS has 19.8 ps of margin in the grade, on a tile input to `u_ingest.port_beat`; the flow's own extraction puts `pass_need` to `pass_map` first instead (+13.1 ps), and the row start from ingest's row count to the sequencer's state, still a ripple of full adders, at +25.1 ps (*Release 1.2: the 1.25 GHz grade and the sign-off of three releases*);
 - the spare base has 19.2 ps of setup margin at SS, on ingest's `mark_count`, and 4.5 ps of hold at FF; its flow extraction is optimistic on the tile inputs (21.0 ps on one layout, 13.0 ps on the grade's), which a fixed 25 ps margin in repair covers, so a layout whose tile wiring parts further from sign-off would show only at sign-off (*Release 1.3 spare base: the first builds and the correlation with sign-off*);
 - a spare wired in at the grid's worst distance costs 24 to 57 ps at SS, more than the setup margin of the tightest classes, so a change there needs a nearer spare, the cluster's `BUFx4` or a path with slack; the spare check covers connectivity and distance, not the timing of any particular change;
@@ -166,13 +173,13 @@ Open: Nothing is pending, and tb/pending lists nothing. Known weaknesses, each w
 - the SRAM figures are estimates, DRC covers the windows that the sign-off command samples, LVS takes the SRAMs as their LEF pins, and the scan check shifts without capture;
 - rows are 346 cycles apart, not 342, because overlapping the prologue would need two read steps a cycle (*ramus-fru block specification*, "Read schedule");
 - the derivative's flow puts each port's reference register at the mean clock arrival of all its loaded corners, while sign-off takes it for each corner alone, so port budgets can differ by several ps between the two; the derivative carries 8 ps more hold margin on the tile inputs for that, from one correlation (*Release 1.5 derivative: the first layouts*), and a class that parts further would show only at sign-off;
-- the derivative's static IR drop (1.78%) came out lower than release 1.1's, where the plan expected a rise to about 2.4%, and the cause was not traced;
+- the derivative's static IR drop (1.81%) came out lower than release 1.1's, where the plan expected a rise to about 2.4%, and the cause was not traced;
 - a metal-only change routed on M2 to M4 alone still changes the masks on which the touched base nets had wiring (release 1.4's trial: 11 masks), since the ECO stage removes those nets' wiring whole;
 - the GDS stream writes the time of day into the GDS headers, so a rebuilt GDS equals an earlier one only after `flow/gds_digest.py` zeroes those times.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the sign-off command on the derivative's sources (lock, design, bench, coverage and mutants) on eight threads, since they are copied from rtl/ and every patch of releases 1.1 and 1.4, and the lock and design groups of releases 1.0 to 1.4 in two lanes of one thread each, side by side with the derivative's flow on four threads: the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case. That is 14 threads of the machine's 15. It closes with a line of passed and failed steps. In a fresh clone of commit d2663e8 with HOME empty and the machine otherwise idle it took 11 min 12 s, within the 20-minute aim, the derivative's function group being the longest part. That run judged two of its eight steps as failed, because the design lanes' loop variable overwrote the name of the lane's result file. Commit 07ba0eb makes the variable local, and a lane run alone on it is judged as passed. The landing check of the release's commit is the first whole run with the fix.
+The test command is `bash .ci/run`. It runs the sign-off command on the derivative's sources (lock, design, bench, coverage and mutants) on eight threads, since they are copied from rtl/ and every patch of releases 1.1, 1.4 and 1.5, and the lock and design groups of releases 1.0 to 1.4 in two lanes of one thread each, side by side with the derivative's flow on four threads: the flow through placement, the strict equivalence check of the placed netlist, the early sign-off run on the placed layout and the floorplan, pin and scan check with its bad case. That is 14 threads of the machine's 15. It closes with a line of passed and failed steps. In a fresh clone of commit 51bc4f2 with HOME empty and the machine otherwise idle it passed all eight steps in 11 min 42 s, within the 20-minute aim, the derivative's function group being the longest part.
 
 | command | what it does |
 |---|---|
@@ -201,6 +208,7 @@ The test command is `bash .ci/run`. It runs the sign-off command on the derivati
 | `make compact-check-pin-order`, `make compact-spare-table`, `make compact-buffer-table` | the derivative's pin names, edges and order against release 1.0's (`-bad` too), doc/spare_table_compact.rst and doc/buffer_table_compact.rst |
 | `make signoff` | every stage of the six releases from a clean checkout, the whole sign-off command on each and the project's own checks |
 | `make check-scan`, `make check-reset-x`, `make check-read-paths` | scan shift through every chain, no unknown control output after reset, the SRAM read paths; each has a `-bad` target that shows it rejecting a planted fault |
+| `make report-clock-skew` | how far `axi_aclk` may arrive early or late against `clk` at the pins, from the worst paths between the clocks on a final layout at SS and FF with a sign-off run's parasitics (`SKEW_SPEF_DIR`) |
 | `make picture`, `make grade-picture`, `make spares-picture`, `make eco2-picture`, `make compact-picture` | runs/layout.png, runs/layout_1g25.png, runs/layout_1g25_spares.png, runs/layout_1g25_eco2.png and runs/layout_compact.png from the final layouts |
 
 Each layout stage saves a database and a DEF, and runs again only when the content of its inputs changes. Runs repeat exactly at the default of 8 threads. build/ may be a link to a folder outside the checkout, such as one under /var/cache.
