@@ -436,7 +436,9 @@ releases 1.0 to 1.4. Its pins keep release 1.0's names, edges and order, but the
 positions, the supply pins and the abstract are its own, so the level above must take its new
 abstract and place it in a channel of its own size. ``make compact-handoff`` writes its views into
 ``build/compact/handoff``, with the same files as the other releases, and the port budgets are
-release 1.0's.
+release 1.0's. Its constraints add the 40 ps skew budget between the clocks and time ``scan_en`` in
+the shift mode (see *Clocks* and *Scan*), so its written SDCs and scan models differ from release
+1.0's there.
 
 ==================  =======================  =====================================================
 item                size                     notes
